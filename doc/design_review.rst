@@ -1,0 +1,181 @@
+============================
+Dalianite-FSA design review
+============================
+
+Before any design work, the plan of Dalianite-FSA was reviewed from the
+requirements and the plan alone. Concrete cases were worked through it step by
+step, and only faults that could be shown with a failing case were kept. A
+second review of the plan found R10 to R14. Every finding below has been
+folded into the specification. The covering tests are runs of the top-level
+testbench (``+test=NAME``) or the project's own scripts and sign-off checks,
+and none of them has run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 26 22 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - R1
+     - A full stripe leaves its parity in the macros. The next stripe flushes
+       at word 100 of its first page, which writes only parity addresses 0 to
+       99, so 924 of the 1,024 parity words sent are the old stripe's, and
+       unknown after power-up.
+     - serious
+     - The fill records the first page's word count (1,024 when full), and
+       the parity drain sends zero at every address at or beyond it.
+     - ``short_stripes``: flush at word 10 of the first page after reset and
+       after a full stripe, then a full page and a 100-word page. Gate
+       simulation from random and all-ones SRAM contents.
+     - planned
+   * - R2
+     - With 1,025 words and the parity die ready on an idle channel, the
+       parity drain's port B read of address 0 meets the P4 write of the same
+       address on one edge, and the two-port macro has no conflict handling.
+     - moderate
+     - A plane's parity drain starts only when its pipeline P0 to P4 is empty,
+       and the pipeline model includes this interlock.
+     - ``parity_interlock``: 1,025, 1,026, 1,027 and 513 words with all dies
+       ready and ``seq_cmd_ready`` high, against the reference model.
+     - planned
+   * - R3
+     - After three stripe closes, a reset of ``clk_cfg`` alone clears its copy
+       of the record toggle, so a phantom record and interrupt appear. A core
+       reset alone does the same from the other side.
+     - serious
+     - Every event between ``clk_cfg`` and ``clk_core`` is a request held until
+       acknowledged, with both ends reset by either reset, and the
+       specification states which records each reset drops.
+     - ``reset_cfg`` and ``reset_core``: close an odd number of stripes, reset
+       one domain, close one more, and compare records and interrupts with the
+       model.
+     - planned
+   * - R4
+     - A reset synchronizer on a scan chain loads scan data, and the first 0
+       shifted into it resets the chain being loaded, so every chain reads
+       zeros.
+     - serious
+     - In ``test_mode`` every reset synchronizer and FIFO reset combiner
+       passes its raw reset port, and the shift constraints set that case.
+     - Scan shift simulation of a 0011 pattern through every chain with the
+       reset ports high.
+     - planned
+   * - R5
+     - A core reset at beat 600 resets both FIFO halves, the channel
+       controller still expects 452 beats, and every later page on the channel
+       is misframed. A status could also arrive while the core was in reset.
+     - serious
+     - The ``clk_nand`` half of channel_out is outside ``rst_core_n`` and
+       completes a cut page with zero beats and ``chN_abort``, extended to the
+       whole die page by R14. ``seq_sts_ready`` is added and held low in reset.
+     - ``reset_core``: reset at beat 600, then one more page. Check the beats
+       between ``chN_last`` edges, the abort flag, and that a status offered
+       during the reset is held until accepted.
+     - planned
+   * - R6
+     - A read-data register at 2.35 + 0.20 + 0.15 ns reaches 2.835 ns with the
+       late derate, and a macro pin at 2.00 ns reaches 1.90 ns early, both
+       outside the insertion window. The two-port read was taken as 6.70 ns
+       instead of 6.86 ns.
+     - serious
+     - Every ``clk_core`` sink's nominal latency lies in 2.105 to 2.571 ns,
+       with macro pins at -0.12 ns and read-data registers at +0.10 ns, and
+       the two-port figure is corrected.
+     - Latency script with early and late derated latency of every sink at the
+       slow corner. Sign-off setup from B_CLK to P2 and A_CLK to D2, and hold
+       at the macro inputs.
+     - planned
+   * - R7
+     - The west column was packed to about 68% with the ingest FIFO, fill and
+       configuration in 200 um, while each plane channel held about 8% and
+       every route around the macros passed through the side columns.
+     - moderate
+     - West column 290 um and east column 335 um. The configuration block
+       moves to the west end of the plane 1 channel over the South pins.
+     - Per-region utilization after the first global placement, and
+       global-route overflow in the west column.
+     - planned
+   * - R8
+     - The unit table gives about 27,000 placed cells at W = 64 and W can only
+       be 32 or 64, so the cell-count rule could not reach 31,000. Tie cells
+       for about 1,850 macro pins were left out.
+     - moderate
+     - W stays at 64 unless the first count lies nearer 31,000 at 32. Placed
+       cells, ties included, are counted at the first synthesis and placement,
+       and the planned size is corrected from that count, never padded.
+     - Placed cell count from the first global placement against the unit
+       table.
+     - planned
+   * - R9
+     - Two slots allow only four core-limited plane pages, and the first words
+       enter at the ``clk_in`` rate while the FIFO fills, which biased the
+       fill figure to about 509 cycles.
+     - moderate
+     - fill_cycles = 512 x (t2047 - t32) / (2,015 x core period), in a run
+       that starts with both slots free and ``clk_in`` at 5 ns.
+     - ``fill_rate`` prints 512. A mutant that stalls one cycle per page
+       raises it.
+     - planned
+   * - R10
+     - Fifty stripes are written to rows 100 to 149 and the core alone is
+       reset. The row count restarts while START_ROW still holds 100, so the
+       next stripe programs row 100 again on dies that hold data there. A
+       ``clk_cfg`` reset alone leaves the next row undefined.
+     - serious
+     - A reset of ``clk_core`` or ``clk_cfg`` disarms the row, and no stripe
+       starts until START_ROW is written again. LAST_ROW keeps the last issued
+       row across a core reset.
+     - ``reset_core`` and ``reset_cfg``: after the reset, no command before a
+       START_ROW write, then the written row.
+     - planned
+   * - R11
+     - Stripe N has a full first page, and its parity plane 1 is draining when
+       stripe N+1 fills plane 0 with a one-word first page and a flush. The
+       recorded count becomes 1, and stripe N's plane 1 parity leaves as zeros
+       with valid BCH parity.
+     - serious
+     - The parity drain copies the count when its job starts and holds it
+       until the job ends.
+     - ``short_stripes``: a full stripe followed at once by a one-word stripe,
+       with the parity channel held slow.
+     - planned
+   * - R12
+     - ``rst_nand_n`` falls just before a ``clk_core`` edge and clears the core
+       side's write pointer asynchronously while the drain and encoder run.
+       The drain can hang or shift later data. ``rst_in_n`` does the same to
+       the fill, and ``rst_core_n`` to the side that drives ``chN_valid``.
+     - serious
+     - No flop of one side of a FIFO is reset by the other side's reset. The
+       side in reset asks for a flush, the other side blocks, clears its
+       pointers in its own clock and acknowledges, and only then does the
+       side in reset clear its own.
+     - ``reset_in``, ``reset_nand`` and ``reset_core`` with the reset asserted
+       at several phases of the other clock. The sign-off clock-domain
+       crossing check.
+     - planned
+   * - R13
+     - Die 7 has accepted a parity command and is still loading plane 1 with
+       ``seq_rb[7]`` at 1 when the next stripe's one-word page is complete.
+       Die 7 is the only ready die and gets a second program command.
+     - serious
+     - A die is busy from the acceptance of its command until its status has
+       been accepted, whatever ``seq_rb`` shows.
+     - ``dies_busy``: a die model that keeps ``seq_rb`` at 1 while it loads,
+       and all dies busy for a while.
+     - planned
+   * - R14
+     - Channel 0 has sent all 1,052 beats of plane 0 of die 0 when the core is
+       reset. No plane was cut, so nothing is completed, and the next die
+       page on the channel is taken as plane 1 of die 0. A reset between the
+       command and the first beat leaves a command without data.
+     - serious
+     - The ``clk_nand`` half tracks the whole die page from its open, which
+       precedes the command, and after a core reset completes it to 2,104
+       beats with ``chN_abort`` on the last.
+     - ``reset_core``: reset between the planes and between the command and the
+       first beat, then one more page on the channel.
+     - planned

@@ -1,0 +1,742 @@
+=====================================
+Dalianite-FSA interface specification
+=====================================
+
+The block ``fsa`` has one port group on each edge and four clocks. Payload
+words enter on the West edge (``clk_in``), the channel streams leave on the East
+edge (``clk_nand``), die commands and status use the North edge (``clk_core``),
+and configuration and the stripe-close records use AXI4-Lite on the South edge
+(``clk_cfg``), next to the scan ports. This document gives what you see at every
+port and register, and the outcome wherever two requests can meet on one
+address or resource. The function behind the ports is described in the
+Dalianite-FSA specification.
+
+
+Ports
+=====
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 14 52
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - clk_core
+     - in
+     - 1
+     -
+     - Main clock, 115 MHz (8.695 ns), from the chip divider.
+   * - clk_cfg
+     - in
+     - 1
+     -
+     - Configuration clock, 57.5 MHz, synchronous 1:2 with clk_core with
+       rising edges aligned.
+   * - clk_in
+     - in
+     - 1
+     -
+     - Ingest clock, 100 MHz, asynchronous, from the payload router.
+   * - clk_nand
+     - in
+     - 1
+     -
+     - Channel clock, 100 MHz, asynchronous, from the channel controllers.
+   * - rst_core_n, rst_cfg_n, rst_in_n, rst_nand_n
+     - in
+     - 1 each
+     - asynchronous
+     - Active-low reset of the domain of the same name. Assertion takes effect
+       at once, and release is synchronized in that domain.
+
+Ingest (West)
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 14 52
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - in_tvalid
+     - in
+     - 1
+     - clk_in
+     - A word is offered.
+   * - in_tready
+     - out
+     - 1
+     - clk_in
+     - The block takes the word at this edge.
+   * - in_tdata
+     - in
+     - 64
+     - clk_in
+     - Payload word.
+   * - in_tuser
+     - in
+     - 16
+     - clk_in
+     - Logical block tag. The tag of each page's first word goes into the
+       record.
+   * - in_tlast
+     - in
+     - 1
+     - clk_in
+     - Flush. The stripe closes after the page that holds this word.
+
+Channel streams (East), N = 0 and 1
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 14 52
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - chN_valid
+     - out
+     - 1
+     - clk_nand
+     - A beat is offered.
+   * - chN_ready
+     - in
+     - 1
+     - clk_nand
+     - The channel controller takes the beat at this edge.
+   * - chN_data
+     - out
+     - 32
+     - clk_nand
+     - Beat of data or BCH parity.
+   * - chN_last
+     - out
+     - 1
+     - clk_nand
+     - Last beat of a plane page (beats 1,052 and 2,104 of a die page).
+   * - chN_abort
+     - out
+     - 1
+     - clk_nand
+     - Set with chN_last on beat 2,104 of a die page that a core reset cut.
+
+Die commands and status (North)
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 14 52
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - seq_rb
+     - in
+     - 8
+     - clk_core
+     - Ready/busy of die *d* on bit *d*, 1 for ready.
+   * - seq_cmd_valid
+     - out
+     - 1
+     - clk_core
+     - A two-plane program command is offered.
+   * - seq_cmd_ready
+     - in
+     - 1
+     - clk_core
+     - The flash command sequencer takes the command at this edge.
+   * - seq_cmd_die
+     - out
+     - 3
+     - clk_core
+     - Die of the command (channel = die mod 2).
+   * - seq_cmd_row
+     - out
+     - 24
+     - clk_core
+     - Row of the command, the stripe's row.
+   * - seq_sts_valid
+     - in
+     - 1
+     - clk_core
+     - A program status is offered.
+   * - seq_sts_ready
+     - out
+     - 1
+     - clk_core
+     - The block takes the status at this edge.
+   * - seq_sts_die
+     - in
+     - 3
+     - clk_core
+     - Die of the status.
+   * - seq_sts_fail
+     - in
+     - 1
+     - clk_core
+     - 1 when the program failed.
+
+Configuration (South)
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 14 52
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - cfg_awvalid, cfg_awready
+     - in, out
+     - 1, 1
+     - clk_cfg
+     - Write address handshake.
+   * - cfg_awaddr
+     - in
+     - 12
+     - clk_cfg
+     - Write byte address. Bits 1:0 are ignored.
+   * - cfg_wvalid, cfg_wready
+     - in, out
+     - 1, 1
+     - clk_cfg
+     - Write data handshake.
+   * - cfg_wdata, cfg_wstrb
+     - in
+     - 32, 4
+     - clk_cfg
+     - Write data and byte strobes.
+   * - cfg_bvalid, cfg_bready
+     - out, in
+     - 1, 1
+     - clk_cfg
+     - Write response handshake.
+   * - cfg_bresp
+     - out
+     - 2
+     - clk_cfg
+     - Always 0 (OKAY).
+   * - cfg_arvalid, cfg_arready
+     - in, out
+     - 1, 1
+     - clk_cfg
+     - Read address handshake.
+   * - cfg_araddr
+     - in
+     - 12
+     - clk_cfg
+     - Read byte address. Bits 1:0 are ignored.
+   * - cfg_rvalid, cfg_rready
+     - out, in
+     - 1, 1
+     - clk_cfg
+     - Read data handshake.
+   * - cfg_rdata
+     - out
+     - 32
+     - clk_cfg
+     - Read data.
+   * - cfg_rresp
+     - out
+     - 2
+     - clk_cfg
+     - Always 0 (OKAY).
+   * - cfg_irq
+     - out
+     - 1
+     - clk_cfg
+     - Level, high while irq_enable is set and the record queue is not empty.
+
+Test (South)
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 14 52
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - scan_en
+     - in
+     - 1
+     - shift clocks
+     - Shift enable of every scan flop.
+   * - test_mode
+     - in
+     - 1
+     - static
+     - Enables the clock gates and passes the raw reset ports through every
+       reset synchronizer.
+   * - scan_in
+     - in
+     - 8
+     - shift clocks
+     - Scan chain inputs.
+   * - scan_out
+     - out
+     - 8
+     - shift clocks
+     - Scan chain outputs. The chains are stitched after placement, so the RTL
+       drives 0.
+
+Port timing
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 16 16 16
+
+   * - Interface
+     - Edge
+     - Clock
+     - Input delay (ns)
+     - Output delay (ns)
+   * - ingest
+     - West
+     - clk_in
+     - 4.5
+     - 5.0
+   * - channel streams
+     - East
+     - clk_nand
+     - 4.5
+     - 5.5
+   * - die commands and status
+     - North
+     - clk_core
+     - 3.5
+     - 4.0
+   * - configuration
+     - South
+     - clk_cfg
+     - 7.0
+     - 7.8
+   * - test, in mode shift
+     - South
+     - 40 ns shift clocks
+     - 10
+     - 10
+
+Delays count from the mean clock arrival at the block's registers, with a
+minimum of 0 ns. Every input is driven by ``sg13g2_buf_2`` and every output is
+loaded with 20 fF. The configuration ports are timed on ``clk_cfg`` itself.
+
+
+Handshakes
+==========
+
+A transfer takes place at a rising edge of the port's clock at which valid and
+ready are both 1. A sender raises valid without waiting for ready, and then
+holds valid and its payload unchanged until the transfer. The block keeps this
+rule except when the logic behind the port enters reset, which can drop a valid
+without a transfer. A core reset can also drop ``chN_valid`` for a few cycles
+before the completion beats start. A data output has no meaning while its valid is 0, but
+``chN_last`` and ``chN_abort`` are 0 whenever ``chN_valid`` is 0.
+
+Ingest
+------
+
+``in_tready`` is 1 while the ingest FIFO has room and neither ``clk_in`` nor
+``clk_core`` is in reset or completing its flush. Every word taken is stored in
+order. The block takes one word per ``clk_in`` cycle until the FIFO is full,
+which happens when the fill has no free slot or no armed row.
+
+Channel streams
+---------------
+
+Every die page on a channel is 2,104 beats. Plane 0 comes first, then plane 1,
+and each plane is four codewords. A codeword is 256 data beats (word 0 bits
+63:32, word 0 bits 31:0, word 1 bits 63:32, and so on) followed by its seven
+parity beats, as given in the BCH section of the specification. ``chN_last`` is
+1 on beats 1,052 and 2,104 and 0 on every other beat. Words at or beyond a
+page's count are sent as zero, and their parity is computed with them.
+
+Die pages on a channel never overlap. The first beat of a die page follows the
+acceptance of its command on the North port, and no further command for a die
+on that channel is offered until the last beat of that die page has been taken.
+The stream carries no die number, so the channel controller pairs die pages
+with the accepted commands for its channel in order. A die page that ends with
+``chN_abort`` is the exception, because a core reset can cut a page after it
+was opened and before its command was accepted. Such a page carries 2,104
+beats, of which the beats after the cut are zero, and you must discard it
+whether or not its command was accepted.
+
+The block holds ``chN_valid`` while ``chN_ready`` is low, for any number of
+cycles. The channel sets only the drain rate, and with ``chN_ready`` held at 1 a
+plane page takes 1,052 cycles from its first beat to its last.
+
+Die commands and status
+-----------------------
+
+The block offers a command for die *d* only when all of the following hold at
+the edge where it raises ``seq_cmd_valid``:
+
+* ``seq_rb[d]`` is 1,
+* every earlier command to die *d* has had its status accepted,
+* die *d* has taken no other page of the same stripe,
+* die *d*'s channel has no die page in progress and is not in reset.
+
+Once ``seq_cmd_valid`` is 1 the command is held until ``seq_cmd_ready``, even if
+``seq_rb[d]`` falls in the meantime. Every command of a stripe carries the
+stripe's row, and each stripe after the first takes the previous row plus one.
+Among the dies that qualify, the block takes the lowest-numbered one, and the
+parity page of a stripe goes to one more die after its data pages.
+
+``seq_sts_ready`` is 1 whenever ``clk_core`` is out of reset. Each accepted
+command expects exactly one status. A status with ``seq_sts_fail`` at 1 sets the
+die's program-fail bit in the record. A status for a die with no command
+outstanding is accepted and ignored. ``seq_rb`` is sampled on ``clk_core``
+without a synchronizer, because the flash command sequencer shares the clock.
+The flash command sequencer returns exactly one status for every command it
+accepted, also when a core or ``clk_nand`` reset cut the data of that command.
+After a core reset, write START_ROW only once the flash command sequencer has
+reported the end of every program that was outstanding at the reset.
+
+AXI4-Lite
+---------
+
+The slave takes a write only when ``cfg_awvalid`` and ``cfg_wvalid`` are both 1,
+and then raises ``cfg_awready`` and ``cfg_wready`` together for one cycle. It
+holds one write and one read at a time. ``cfg_bvalid`` follows the write
+handshake and stays 1 until ``cfg_bready``, and no new write is taken before
+then. ``cfg_arready`` rises for one cycle after ``cfg_arvalid``, and
+``cfg_rvalid`` stays 1 until ``cfg_rready``. Both responses are always OKAY. A
+read returns the register's value at the edge of its address handshake.
+
+On CTRL and START_ROW only the bytes whose strobe is 1 are written. A write to
+START_ROW arms the row and a write to RECORD_POP pops a record whatever the
+strobes. Writes to read-only or unmapped addresses are ignored, and unmapped
+addresses read 0.
+
+
+Registers
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 8 62
+
+   * - Offset
+     - Name
+     - Access
+     - Contents
+   * - 0x000
+     - ID
+     - RO
+     - 0x46534131.
+   * - 0x004
+     - CTRL
+     - RW
+     - Bit 0 irq_enable, reset 0.
+   * - 0x008
+     - START_ROW
+     - RW
+     - Bits 23:0 start row, reset 0. A write arms the row for the next stripe.
+   * - 0x00C
+     - STATUS
+     - RO
+     - Bit 0 row_armed. Bits 10:8 records queued (0 to 4).
+   * - 0x010
+     - LAST_ROW
+     - RO
+     - Bits 23:0 row of the most recent stripe's first command. Bit 31 is 1
+       once such a row has been received since the last ``clk_cfg`` reset.
+   * - 0x020 to 0x03C
+     - RECORD0 to RECORD7
+     - RO
+     - Words 0 to 7 of the oldest record, or 0 while the queue is empty.
+   * - 0x040
+     - RECORD_POP
+     - WO
+     - Any write removes the oldest record. A write to an empty queue is
+       ignored.
+
+Bits not listed read 0. ``row_armed`` is 1 from a START_ROW write until the next
+reset of ``clk_core`` or ``clk_cfg``, except after a write made during a core
+reset, which does not arm. It stays 1 across stripes because each stripe after
+the first takes the previous row plus one. A new stripe starts only
+while the row is armed.
+
+Stripe-close record
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 74
+
+   * - Word
+     - Bits
+     - Field
+   * - 0
+     - 23:0
+     - Row of the stripe.
+   * - 0
+     - 26:24
+     - Number of data pages, 1 to 7.
+   * - 0
+     - 29:28
+     - Close reason, 0 for seven pages, 1 for a flush, 2 for an ingest reset.
+   * - 0
+     - 31
+     - 1, so a record is never 0.
+   * - 1
+     - 3i+2:3i
+     - Die of data page *i* (*i* = 0 to 6), 0 when the page does not exist.
+   * - 1
+     - 23:21
+     - Parity die.
+   * - 2
+     - 7:0
+     - Program failed, bit *d* for die *d*.
+   * - 2
+     - 15:8
+     - Drain failed (a ``clk_nand`` reset cut the die page), bit *d* for die
+       *d*.
+   * - 2
+     - 23:16
+     - Dies used by the stripe, parity die included, bit *d* for die *d*.
+   * - 3
+     - 15:0, 31:16
+     - Tags of data pages 0 and 1.
+   * - 4
+     - 15:0, 31:16
+     - Tags of data pages 2 and 3.
+   * - 5
+     - 15:0, 31:16
+     - Tags of data pages 4 and 5.
+   * - 6
+     - 15:0
+     - Tag of data page 6.
+   * - 7
+     - 15:0
+     - Stripe number since the last core reset, 0 for the first stripe.
+
+The tag of a data page is ``in_tuser`` of its first word, and the tag of a page
+that does not exist is 0. Every other bit is 0.
+
+
+Ports during reset
+==================
+
+No port accepts a transfer while the logic behind it is in reset. The table
+gives what each port shows while one reset is asserted and the others are not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Port
+     - rst_in_n low
+     - rst_core_n low
+     - rst_cfg_n low
+     - rst_nand_n low
+   * - in_tready
+     - 0
+     - 0
+     - runs, falls when the FIFO is full
+     - runs
+   * - chN_valid, chN_data, chN_last
+     - runs
+     - completion beats of an open die page, otherwise valid 0
+     - runs
+     - valid 0
+   * - chN_abort
+     - runs
+     - 1 on the completion's beat 2,104
+     - runs
+     - 0
+   * - seq_cmd_valid
+     - runs
+     - 0
+     - runs, no new stripe starts
+     - runs, a command is offered only for a page opened before the reset
+   * - seq_sts_ready
+     - 1
+     - 0
+     - 1
+     - 1
+   * - cfg_awready, cfg_wready, cfg_arready, cfg_bvalid, cfg_rvalid
+     - runs
+     - runs
+     - 0
+     - runs
+   * - cfg_irq
+     - runs
+     - runs, the queue is kept
+     - 0
+     - runs
+
+Each ready or valid that a reset holds at 0 stays at 0 in the first cycle after
+the reset port rises, and for at least the two cycles of the domain's reset
+synchronizer. A port behind an asynchronous FIFO (``in_tready``, ``chN_valid``)
+also waits for the FIFO's flush handshake, which takes a few cycles of both
+clocks. A transfer offered in the first cycle after a reset ends is therefore
+held by its sender and taken later, and is neither lost nor taken twice. The
+exact number of cycles is not part of this interface.
+
+After a core reset, ``in_tready`` can rise again before a row is armed. Words
+then wait in the FIFO and ``in_tready`` falls when it is full, until you write
+START_ROW.
+
+
+Where requests meet
+===================
+
+Parity drain against fill and write-back
+----------------------------------------
+
+The parity drain of a plane starts only when that plane's pipeline holds no
+word in P0 to P4, so the drain's port B read never meets a write-back on port
+A. A first data page writes a plane only after the stripe that last held it
+has issued its last parity read of that plane, so the fill never changes a
+parity word that is still to be read. A plane that a first page did not write
+is not read by that stripe's parity drain and stays with whichever stripe takes
+it next. Plane 0 of the next stripe can fill while plane 1 of the previous
+parity page drains. The parity drain keeps its own copy of the count of the
+previous stripe, so a short first page of the next stripe never changes which
+parity words of the previous stripe leave as zero.
+
+Fill read against write-back of one address
+-------------------------------------------
+
+Within a stripe each parity address is written once per die page and in order,
+and a following page reaches the same address at least 512 cycles later. A
+fill read therefore never meets a pending write to its own address, and the
+pipeline has no bypass.
+
+Fill against drain on a page-buffer slot
+----------------------------------------
+
+A slot belongs either to the fill or to one drain engine. A write and a read
+never address one slot in one cycle. The two drain engines use alternate core
+cycles and distinct slots, so they never meet on a macro or on the encoder.
+
+Record push against record read and pop
+---------------------------------------
+
+A read of a RECORD word returns the oldest record at the edge of its address
+handshake. A push never changes the oldest record unless the queue was empty,
+and then the read returns either 0 or the new record, depending on whether the
+push came before that edge. A pop and a push in the same cycle both take
+effect. A pop in the same cycle as a read of a RECORD word or of STATUS returns
+the value before the pop. Read all eight words of a record before you write
+RECORD_POP, and check bit 31 of word 0 to know that a record was there. Records
+enter the queue in stripe order. A push waits while the queue holds four
+records, and it is taken in the cycle after a pop at the earliest.
+
+Flush against ingest of the next stripe
+---------------------------------------
+
+The word after a word with ``in_tlast`` starts the next stripe. It is taken into
+the ingest FIFO like any other word, and the fill takes it once a slot is free,
+the plane's parity has been read out, a row is armed and a record context is
+free. The closing page and the parity page of the flushed stripe drain while
+the next stripe fills. The close reason is 1 whenever the closing page holds the
+``in_tlast`` word, also when it is the seventh page.
+
+A ``clk_in`` reset drops the words in the FIFO, including a word with
+``in_tlast`` that the fill has not yet taken. The stripe then closes with reason
+2. If the fill had already taken the ``in_tlast`` word, the stripe has closed
+with reason 1 and the reset closes nothing.
+
+Program status against core reset
+---------------------------------
+
+``seq_sts_ready`` is 0 during a core reset, so a status offered then is held by
+the flash command sequencer. After the reset the block has no command
+outstanding, and it accepts and ignores that status. Every status that
+arrives after the reset for a command accepted before it is ignored in the same
+way. Because you arm the row only after those programs have ended, no such
+status can be taken for a new command.
+
+Command and status for one die in one cycle
+-------------------------------------------
+
+The block offers a command to a die only after the status of its previous
+command has been accepted. A status accepted in the same cycle as a command to
+the same die therefore belongs to no outstanding command and is ignored.
+
+Command to a die that reports ready while it loads
+--------------------------------------------------
+
+A NAND die stays ready while its page data loads, so ``seq_rb[d]`` can be 1
+after its command has been accepted. The block treats die *d* as busy from the
+acceptance of its command until its status has been accepted, whatever
+``seq_rb[d]`` shows, and offers no second command to it in that time.
+
+START_ROW write against a stripe start
+--------------------------------------
+
+A START_ROW write reaches the core through a handshake. If it arrives in the
+cycle a stripe starts, that stripe takes the row armed before the write, and
+the next stripe takes the written row. Otherwise the next stripe to start takes
+the written row rather than the previous row plus one. A running stripe never
+changes its row. Which stripe is the first to take a written row is free from
+your side, and you can read it back from LAST_ROW or from the records.
+
+START_ROW write during a reset
+------------------------------
+
+A START_ROW write during a ``clk_core`` reset is stored in the register and
+answered OKAY, but it does not arm the row, and ``row_armed`` stays 0. Write
+START_ROW again after the reset has ended. During a ``clk_cfg`` reset the port
+takes no write.
+
+AXI write and read to one register in one cycle
+-----------------------------------------------
+
+A read and a write whose handshakes fall on the same edge and name the same
+register are both carried out. The read returns the value before the write.
+This holds for CTRL, START_ROW and RECORD_POP against the RECORD words.
+
+Page open against a clk_nand reset
+----------------------------------
+
+A page is opened on its channel before its command is offered. If the channel's
+``clk_nand`` logic enters reset before the open has completed, the open is
+abandoned, no command is offered, and the page waits for a die again once the
+reset has ended. If the open has completed, the command is offered or already
+accepted, and the drain job fails, which sets the die's drain-failed bit in the
+record. The record then still waits for that die's program status. While
+``rst_nand_n`` is low no page is opened on either channel.
+
+Page open against a core reset
+------------------------------
+
+After a core reset the ``clk_nand`` half of a channel completes any die page
+that was open, and a new page opens on that channel only after the
+completion's beat 2,104 has been taken.
+
+Record push against a reset
+---------------------------
+
+A record that the queue has taken is dropped by a ``clk_cfg`` reset and kept by a
+``clk_core`` reset. A record that the core has not yet handed over is kept by a
+``clk_cfg`` reset and pushed after it, and dropped by a ``clk_core`` reset. A
+record is never pushed twice and never appears without its stripe, and the
+interrupt follows the queue.
+
+Both clk_nand and clk_core in reset
+-----------------------------------
+
+A ``clk_nand`` reset stops a completion in progress, and the die page is left
+incomplete on the channel, as for any ``clk_nand`` reset.

@@ -1,0 +1,834 @@
+===========================
+Dalianite-FSA specification
+===========================
+
+Dalianite-FSA is the write path of a space-grade NAND flash recorder controller.
+It takes 64-bit payload words from the payload router, assembles them into
+two-plane die pages, keeps a running XOR parity page across each stripe of eight
+dies, and sends every page through a BCH encoder to one of two ONFI channel
+controllers. You configure it, and read a record of every closed stripe, over
+AXI4-Lite. The block is built flat (level ``fsa``) in IHP SG13G2 at 115 MHz, with
+eight SRAM macros and about 31,000 placed cells, and its clock tree follows a
+written skew schedule.
+
+The ports, registers and record words, and the outcome wherever two requests can
+meet, are given in the Dalianite-FSA interface specification. This document
+describes the function, the pipelines, the resets, the clocking and the
+floorplan.
+
+This document holds no measured result. Every figure marked *(estimate)* comes
+from the estimate made when the block was planned, and it is replaced by the
+synthesized and placed figure once that is recorded. Figures derived from the
+clock periods and the code are exact, but they have not yet been measured on
+the design.
+
+
+Data flow
+=========
+
+A stripe spans eight dies on two channels, and die *d* sits on channel *d* mod 2.
+Up to seven dies take data pages, and one further die takes the stripe's parity
+page. Each die page is a two-plane page of 2 x 4 KB, and a plane page is 512
+words of 64 bits. Word *k* of a die page (0 to 1,023) belongs to plane *k*\[9]
+at macro address *k*\[8:0]. Every die of a stripe is programmed at the same row.
+The first stripe takes the row that you write to START_ROW, and each later
+stripe takes the previous row plus one.
+
+Words arrive on ``clk_in`` as AXI4-Stream and cross to ``clk_core`` through a
+flop FIFO. The fill unit writes each word into a plane-page buffer and, in the
+same pass, XORs it into the parity page of its plane. The stripe sequencer gives
+every filled page a die, opens the page on the die's channel, issues the program
+command on the North port and starts the drain. The drain reads the page, plane
+0 first, through the BCH encoder into the output FIFO of the channel, which
+crosses to ``clk_nand``. When the stripe's closing page has been filled and both
+parity pipelines are empty, the parity page drains from the parity macros to its
+own die in the same way. Once every page of the stripe has drained and every
+program status has been accepted, the stripe-close record is pushed into the
+record queue, where you read it over AXI4-Lite.
+
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 52 16
+
+   * - Unit
+     - Clock
+     - Function
+     - Cells *(estimate)*
+   * - ingest
+     - clk_in, clk_core
+     - AXI4-Stream slave and an 81-bit x 16 asynchronous flop FIFO
+     - 2,600
+   * - fill
+     - clk_core
+     - word and plane counters, buffer write, parity feed, tag capture, flush
+     - 600
+   * - page_buffer
+     - clk_core
+     - four single-port macros forming two slots of two planes
+     - 300
+   * - parity (one per plane)
+     - clk_core
+     - two two-port macros and the five-cycle read-modify-write pipeline
+     - 2 x 1,200
+   * - drain
+     - clk_core
+     - two drain engines, page read, zero padding, transport to the encoder
+     - 500
+   * - bch_encoder
+     - clk_core
+     - W-bit parallel remainder update with one context for each channel
+     - 7,500
+   * - channel_out (one per channel)
+     - clk_core, clk_nand
+     - 64-to-32 serializer, parity append, 33-bit x 16 asynchronous FIFO,
+       die-page completion
+     - 2 x 1,700
+   * - stripe_seq
+     - clk_core
+     - slot ownership, die order, commands, status, row, record contexts
+     - 1,800
+   * - config
+     - clk_cfg
+     - AXI4-Lite registers, record queue, interrupt
+     - 2,300
+
+The units add up to about 21,000 synthesized cells *(estimate)*. Repair, clock,
+hold and tie cells add about a quarter, and the SRAM wrappers tie off about
+1,850 macro pins, so the block is expected at 27,000 to 29,000 placed cells
+*(estimate)* against the 31,000 of the requirements. The sizing parameter is the
+encoder width ``ENC_WIDTH`` (W). Only 32 and 64 divide both the 64-bit word and
+the 8,192-bit codeword. W is 64, and it changes to 32 only if the first placed
+count lies nearer 31,000 at 32. The placed count, tie cells included, is taken
+at the first synthesis and placement, and the planned size is corrected from it,
+never padded.
+
+Every SRAM, clock gate and synchronizer sits behind a wrapper module. The SRAM
+wrappers tie the BIST pins to 0, tie A_DLY and B_DLY to 1 as the macro datasheet
+asks, and hold the bit masks at all ones. Clock gates (``sg13g2_slgcp_1``) are
+used only on wide registers that load rarely, namely the configuration registers
+and the record store.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 8 18 30
+
+   * - Group
+     - Macro
+     - Count
+     - Size (um)
+     - Instances
+   * - page buffer
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 4
+     - 784.48 x 191.34
+     - ``u_page_buffer/u_slot{0,1}_plane{0,1}/u_macro``
+   * - parity
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 4
+     - 685.49 x 219.77
+     - ``u_parity{0,1}/u_low/u_macro`` (bits 31:0) and
+       ``u_parity{0,1}/u_high/u_macro`` (bits 63:32)
+
+The macros take 4 x 0.1501 + 4 x 0.1507 = 1.203 mm2. In the slow-corner timing
+model their clock-to-output is 6.31 to 6.73 ns (single-port) and 6.45 to 6.86 ns
+(two-port, both ports) against the 8.695 ns period. Address and data hold reach
+0.85 and 1.05 ns, and write and enable setup reaches 0.97 ns. At the fast corner
+the read takes 2.32 to 2.44 ns and data hold reaches 0.41 ns. Every signal pin
+lies on the bottom edge on Metal2, and the supply pins run upright on Metal4.
+
+Read data is valid after the edge that samples the read, and it is captured by a
+read-data register (P2 or D2) at the next edge. The macro holds its output until
+its next read. The two-port macro has no handling of a read and a write to one
+address in one cycle, so the pipelines below never let that happen.
+
+
+Pipelines
+=========
+
+Parity update
+-------------
+
+Each plane has its own parity pipeline, which takes one word per cycle and
+completes it in five cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Operation
+   * - P0
+     - Port register holds the address and the word from the fill.
+   * - P1
+     - The macro reads port B at the P0 address. A word of the stripe's first
+       data page skips the read.
+   * - P2
+     - Read-data register at the macro pins takes nothing but the macro output.
+   * - P3
+     - The XOR of P2 and the delayed word (or the word alone on the first data
+       page) goes into the write register.
+   * - P4
+     - The macro writes port A.
+
+Each address of a plane is written once per die page and in address order, so a
+read never meets a pending write to its own address. The parity drain of a
+plane starts only when that plane's pipeline holds no word in P0 to P4.
+
+The stage registers each load from the one before at every edge. Port B samples
+the address at the edge that leaves P0, P2 holds the macro output from the edge
+that leaves P1, and port A samples the write at the edge that leaves P4, five
+edges after the word entered P0. The drain's D0 holds its read address, and port
+B samples it at the edge that leaves D0. The parity drain loads address 0 of a
+plane into D0 only in a cycle in which P0 to P4 of that plane are all empty.
+
+A stripe takes a parity plane with the first word that its first data page
+writes into that plane, and gives it back when its parity drain has issued the
+last read of that plane. The fill keeps one free flag per plane. Only that first
+word waits for the plane's flag, and it clears the flag, so the later words of
+the page, which own the plane, never wait for it. The flag is set again by the
+drain's release. The parity drain always reads plane 0, and it reads plane 1
+only when the count exceeds 512. A plane that the first page never wrote is
+neither taken nor released, and the parity drain sends it as zero without
+reading it. A release therefore always belongs to the stripe that holds the
+plane, and a late release can never free a plane that a younger stripe has
+filled.
+
+Page drain
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Operation
+   * - D0
+     - Address register at the macro pins.
+   * - D1
+     - The macro reads.
+   * - D2
+     - Read-data register at the macro pins (shared with P2 on the parity
+       macros).
+   * - D3
+     - Transport register at the east end of the plane channel, holding the
+       word, its channel and its codeword flags.
+
+The drain has one engine for each channel. The engines take turns on alternate
+core cycles, and an engine issues a word on its own cycle only while it holds a
+credit. Each channel starts with eight credits and gets one back whenever its
+channel_out takes a word from its staging FIFO. An engine issues all 1,024 words
+of a die page and sends every word at or beyond the page's count as zero. It
+copies the count when the job starts and keeps that copy until the job ends.
+
+BCH encoder
+-----------
+
+The encoder input register E0 follows D3. In the cycle after a word enters E0,
+the context of its channel takes the remainder update, and the word moves on to
+the output register E1 towards channel_out. For a 64-bit word *d*, with d[63]
+the highest degree,
+
+.. math::
+
+   t = r[223{:}160] \oplus d, \qquad
+   r' = \{r[159{:}0], 64'b0\} \oplus \bigoplus_{i=0}^{63} t_i \,(x^{224+i} \;\mathrm{mod}\; g(x))
+
+and the old remainder counts as zero on the first word of a codeword. The update
+completes in one cycle. At W = 64 each remainder bit is an XOR of about 33
+inputs and each feedback bit fans out to about 112 of them, which is six XOR
+levels and three buffer levels, about 3.5 ns at the slow corner *(estimate)*
+against the 8.434 ns left by the setup uncertainty. The two contexts alternate
+every cycle at W = 64, so both channels drain at once. At W = 32 a word takes
+two cycles and the encoder serves one channel at a time.
+
+Each channel_out keeps a staging FIFO of eight words, splits each word into two
+32-bit beats (bits 63:32 first) and, after the last word of a codeword, sends
+the seven parity beats of that codeword. The beats cross to ``clk_nand`` through
+a 33-bit x 16 asynchronous FIFO (data and last).
+
+
+BCH code
+========
+
+Each plane page holds four 1 KB codewords of 128 words. The code is a binary BCH
+code with t = 16 over GF(2^14), shortened to 8,192 data bits and 224 parity
+bits. The field is built on the primitive polynomial
+
+   p(x) = x^14 + x^5 + x^3 + x + 1 (0x402B).
+
+The generator polynomial is the least common multiple of the minimal polynomials
+of alpha, alpha^3, ..., alpha^31. It has degree 224, and with bit 224 as the
+coefficient of x^224 it reads
+
+   g = 225'h1_22f1755614a4c377fc816ca00bd3e8f407385c3f4ddef681c94db411.
+
+The code is systematic, and the parity is r(x) = m(x) x^224 mod g(x). In the
+message polynomial the first bit sent has the highest degree. Each 64-bit word
+leaves as two beats, bits 63:32 first, and within a beat bit 31 precedes bit 30,
+so bit 63 of a codeword's first word is the coefficient of x^(8191+224). The
+parity r[223:0] follows the codeword's 256 data beats as seven beats, r[223:192]
+first and r[31:0] last. A plane page is therefore 4 x (256 + 7) = 1,052 beats,
+and a die page 2,104.
+
+The following codewords give the parity beats in the order sent and can be used
+to check an encoder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Codeword
+     - Parity beats, first to last
+   * - bit 0 of word 127 set, all else 0
+     - 22f17556 14a4c377 fc816ca0 0bd3e8f4 07385c3f 4ddef681 c94db411
+   * - bit 63 of word 0 set, all else 0
+     - b30c0dc2 82fe10d1 7ea29803 504ffb5c d9090f9c bec47dcc b2c132b9
+   * - every word 0xFFFFFFFFFFFFFFFF
+     - c3a725b1 0f37a1b3 00bc3462 66c40a3b 6ce63efd efcdfb08 64454f21
+   * - word *i* equal to *i* (0 to 127)
+     - 6385c403 a7282115 70ede240 33062e4e 6209dd1f cd56ec5c cfe6ad5c
+
+
+Slots and dies
+==============
+
+The four page-buffer macros form two slots, and each slot holds one die page in
+its plane 0 and plane 1 macros. A slot moves from free to filling, full,
+draining and back to free. The fill takes the lowest-numbered free slot when a
+page starts, and it keeps one word per cycle across a page boundary whenever the
+other slot is free. The fill and the drain never address one slot in the same
+cycle, because the stripe sequencer gives each slot to one of them at a time.
+
+A die is busy while ``seq_rb`` shows it busy, and also from the acceptance of a
+program command to it until its program status has been accepted, whatever
+``seq_rb`` shows. A NAND die stays ready while its page data loads, so the ready
+line alone would let a second command reach a die that is still loading. A die
+that has taken a page of the current stripe is not used again in that stripe.
+
+For every filled data page, and for the parity page, the sequencer picks the
+lowest-numbered die that is not busy, not yet used in the stripe, and whose
+channel has a drain engine with neither a job nor a queued job and is not in
+reset. An engine is idle as soon as it has issued its last word, while the
+channel may still be loading the die, which is why the busy rule above does not
+rely on the engine. The sequencer then opens the die page on that channel,
+issues the program command (die and row) until it is accepted, and starts the
+drain job. The page is opened before the command so that the channel's
+``clk_nand`` half already tracks the die page if a core reset follows.
+
+Pages get their dies in strict order. The data pages of a stripe go in fill
+order, then its parity page, and a page of a younger stripe gets a die only
+after the older stripe's parity page has been given its die. The parity
+page goes to the die picked after the closing page, so a stripe of *n* data
+pages uses *n* + 1 dies.
+
+
+Flush and partial stripes
+=========================
+
+A stripe closes after its seventh data page. A word with ``in_tlast`` set closes
+it after the page that holds that word, and a reset of ``clk_in`` alone closes it
+with the page in progress. The close reason is 1 (flush) whenever the closing
+page holds a word with ``in_tlast``, 2 when the ingest reset closed it, and 0
+otherwise.
+
+A closing page shorter than 1,024 words is completed with zero words by the
+drain, which are never written to the buffers. Zero words leave the parity
+unchanged, so the parity of the written words is correct for the padded page.
+
+Only the stripe's first data page initializes the parity macros (P1 skips the
+read), so addresses that the first page did not write still hold an older
+stripe's parity, or unknown values after power-up. The fill therefore records
+how many words the first page wrote (1,024 when it was full), and the parity
+drain takes that count as its job count. Every parity word at or beyond the
+count leaves as zero. Because the drain engine copies the count when the parity
+job starts, the next stripe can fill plane 0 of the parity macros, and record a
+new count, while plane 1 of the previous parity page is still draining.
+
+The next stripe starts with the first word after the closing page. The fill
+takes it only when a slot is free, its parity plane is free, a row is armed and
+one of the two record contexts is free. Until then the word waits
+in the ingest FIFO, and ``in_tready`` falls when the FIFO is full.
+
+
+Stripe-close record
+===================
+
+The stripe sequencer keeps two record contexts, so one stripe can close while
+the next one runs. A record holds the row, the number of data pages and the
+close reason, the die of every data page in the order used, the parity die, the
+first block tag (``in_tuser`` of the first word) of every data page, the program
+status and drain status of every die, and the stripe number since the last core
+reset. The word layout is given in the interface specification.
+
+A record is pushed when all pages of its stripe have drained and all its program
+statuses have been accepted. A push is held until the record queue in
+``clk_cfg`` takes it, and the queue holds four records. Records enter the queue
+in stripe order, so a younger stripe that finishes first waits for the older
+one. While the queue is full, pushes wait, and once both contexts are taken no
+new stripe starts, so a full queue finally stops ingest.
+
+
+Resets
+======
+
+Each clock has its own active-low reset (``rst_core_n``, ``rst_cfg_n``,
+``rst_in_n``, ``rst_nand_n``), asserted asynchronously and released through a
+two-flop synchronizer in its own domain. No port accepts a transfer while the
+logic behind it is in reset. The effect of a reset of one domain alone is given
+below, and the port values during each reset are listed in the interface
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Reset
+     - Effect
+     - Records dropped
+   * - rst_in_n
+     - Drops the words in the ingest FIFO. The current stripe closes with the
+       page in progress (reason 2), or with no new page if that page had no
+       word yet. The rest of the block keeps running.
+     - None. The closed stripe gets its record.
+   * - rst_core_n
+     - Clears the stripe state, the slots, the record contexts, the
+       outstanding commands and the row, which stays disarmed until you write
+       START_ROW again. Both parity planes become free. Holds ``in_tready``,
+       ``seq_cmd_valid`` and ``seq_sts_ready`` low. Each channel with an open
+       die page completes it to 2,104 beats.
+     - The running stripe and every closed stripe whose record the queue had
+       not yet taken. Records already in the queue are kept.
+   * - rst_cfg_n
+     - Returns the registers and the record queue to their reset values and
+       disarms the row. The running stripe finishes with the row it latched,
+       and no new stripe starts until you write START_ROW again.
+     - Every record in the queue. A record that the core had not yet handed
+       over is pushed after the reset ends.
+   * - rst_nand_n
+     - Drops both channel FIFOs. Each drain job in progress, and each job
+       handed to an engine while its channel is in reset, ends as a drain
+       failure of its die. A failed job frees its slot, and a failed parity job
+       releases every plane that holds data and that it had not yet read. A
+       page whose open had not completed waits for a die again. After the
+       reset ends, later pages drain normally.
+     - None. The failure is reported in the record.
+
+A core reset disarms the row because the stripe count restarts, and a new stripe
+from the START_ROW value would program rows that already hold recorded data. A
+NAND page cannot be programmed again without an erase. The row of the most
+recent stripe's first command stays readable in LAST_ROW across a core reset, so
+you can arm the next free row.
+
+A core reset also clears the record of which dies have a command outstanding,
+while a die that took a command before the reset may still be loading or
+programming. The flash command sequencer is not reset with the core, and it
+returns exactly one status for every command that it accepted, also when a core
+or ``clk_nand`` reset cut the data of that command. After the core reset the
+block accepts and ignores each status for a die with no command outstanding.
+The row rule is the hold-off. You write START_ROW after a core reset only once
+the flash command sequencer has reported the end of every program that was
+outstanding at the reset, so no die still loading or programming gets a new
+command, and no late status is taken for a new one.
+
+The ``clk_nand`` half of each channel_out is outside ``rst_core_n``. It tracks
+every die page from the moment the page is opened, before its command is
+issued. When it sees the core side in reset with a die page open, it sends the
+remaining beats of that die page as zero words, with ``chN_last`` on beats 1,052
+and 2,104 and ``chN_abort`` on beat 2,104. Beats that were still in the FIFO when
+the reset came are among the zero beats. A cut at any point of the die page,
+including between its two planes and before its first beat, therefore leaves the
+channel aligned on a die-page boundary.
+
+Crossings
+---------
+
+The three asynchronous FIFOs use a flush handshake, so no flop of one side is
+ever reset by the other side's reset. Each side has an idle flag and an
+acknowledge flag, both reset by its own reset and read by the other side
+through two-flop synchronizers. A side in reset (idle low) asks for a flush. The
+other side then blocks, clears its pointers synchronously in its own clock and
+acknowledges, and the side in reset clears its own pointers once it sees the
+acknowledge. The pointers have no asynchronous reset. A blocked side neither
+writes nor reads and shows its valid and ready outputs low, and a port behind a
+FIFO becomes ready only when the flush has completed on both sides. Both sides
+start cleared and idle after power-up, with the clocks running during reset.
+
+Every event between ``clk_cfg`` and ``clk_core`` is a request held until it is
+acknowledged, and both ends of each are reset by either domain's reset
+(``rst_core_n`` and ``rst_cfg_n`` combined and synchronized into each clock). A
+reset of either side therefore never creates a phantom record or interrupt, and
+it drops only the records given in the table above. The events are the
+START_ROW arm, the LAST_ROW update and the record push.
+
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 14 50
+
+   * - Clock
+     - Source
+     - Period
+     - Relation
+   * - clk_core
+     - chip divider
+     - 8.695 ns
+     - main clock
+   * - clk_cfg
+     - chip divider
+     - 17.39 ns
+     - synchronous 1:2 with clk_core, rising edges aligned
+   * - clk_in
+     - payload router
+     - 10.0 ns
+     - asynchronous
+   * - clk_nand
+     - channel controllers
+     - 10.0 ns
+     - asynchronous
+
+Paths between ``clk_cfg`` and ``clk_core`` are timed as synchronous paths of one
+core period. A ``clk_cfg`` pulse lasts two core cycles and a one-cycle core pulse
+can fall between ``clk_cfg`` edges, so every event between the two is a request
+level held until acknowledged. The other crossings are the three asynchronous
+FIFOs and two-flop synchronizers for single bits.
+
+In mode ``func`` all four clocks run at these periods with ``scan_en`` and
+``test_mode`` at 0. In mode ``shift`` every clock port is driven at 40 ns
+(25 MHz) with ``scan_en`` and ``test_mode`` at 1. Setup uncertainty is 3% of each
+period (0.261 ns on ``clk_core``) and hold uncertainty is 50 ps in both modes.
+
+Every register is a scan flop (``sg13g2_sdfrbp_1``), and chains never mix clock
+domains. Eight chains are planned, four on ``clk_core`` and one on each other
+clock, balanced in length and stitched after placement. Clock gates take their
+test enable from ``test_mode``. In ``test_mode`` every reset synchronizer and
+every FIFO reset combiner passes its raw reset port, so that shifting a chain
+never resets a register. Macro outputs are captured by scan flops, and the
+macros are not in a chain.
+
+
+Clock schedule
+==============
+
+The flash command sequencer shares ``clk_core`` at 2.35 ns, so every
+``clk_core`` sink, macro clock pins included, must see an insertion delay of 2.0
+to 2.7 ns at the slow corner with OCV. With 5% early and late derates a sink's
+nominal latency must lie between 2.0 / 0.95 = 2.105 ns and 2.7 / 1.05 =
+2.571 ns. This is tighter than the 0.6 ns of skew allowed among unscheduled
+sinks, which are centred on 2.35 ns. The first schedule is the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 14 46
+
+   * - Sinks
+     - Offset
+     - Nominal latency
+     - Reason
+   * - every macro clock pin
+     - -0.12 ns
+     - 2.23 ns
+     - Launches the 6.86 ns read early and cuts the hold needed at the macro
+       inputs.
+   * - parity P2 and drain D2 read-data registers
+     - +0.10 ns
+     - 2.45 ns
+     - Captures the macro output late.
+   * - all other clk_core registers
+     - 0
+     - 2.35 ns
+     -
+
+Each offset must be realized within 0.15 ns, but the window is the tighter
+limit. A macro pin may come in at most 0.125 ns early (2.23 - 2.105) and a
+read-data register at most 0.121 ns late (2.571 - 2.45), so the schedule is
+realized within about 0.12 ns in practice. Unscheduled sinks may spread from
+0.245 ns below to 0.221 ns above 2.35 ns. ``clk_cfg`` is balanced to the mean of
+``clk_core`` within 0.3 ns because its paths to ``clk_core`` are synchronous.
+Every offset costs hold buffers, which must stay under 10% of the standard-cell
+area.
+
+The worst parity read runs from a two-port macro clock pin to P2 in one period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Term
+     - No offsets (ns)
+     - First schedule (ns)
+   * - period
+     - 8.695
+     - 8.695
+   * - setup uncertainty
+     - -0.261
+     - -0.261
+   * - P2 clock, early derate (2.35 or 2.45 x 0.95)
+     - +2.233
+     - +2.328
+   * - macro clock, late derate (2.35 or 2.23 x 1.05)
+     - -2.468
+     - -2.342
+   * - clock-to-output, late derate (6.86 x 1.05)
+     - -7.203
+     - -7.203
+   * - left for the pin route, output slew and P2 setup
+     - 0.996
+     - 1.217
+
+Common-path pessimism removal gives back part of the clock terms. The read is
+expected to keep about 0.12 ns of slack without offsets once route, slew and
+setup are counted *(estimate)*, so the 0.22 ns of the schedule is the main
+margin of this path. The page-buffer read to D2 has 0.136 ns more, because the
+single-port read ends at 6.73 ns. At the macro inputs the schedule lowers the
+clock skew that hold must cover from 0.235 ns to 0.109 ns (derated), which saves
+about 0.13 ns of hold buffering on each of the 0.85 to 1.05 ns holds.
+
+
+Floorplan
+=========
+
+The outline is 3:2 and starts at 53% utilization, macros included. With 0.56 mm2
+of synthesized cells *(estimate)* and 1.203 mm2 of macros, the core is
+(1.203 + 0.56) / 0.53 = 3.33 mm2, or 2,235 x 1,490 um. The outline is fixed from
+the synthesized area at RTL freeze. Outside the macros, the standard cells then
+fill about 26% of the core.
+
+.. code-block:: text
+
+   North: stripe_seq pins over the east column
+   +--------+--------------------------------------------+------------+
+   |        | PB slot0 plane0 (R0)  | PB slot1 plane0 (R0) |            |
+   | ingest |   plane 0 channel: fill, parity, drain       | stripe_seq |
+   | FIFO   | PAR p0 31:0 (MX) | PAR p0 63:32 (MX) |  bch_encoder      |
+   | fill   | PAR p1 31:0 (R0) | PAR p1 63:32 (R0) |  between the      |
+   |        | config | plane 1 channel                      | channels   |
+   |        | PB slot0 plane1 (MX)  | PB slot1 plane1 (MX) | chan_out   |
+   +--------+--------------------------------------------+------------+
+   South: AXI4-Lite and scan pins, west part       East: channel pins
+
+The page buffers sit in rows flush with the top and bottom edges, with their pins
+facing inward. The parity macros sit back to back across the middle, with their
+pins facing the page buffers of their own plane. Each plane channel is the band
+between a page-buffer row and a parity row, (1,490 - 2 x 191.34 - 2 x 219.77) / 2
+= 334 um before halos, and it holds everything that touches one plane, which is
+the fill write, the parity pipeline and the drain read. Read-data registers are
+placed along each macro's pin edge.
+
+The west column (about 290 um) holds the ingest FIFO and the fill control next to
+the West pins. The east column (about 335 um) and the band east of the parity
+rows hold the encoder between the two channel mouths, then the serializers and
+channel FIFOs next to the East pins. The middle band is 2,235 - 290 - 335 =
+1,610 um wide, which takes the two page buffers of a row (1,569 um) with 41 um
+for halos and leaves 239 um east of the parity rows (1,371 um). The stripe
+sequencer sits in the north-east corner under the North pins, and the
+configuration block at the west end of the plane 1 channel over the South pins.
+Metal1 to Metal4 are blocked over the macros, so density is checked per region
+after the first global placement.
+
+The power grid uses Metal1 rails, Metal5 straps running east-west across the
+core and over the macros' Metal4 supply pins, and TopMetal1 straps running
+north-south. The block's supply pins are on TopMetal1, and static IR drop, within
+3% per rail, is judged from the feed points where the chip's TopMetal2 straps
+cross them. Signals route on Metal1 to Metal5.
+
+
+Throughput
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Value
+   * - fill of a plane page
+     - 512 core cycles, 4.45 us (920 MB/s)
+   * - ingest port
+     - 8 B x 100 MHz = 800 MB/s
+   * - drain of a plane page on a channel
+     - 1,052 channel cycles, 10.52 us
+   * - page data per channel
+     - 4,096 B / 10.52 us = 389 MB/s
+   * - encoder supply per channel at W = 64
+     - 8 B / (2 x 8.695 ns) = 460 MB/s
+   * - page data on both channels
+     - 779 MB/s
+   * - payload of full stripes (7 of 8 pages)
+     - 681 MB/s, before die program time
+
+The encoder offers each channel one word every two core cycles, which is 115
+million beats per second against the 100 million that a channel takes, so the
+channels set the rate and the block is channel-bound. A die page fills in 8.9 us
+and drains in 21.04 us, so in steady traffic both slots are full and
+``in_tready`` paces the router. A word takes about six core cycles from D0 to
+the staging FIFO, which is three of its channel's issue slots, so eight credits
+keep the staging FIFO from running dry while the channel takes one word every
+two ``clk_nand`` cycles.
+
+The testbench measures two figures. The workload run reports ``FIGURE
+drain_cycles``, the most ``clk_nand`` cycles that a plane page takes on a channel
+from its first beat to its last with ``chN_ready`` held high, which must not
+exceed 1,052. A run that starts with both slots free and ``clk_in`` at 5 ns
+reports ``FIGURE fill_cycles`` = 512 x (t2047 - t32) / (2,015 x 8.695 ns), where
+tN is the ingest handshake of word N. It counts only handshakes made while the
+ingest FIFO is full, within the 2,048 words that two free slots allow, and it
+must not exceed 512.
+
+
+Protocol models
+===============
+
+The stripe sequencer's slot and die protocol, and the parity pipeline with the
+parity drain, are model-checked in Murphi (``make model``, rumur with its C
+compiled at -O2 -mcx16) before the sequencer's RTL is written. Each model checks
+ownership, data, order and deadlock, and every counterexample below becomes a case of
+the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 14 26
+
+   * - Model
+     - Size
+     - States
+     - Result
+   * - stripe.m
+     - 2 slots, 2 channels, 4 dies, 2 data pages and a parity page, 2 planes,
+       2 record contexts, 2 rows, with flush, core reset and channel reset
+     - 27,323,296
+     - no error and no deadlock, 47 s
+   * - parity_pipe.m
+     - plane 1, 4 addresses, 2-bit data, 2 data pages, flush, P0 to P4 and the
+       drain read path, one rule per core cycle
+     - 5,363,596
+     - no error, liveness holds, 185 to 203 s
+
+Both models run in ``make model`` in 4 min 52 s on 15 threads, under the five
+minutes allowed. The stripe model takes one fill step per plane (512 words), so
+a page count is either one plane or two. It tracks parity contents as the set of
+pages folded into each plane. Pulses between the fill, the drain and the stripe
+sequencer are taken in the cycle they are raised, and ``seq_cmd``, ``seq_sts``,
+the job handshake and the record push are held handshakes whose receiver checks
+that it expects them. Resets may occur until a final rule stops them, after
+which a state with no enabled rule is a deadlock.
+
+The parity pipeline model runs one rule per core cycle, with the fill's word and
+the drain's progress as inputs, and follows the stage timing given under Parity
+update. It models plane 1, where a first page can leave the plane empty, fill
+it in part or fill it whole. It checks that no read meets a pending or
+same-edge write to its address, that the fill and the drain never use port B
+in one cycle, and that every parity word sent is the XOR of the stripe's words
+at that address, or zero where the stripe wrote none. Its clock rule is always
+enabled, so freedom from deadlock is checked as a liveness property instead
+(from every state, a state with the fill idle, the job done and P0 to P4 empty
+can be reached).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Counterexample
+     - Rule that the specification takes from it
+     - Testbench run
+   * - With parity planes freed at the close and released for every plane, a
+       stripe with a first page of 512 words or fewer releases plane 1 late,
+       after a younger stripe has filled it, and a third stripe then overwrites
+       parity that was never read.
+     - A plane is taken by the first word that a first page writes into it and
+       released only by a drain that read it.
+     - short_stripes
+   * - A parity drain that uses the live first-page count sends the older
+       stripe's plane 1 as zeros once a one-word stripe has recorded a count
+       of 1.
+     - The parity drain copies the count when its job starts.
+     - short_stripes
+   * - With the die choice by ``seq_rb`` alone, a die still loading the
+       previous stripe's parity page gets the next stripe's command.
+     - A die is busy from the acceptance of its command until its status has
+       been accepted.
+     - dies_busy
+   * - After a core reset the outstanding commands are forgotten, so a die
+       still loading gets a new command and its late status is taken for the
+       new one.
+     - You write START_ROW after a core reset only once every program that
+       was outstanding at the reset has ended, and late statuses are ignored.
+     - reset_core
+   * - A parity job cut by a channel reset releases no plane, and the fill
+       waits for it forever.
+     - A failed parity job releases every plane that holds data and that it
+       had not read.
+     - reset_nand
+   * - With the first-page rule read as every first-page word waiting for the
+       plane's flag, the fill waits on word 1 for the flag that word 0 cleared.
+     - Only the first word of a plane in a first page waits for the flag.
+     - short_stripes
+   * - A parity drain that starts while P0 to P4 still hold the plane's last
+       word reads address 0 before its write lands (513 words, flush on word
+       512, parity die ready on an idle channel).
+     - The parity drain starts a plane only with P0 to P4 empty.
+     - parity_interlock
+   * - A first page that ignores the plane's flag writes plane 1 while the
+       previous parity job still has plane 1 to read.
+     - A first page takes a plane only when it is free.
+     - short_stripes
+
+The stripe model leaves out the word-level timing within a plane, the BCH
+encoder and the credit flow, because an engine sends a plane in one step. It
+leaves out the page open handshake and the die-page tracking of the ``clk_nand``
+half, so the completion after a core reset is not modelled. It has no ingest
+reset, no ``clk_cfg`` reset, no record contents beyond row and order, no
+program failure and no external busy on ``seq_rb``. With two data pages, four
+dies and two rows it cannot show faults that need a longer stripe. A job handed
+to an engine whose channel is in reset fails at once, and the flash side's view
+of such a command is only the rule that every accepted command gets one status.
+The hold-off after a core reset is a rule that ends only when every die is
+ready and no status is pending, which stands for your wait before START_ROW.
+
+The parity pipeline model leaves out plane 0, whose words and drain pass are
+time only, so the case where plane 0's pipeline meets its drain (R2 itself) is
+covered by the testbench alone. It models 4 addresses instead of 512, which is
+faithful only because pages of one stripe reach an address again after two
+plane segments, longer than the five-cycle pipeline. It has 2-bit data, treats
+the two 32-bit macros of a plane as one, and leaves out D2, D3, the credits, the
+second channel's engine, core and channel resets within the pipeline, and a
+third queued parity job.
+
+Open points
+===========
+
+The following points are not settled by this specification or its models.
+
+* The hold-off after a core reset rests on your software, which must learn
+  from the flash command sequencer that every outstanding program has ended
+  before it writes START_ROW. The block does not check this.
+* The events between ``clk_cfg`` and ``clk_core`` are reset by both resets
+  combined, and that reset is asserted asynchronously in each clock. A reset of
+  one domain can therefore change a flop that the other, running domain samples
+  in the same cycle, which is the hazard that the FIFO flush handshake removes
+  from the asynchronous crossings. The flops that one of these domains samples
+  from the other should either be read through a two-flop synchronizer or be
+  cleared synchronously, and this is still to be decided.
+* After a reset of ``clk_cfg`` alone, LAST_ROW reads as not valid until the next
+  stripe's first command, and the queued records are gone. You then take the
+  last row from your own copy of the records before you write START_ROW.
+* A START_ROW write during a core reset is answered but does not arm the row,
+  and ``row_armed`` shows this. The write is taken by the configuration port
+  while the logic that it arms is in reset.
+* A die page that ends with ``chN_abort`` may have had no command accepted, and
+  the channel controller must discard it either way.
+* The page open handshake, the completion after a core reset, the ingest reset
+  and the ``clk_cfg`` reset are outside the stripe model and are covered by the
+  testbench alone.
+* The outline, the cell counts and every figure marked as an estimate are
+  replaced by the synthesized and placed figures at RTL freeze.
