@@ -49,7 +49,7 @@
       "+test=r1_flush",
       "+test=r2_short",
       "+test=r3_records",
-      "+test=stress +seed=3",
+      "+test=stress +seed=10",
       "+test=loading_die"
     ]
   },

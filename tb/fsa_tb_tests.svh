@@ -1,0 +1,426 @@
+// Dalianite-FSA testbench runs
+
+  // sustained workload with ready held high
+  task automatic test_workload();
+    start_run(24'd1000);
+
+    // check register decoding
+    axi_write(REG_ID, 32'hFFFF_FFFF);
+    expect_register(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a write");
+    axi_write(12'h100, 32'h1234_5678);
+    expect_register(12'h100, 32'hFFFF_FFFF, 32'd0, "unmapped address 0x100");
+    expect_register(REG_CTRL, 32'hFFFF_FFFF, 32'd1, "CTRL");
+    axi_write(REG_CTRL, 32'd0, 1'b0, 4'b0000);
+    expect_register(REG_CTRL, 32'hFFFF_FFFF, 32'd1, "CTRL after a write with no strobe");
+    axi_write(REG_START_ROW, 32'h0012_3456);
+    axi_write(REG_START_ROW, 32'h0000_03E8, 1'b0, 4'b0011);
+    expect_register(REG_START_ROW, 32'hFFFF_FFFF, 32'h0012_03E8, "START_ROW after a write of its low bytes");
+    axi_write(REG_START_ROW, 32'd1000, 1'b0, 4'b0100);
+    expect_register(REG_START_ROW, 32'hFFFF_FFFF, 32'h0000_03E8, "START_ROW");
+    expect_register(REG_LAST_ROW, 32'h8000_0000, 32'd0, "LAST_ROW before any stripe");
+
+    // run two full stripes
+    send_words(DATA_PAGES * PAGE_WORDS, 1'b0);
+    send_words(DATA_PAGES * PAGE_WORDS, 1'b0);
+    end_run(600.0);
+    expect_register(REG_LAST_ROW, 32'h80FF_FFFF, 32'h8000_0000 | 32'(last_row), "LAST_ROW");
+    $display("FIGURE drain_cycles %0d", drain_cycles_max);
+  endtask
+
+  // fill rate with both slots free and a fast ingest clock
+  task automatic test_fill_rate();
+    int first;
+    real figure;
+    start_run(24'd2000);
+    fill_measure = 1'b1;
+    send_words(DATA_PAGES * PAGE_WORDS, 1'b0);
+    wait_handshakes(2048, 200.0);
+    fill_measure = 1'b0;
+
+    // The FIFO counts as full from the first clk_in edge that sees in_tvalid
+    // high and in_tready low. The writer then outpaces the core, so it stays
+    // full, which the monitor checks as one low in_tready in every eight words.
+    first = (fill_first_full > 32) ? fill_first_full : 32;
+    if (fill_first_full < 0)
+      error("ingest FIFO never filled, fill rate not measured");
+    if (fill_saturation_broken)
+      error("ingest FIFO ran below full before word 2047, fill rate not measured");
+    figure = 512.0 * (fill_time[2047] - fill_time[first]) / (real'(2047 - first) * core_period);
+    $display("fill rate: FIFO full from word %0d, t%0d = %0.3f ns, t2047 = %0.3f ns", fill_first_full, first,
+             fill_time[first], fill_time[2047]);
+    end_run(300.0);
+    $display("FIGURE fill_cycles %0d", int'(figure + 0.5));
+  endtask
+
+  // clk_in reset alone in the middle of the fourth page, then with the open page all in the FIFO
+  task automatic test_reset_in();
+    start_run(24'd3000);
+    send_words(DATA_PAGES * PAGE_WORDS, 1'b0);
+    wait_handshakes(3 * PAGE_WORDS + 500, 200.0);
+    ingest_reset(300.0);
+
+    // offer the next stripe in the first cycle after the reset
+    send_words(2 * PAGE_WORDS + 200, 1'b1);
+    ingest_enable = 1'b1;
+    offer_now();
+    wait_traffic_done(300.0);
+
+    // stall both slots so that the third page waits in the FIFO, then reset:
+    // the stripe closes with its two pages and no new one
+    ready_hold[0] = 1'b1;
+    ready_hold[1] = 1'b1;
+    send_words(3 * PAGE_WORDS, 1'b0);
+    wait_handshakes(handshakes + 2 * PAGE_WORDS + 1, 100.0);
+    wait_us(3.0);
+    if (in_tready !== 1'b0)
+      error("in_tready high with both slots held and the FIFO full");
+    ingest_reset(300.0, 1'b1);
+    ready_hold[0] = 1'b0;
+    ready_hold[1] = 1'b0;
+    send_words(100, 1'b1);
+    ingest_enable = 1'b1;
+    offer_now();
+    end_run(500.0);
+    if (stripe_count != 4 || stripe_reason[0] != 2 || stripe_reason[2] != 2 || stripe_data_pages[2] != 2)
+      error("a stripe open at an ingest reset did not close as aborted");
+  endtask
+
+  // clk_nand reset alone while both channels drain, at beat 600 or later on channel 0
+  task automatic test_reset_nand();
+    start_run(24'd4000);
+    send_words(DATA_PAGES * PAGE_WORDS, 1'b0);
+    send_words(PAGE_WORDS + 300, 1'b1);
+    wait_commands(3, 200.0);
+    while (!(channel_page[0] >= 0 && channel_page[1] >= 0 && channel_beat[0] >= 600))
+      @(posedge clk_nand);
+    nand_reset(300.0);
+
+    // reset again while a command is offered and held: its page must fail
+    wait_commands(5, 200.0);
+    command_hold = 1'b1;
+    while (!command_pending)
+      @(posedge clk_core);
+    wait_us(0.5);
+    nand_reset(300.0);
+    wait_us(0.5);
+    command_hold = 1'b0;
+    end_run(600.0);
+  endtask
+
+  // clk_cfg reset alone while a stripe fills
+  task automatic test_reset_cfg();
+    logic [31:0] data;
+    start_run(24'd5000);
+    send_words(DATA_PAGES * PAGE_WORDS, 1'b0);
+    send_words(PAGE_WORDS + 476, 1'b1);
+    wait_handshakes(2 * PAGE_WORDS + 500, 200.0);
+    cfg_reset(300.0);
+
+    // read in the first cycle after the reset
+    axi_read(REG_ID, data, 1'b1);
+    if (data !== ID_VALUE)
+      error($sformatf("ID read right after the configuration reset gave %08h", data));
+    expect_register(REG_CTRL, 32'hFFFF_FFFF, 32'd0, "CTRL after the configuration reset");
+    expect_register(REG_STATUS, 32'h0000_0701, 32'd0, "STATUS after the configuration reset");
+    expect_register(REG_LAST_ROW, 32'hFFFF_FFFF, 32'd0, "LAST_ROW after the configuration reset");
+    axi_write(REG_CTRL, 32'd1);
+    collector_enable = 1'b1;
+
+    // the running stripe finishes, the next one waits for a new START_ROW
+    wait_handshakes(DATA_PAGES * PAGE_WORDS + 1, 300.0);
+    wait_us(20.0);
+    if (stripe_count < 2)
+      error("second stripe not offered");
+    expect_register(REG_STATUS, 32'h0000_0001, 32'd0, "STATUS.row_armed after the configuration reset");
+    axi_write(REG_START_ROW, 32'd5100);
+    end_run(500.0);
+    expect_register(REG_LAST_ROW, 32'h80FF_FFFF, 32'h8000_0000 | 32'd5100, "LAST_ROW");
+  endtask
+
+  // clk_core reset alone at beat 600, with a program status waiting
+  task automatic test_reset_core();
+    int cut_beat;
+    int commands_before;
+    int handshakes_before;
+    logic [23:0] row_before;
+    start_run(24'd6000);
+    send_words(DATA_PAGES * PAGE_WORDS, 1'b0);
+    wait_commands(3, 200.0);
+
+    // hold back a program status so that it is offered during the reset, and
+    // keep it through the reset as a sequencer that is not reset would
+    status_drop_on_reset = 1'b0;
+    status_enable = 1'b0;
+    while (status_queue.size() == 0)
+      @(posedge clk_core);
+    if (!$value$plusargs("cut_beat=%d", cut_beat))
+      cut_beat = 600;
+    wait_beat(0, cut_beat, 100.0);
+    fork
+      core_reset(1000.0);
+      begin
+        #(50.0);
+        status_enable = 1'b1;
+        axi_write(REG_START_ROW, 32'd6050);
+      end
+    join
+    row_before = 24'(last_row);
+    commands_before = commands_accepted;
+
+    // offer the next stripe in the first cycle after the reset
+    send_words(PAGE_WORDS + 300, 1'b1);
+    offer_now();
+
+    // no stripe may start before START_ROW is written again, so the FIFO fills
+    handshakes_before = handshakes;
+    wait_us(15.0);
+    if (commands_accepted != commands_before)
+      error("program command after the core reset before START_ROW was written");
+    if (in_tready !== 1'b0 || handshakes - handshakes_before > 24)
+      error($sformatf("ingest took %0d words with no row armed, in_tready %b", handshakes - handshakes_before, in_tready));
+    expect_register(REG_STATUS, 32'h0000_0001, 32'd0, "STATUS.row_armed after the core reset");
+    expect_register(REG_START_ROW, 32'hFFFF_FFFF, 32'd6050, "START_ROW written during the core reset");
+    expect_register(REG_LAST_ROW, 32'h80FF_FFFF, 32'h8000_0000 | 32'(row_before), "LAST_ROW kept through the core reset");
+    axi_write(REG_START_ROW, 32'd6100);
+    end_run(500.0);
+  endtask
+
+  // clk_core reset between the planes of a die page, then before the first beat
+  task automatic test_core_planes();
+    int commands_before;
+    start_run(24'd7000);
+
+    // stop channel 0 after plane 0 and reset the core
+    ready_stop_beat[0] = BEATS_PER_PLANE;
+    send_words(DATA_PAGES * PAGE_WORDS, 1'b0);
+    wait_beat(0, BEATS_PER_PLANE, 100.0);
+    wait_us(1.0);
+    core_reset(400.0);
+    ready_stop_beat[0] = -1;
+
+    // hold channel 1 and reset once a page for it is commanded
+    while (channel_page[0] != -1 || channel_page[1] != -1)
+      @(posedge clk_nand);
+    wait_us(1.0);
+    rb_force_low = 8'h55;
+    ready_hold[1] = 1'b1;
+    commands_before = commands_accepted;
+    axi_write(REG_START_ROW, 32'd7100);
+    send_words(PAGE_WORDS + 100, 1'b1);
+    wait_commands(commands_before + 1, 100.0);
+    wait_us(1.0);
+    core_reset(400.0);
+    ready_hold[1] = 1'b0;
+    rb_force_low = 8'h00;
+
+    // one more stripe after the resets
+    wait_us(2.0);
+    axi_write(REG_START_ROW, 32'd7200);
+    send_words(PAGE_WORDS + 100, 1'b1);
+    end_run(500.0);
+  endtask
+
+  // flushes in the first page: after reset, after a full stripe, and in a second page
+  task automatic test_r1_flush();
+    start_run(24'd8000);
+    send_words(10, 1'b1);
+    send_words(DATA_PAGES * PAGE_WORDS, 1'b0);
+    send_words(10, 1'b1);
+    send_words(PAGE_WORDS + 100, 1'b1);
+    end_run(600.0);
+  endtask
+
+  // flush on words 0, 1 and 2 of the second page, against the reference model
+  logic [80:0] r2_words [0:1026];
+  logic [33:0] r2_beats [0:6311];
+
+  task automatic test_r2_short();
+    int lengths [3] = '{1025, 1026, 1027};
+    string name;
+    start_run(24'd0);
+    for (int run = 0; run < 3; run++) begin
+      foreach (r2_words[i])
+        r2_words[i] = '1;
+      foreach (r2_beats[i])
+        r2_beats[i] = '1;
+      name = $sformatf("tests/cases/r2_flush_%0d", lengths[run]);
+      $readmemh({name, ".hex"}, r2_words);
+      $readmemh({name, "_beats.hex"}, r2_beats);
+      if (r2_words[lengths[run] - 1] === '1 || r2_beats[6311] === '1) begin
+        error({name, " vectors missing or short"});
+        continue;
+      end
+      for (int beat = 0; beat < 6312; beat++)
+        vector_data[6312 * run + beat] = r2_beats[beat];
+      vector_queue.push_back(6312 * run);
+      for (int word = 0; word < lengths[run]; word++)
+        send_queue.push_back(r2_words[word]);
+      $display("%0t ns: case of %0d words", $time, lengths[run]);
+      wait_traffic_done(200.0);
+    end
+    end_run(200.0);
+  endtask
+
+  // record and interrupt counts across a configuration reset and a core reset
+  task automatic close_one_stripe();
+    send_words(100, 1'b1);
+    wait_traffic_done(200.0);
+  endtask
+
+  // close a stripe and leave its record in the queue
+  task automatic queue_one_record(int queued);
+    collector_stop();
+    send_words(100, 1'b1);
+    while (!(send_queue.size() == 0 && command_queue.size() == 0 && stripe_record[stripe_count - 1] == RECORD_DUE))
+      @(posedge clk_core);
+    wait_us(2.0);
+    expect_register(REG_STATUS, 32'h0000_0700, 32'(queued) << 8, "STATUS with a record left in the queue");
+  endtask
+
+  task automatic expect_counts(int records, int interrupts, string when);
+    if (records_read != records || irq_rises != interrupts)
+      error($sformatf("%0d records and %0d interrupts %s, expected %0d and %0d", records_read, irq_rises, when,
+                      records, interrupts));
+    else
+      $display("%0t ns: %0d records and %0d interrupts %s", $time, records, interrupts, when);
+  endtask
+
+  task automatic test_r3_records();
+    start_run(24'd9000);
+    for (int stripe = 0; stripe < 3; stripe++)
+      close_one_stripe();
+    expect_counts(3, 3, "after three stripes");
+
+    // configuration reset alone with one record queued: the record is dropped
+    queue_one_record(1);
+    cfg_reset(300.0);
+    stripe_record[stripe_count - 1] = RECORD_DROPPED;
+    axi_write(REG_CTRL, 32'd1, 1'b1);
+    collector_enable = 1'b1;
+    wait_us(10.0);
+    expect_register(REG_STATUS, 32'h0000_0701, 32'd0, "STATUS after the configuration reset");
+    expect_counts(3, 4, "after the configuration reset");
+    axi_write(REG_START_ROW, 32'd9100);
+    close_one_stripe();
+    expect_counts(4, 5, "after one more stripe");
+
+    // core reset alone with one record queued: the record is kept
+    queue_one_record(1);
+    core_reset(300.0);
+    wait_us(10.0);
+    expect_register(REG_STATUS, 32'h0000_0701, 32'h0000_0100, "STATUS after the core reset");
+    if (cfg_irq !== 1'b1)
+      error("cfg_irq fell with a record kept through the core reset");
+    stripe_record[stripe_count - 1] = RECORD_DUE;
+    collector_enable = 1'b1;
+    axi_write(REG_START_ROW, 32'd9200);
+    close_one_stripe();
+    expect_counts(6, 7, "after one more stripe");
+    end_run(100.0);
+  endtask
+
+  // back-pressure everywhere, dies busy at random and all together, a program failure
+  bit flicker = 1'b0;
+  bit flicker_trace = 1'b0;
+  bit flicker_running = 1'b0;
+
+  task automatic test_stress();
+    int commands_before;
+    fail_page_id = 2;
+    spurious_status_die = 5;
+    ready_percent[0] = 60;
+    ready_percent[1] = 75;
+    ingest_gap_percent = 30;
+    command_ready_percent = 40;
+    flicker_trace = $test$plusargs("trace");
+    start_run(24'd10000);
+
+    // stripes of random length around one full stripe
+    send_words(random_range(1, DATA_PAGES * PAGE_WORDS), 1'b1);
+    send_words(DATA_PAGES * PAGE_WORDS, 1'b0);
+    send_words(random_range(1, 3 * PAGE_WORDS), 1'b1);
+    send_words(random_range(PAGE_WORDS, 4 * PAGE_WORDS), 1'b1);
+
+    // one die at a time busy for up to 1.5 us
+    start_flicker();
+
+    // every die busy for 15 us
+    wait_commands(6, 400.0);
+    stop_flicker();
+    rb_force_low = 8'hFF;
+    wait_us(0.1);
+    commands_before = commands_offered;
+    wait_us(15.0);
+    if (commands_offered != commands_before)
+      error("program command offered while every die was busy");
+    rb_force_low = 8'h00;
+    if (spurious_status_die >= 0)
+      error("status for a die with no command outstanding was not accepted");
+    start_flicker();
+    wait_traffic_done(1200.0);
+    stop_flicker();
+    end_run(100.0);
+  endtask
+
+  task automatic start_flicker();
+    flicker = 1'b1;
+    flicker_running = 1'b1;
+    fork
+      begin
+        while (flicker) begin
+          wait_us(real'(random_range(200, 2000)) / 1000.0);
+          rb_force_low = 8'd1 << random_range(0, 7);
+          if (flicker_trace) $display("%0t ns: rb_force_low %02h", $time, rb_force_low);
+          wait_us(real'(random_range(100, 1500)) / 1000.0);
+          rb_force_low = 8'h00;
+        end
+        flicker_running = 1'b0;
+      end
+    join_none
+  endtask
+
+  task automatic stop_flicker();
+    flicker = 1'b0;
+    while (flicker_running)
+      @(posedge clk_core);
+  endtask
+
+  // a die still loading its page while the next stripe's short page waits
+  task automatic test_loading_die();
+    int parity_die;
+    start_run(24'd11000);
+    send_words(DATA_PAGES * PAGE_WORDS, 1'b0);
+    send_words(1, 1'b1);
+
+    // once the parity page is commanded, every other die is busy
+    while (!(stripe_count > 0 && stripe_parity_page[0] >= 0 && page_state[stripe_parity_page[0]] >= PAGE_SENT))
+      @(posedge clk_core);
+    parity_die = page_die[stripe_parity_page[0]];
+    rb_force_low = ~(8'd1 << parity_die);
+    $display("%0t ns: only die %0d, still loading the parity page, shows ready", $time, parity_die);
+
+    // release the others a while after the parity die's status
+    while (die_state[parity_die] != DIE_IDLE)
+      @(posedge clk_core);
+    wait_us(5.0);
+    rb_force_low = 8'h00;
+    end_run(300.0);
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "fill_rate": test_fill_rate();
+      "reset_in": test_reset_in();
+      "reset_nand": test_reset_nand();
+      "reset_cfg": test_reset_cfg();
+      "reset_core": test_reset_core();
+      "core_planes": test_core_planes();
+      "r1_flush": test_r1_flush();
+      "r2_short": test_r2_short();
+      "r3_records": test_r3_records();
+      "stress": test_stress();
+      "loading_die": test_loading_die();
+      default: error({"unknown test ", test_name});
+    endcase
+  endtask
