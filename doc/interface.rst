@@ -398,7 +398,12 @@ the edge where it raises ``seq_cmd_valid``:
 Once ``seq_cmd_valid`` is 1 the command is held until ``seq_cmd_ready``, even if
 ``seq_rb[d]`` falls in the meantime. Every command of a stripe carries the
 stripe's row, and each stripe after the first takes the previous row plus one.
-Among the dies that qualify, the block takes the lowest-numbered one, and the
+The die is chosen in two steps, because a channel must be opened before its
+command is offered. When a page is ready, the block takes the lowest-numbered
+die that qualifies and opens that die's channel. Once the open completes, it
+takes again the lowest-numbered qualifying die of the opened channel, since the
+first die's ``seq_rb`` can fall while the open waits. A lower die on the other
+channel is passed over then, because an opened channel expects a die page. The
 parity page of a stripe goes to one more die after its data pages.
 
 ``seq_sts_ready`` is 1 whenever ``clk_core`` is out of reset. Each accepted
@@ -714,9 +719,12 @@ Page open against a clk_nand reset
 A page is opened on its channel before its command is offered. If the channel's
 ``clk_nand`` logic enters reset before the open has completed, the open is
 abandoned, no command is offered, and the page waits for a die again once the
-reset has ended. If the open has completed, the command is offered or already
-accepted, and the drain job fails, which sets the die's drain-failed bit in the
-record. The record then still waits for that die's program status. While
+reset has ended. If the open has completed but the drain job has not started,
+the command is offered or already accepted and cannot be withdrawn. The block
+then opens the channel again once the reset has ended and sends the whole die
+page, which is not marked failed. A drain job that has started when
+``rst_nand_n`` falls fails, which sets the die's drain-failed bit in the record,
+and the record still waits for that die's program status. While
 ``rst_nand_n`` is low no page is opened on either channel.
 
 Page open against a core reset

@@ -171,7 +171,6 @@ module stripe_seq (
     reg  [1:0] channel_slot;
     reg  [1:0] channel_context;
     reg  [5:0] channel_die;
-    reg  [1:0] channel_flagged;
     reg  [1:0] channel_settled;
     reg  [5:0] settle_count;
 
@@ -243,14 +242,12 @@ module stripe_seq (
                     channel_slot[channel] <= 1'b0;
                     channel_context[channel] <= 1'b0;
                     channel_die[channel*3 +: 3] <= 3'd0;
-                    channel_flagged[channel] <= 1'b0;
                 end else if (start_fire & (dispatch_channel == channel)) begin
                     channel_active[channel] <= 1'b1;
                     channel_parity[channel] <= dispatch_parity;
                     channel_slot[channel] <= dispatch_slot;
                     channel_context[channel] <= dispatch_context;
                     channel_die[channel*3 +: 3] <= dispatch_die;
-                    channel_flagged[channel] <= dispatch_reset_seen;
                 end else if (job_done[channel]) begin
                     channel_active[channel] <= 1'b0;
                 end
@@ -392,8 +389,8 @@ module stripe_seq (
             wire [7:0] status_here = (status_context == context_index) ? status_mask : 8'd0;
             wire [7:0] done0_mask = (job_done[0] & (channel_context[0] == context_index)) ? (8'd1 << channel_die[2:0]) : 8'd0;
             wire [7:0] done1_mask = (job_done[1] & (channel_context[1] == context_index)) ? (8'd1 << channel_die[5:3]) : 8'd0;
-            wire [7:0] fail0_mask = (job_failed[0] | channel_flagged[0]) ? done0_mask : 8'd0;
-            wire [7:0] fail1_mask = (job_failed[1] | channel_flagged[1]) ? done1_mask : 8'd0;
+            wire [7:0] fail0_mask = job_failed[0] ? done0_mask : 8'd0;
+            wire [7:0] fail1_mask = job_failed[1] ? done1_mask : 8'd0;
 
             // Track the stripe
             always @(posedge clk or negedge rst_n) begin
