@@ -65,6 +65,9 @@ module fsa (
     output wire [7:0]  scan_out
 );
 
+    // Encoder width, 64 or 32 bits
+    localparam ENC_WIDTH = 32;
+
     // Synchronize the resets
     wire core_rst_n;
     wire cfg_rst_n;
@@ -308,7 +311,7 @@ module fsa (
     wire [447:0] out_parity;
 
     bch_encoder #(
-        .ENC_WIDTH (64)
+        .ENC_WIDTH (ENC_WIDTH)
     ) u_bch_encoder (
         .clk            (clk_core),
         .rst_n          (core_rst_n),
@@ -388,7 +391,9 @@ module fsa (
     wire [23:0]  last_row_data;
     wire         last_row_ack;
 
-    stripe_seq u_stripe_seq (
+    stripe_seq #(
+        .ENC_WIDTH (ENC_WIDTH)
+    ) u_stripe_seq (
         .clk             (clk_core),
         .rst_n           (core_rst_n),
         .link_rst_n      (core_link_rst_n),

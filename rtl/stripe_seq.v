@@ -1,6 +1,8 @@
 // Stripe sequencer
 
-module stripe_seq (
+module stripe_seq #(
+    parameter ENC_WIDTH = 64
+) (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         link_rst_n,
@@ -529,7 +531,13 @@ module stripe_seq (
     wire [7:0] die_unused;
     wire [7:0] die_lower;
 
-    assign channel_idle = job_ready & ~channel_active & ~channel_in_reset;
+    // Drain the channels in turn when the encoder is narrower than a word
+    wire [1:0] channel_busy;
+    wire [1:0] turn_free;
+
+    assign channel_busy = ~job_ready | channel_active;
+    assign turn_free = (ENC_WIDTH < 64) ? {2{~|channel_busy}} : 2'b11;
+    assign channel_idle = ~channel_busy & ~channel_in_reset & turn_free;
     assign die_unused = ready_busy & ~die_outstanding & ~context_used[dispatch_context*8 +: 8];
     assign die_anywhere = die_unused & {4{channel_idle}};
 
