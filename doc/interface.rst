@@ -393,7 +393,9 @@ the edge where it raises ``seq_cmd_valid``:
 * ``seq_rb[d]`` is 1,
 * every earlier command to die *d* has had its status accepted,
 * die *d* has taken no other page of the same stripe,
-* die *d*'s channel has no die page in progress and is not in reset.
+* neither channel has a drain job in progress (the encoder serves one channel
+  at a time), and die *d*'s channel has no die page in progress and is not in
+  reset.
 
 Once ``seq_cmd_valid`` is 1 the command is held until ``seq_cmd_ready``, even if
 ``seq_rb[d]`` falls in the meantime. Every command of a stripe carries the

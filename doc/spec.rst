@@ -101,10 +101,11 @@ hold and tie cells add about a quarter, and the SRAM wrappers tie off about
 1,850 macro pins, so the block is expected at 27,000 to 29,000 placed cells
 *(estimate)* against the 31,000 of the requirements. The sizing parameter is the
 encoder width ``ENC_WIDTH`` (W). Only 32 and 64 divide both the 64-bit word and
-the 8,192-bit codeword. W is 64, and it changes to 32 only if the first placed
-count lies nearer 31,000 at 32. The placed count, tie cells included, is taken
-at the first synthesis and placement, and the planned size is corrected from it,
-never padded.
+the 8,192-bit codeword. W was planned at 64, to change to 32 only if the first
+count lay nearer 31,000 at 32. The first synthesis (run 1 in runs/) gave 46,093
+cells at W = 64 and 43,806 at W = 32, both above the planned figure, so W is 32
+and the two channels drain in turn. The placed count, tie cells included, is
+recorded in runs/, and the planned size is corrected from it, never padded.
 
 Every SRAM, clock gate and synchronizer sits behind a wrapper module. The SRAM
 wrappers tie the BIST pins to 0, tie A_DLY and B_DLY to 1 as the macro datasheet
@@ -246,8 +247,10 @@ completes in one cycle. At W = 64 each remainder bit is an XOR of about 33
 inputs and each feedback bit fans out to about 112 of them, which is six XOR
 levels and three buffer levels, about 3.5 ns at the slow corner *(estimate)*
 against the 8.434 ns left by the setup uncertainty. The two contexts alternate
-every cycle at W = 64, so both channels drain at once. At W = 32 a word takes
-two cycles and the encoder serves one channel at a time.
+every cycle at W = 64, so both channels could drain at once. The block is built
+at W = 32, where a word takes two cycles and the encoder serves one channel at a
+time. The sequencer therefore starts a drain job only while both engines are
+idle, and the channels drain die page by die page in turn.
 
 Each channel_out keeps a staging FIFO of eight words, splits each word into two
 32-bit beats (bits 63:32 first) and, after the last word of a codeword, sends
@@ -660,17 +663,17 @@ Throughput
      - 1,052 channel cycles, 10.52 us
    * - page data per channel
      - 4,096 B / 10.52 us = 389 MB/s
-   * - encoder supply per channel at W = 64
-     - 8 B / (2 x 8.695 ns) = 460 MB/s
-   * - page data on both channels
-     - 779 MB/s
+   * - encoder supply to the draining channel at W = 32
+     - 4 B / 8.695 ns = 460 MB/s
+   * - page data on both channels, in turn
+     - 389 MB/s
    * - payload of full stripes (7 of 8 pages)
-     - 681 MB/s, before die program time
+     - 341 MB/s, before die program time
 
-The encoder offers each channel one word every two core cycles, which is 115
-million beats per second against the 100 million that a channel takes, so the
-channels set the rate and the block is channel-bound. A die page fills in 8.9 us
-and drains in 21.04 us, so in steady traffic both slots are full and
+The encoder offers the draining channel one word every two core cycles, which
+is 115 million beats per second against the 100 million that a channel takes, so
+the channel sets the rate and the block is channel-bound. A die page fills in
+8.9 us and drains in 21.04 us, so in steady traffic both slots are full and
 ``in_tready`` paces the router. A word takes about six core cycles from D0 to
 the staging FIFO, which is three of its channel's issue slots, so eight credits
 keep the staging FIFO from running dry while the channel takes one word every
