@@ -9,6 +9,7 @@ module fsa_tb;
   localparam int BEATS_PER_PLANE = 1052;
   localparam int BEATS_PER_PAGE = 2104;
   localparam int CODEWORD_BEATS = 263;
+  localparam int JOB_TAIL_BEATS = 128;
   localparam int MAX_PAGES = 192;
   localparam int MAX_STRIPES = 48;
   localparam int MAX_ERRORS = 20;
@@ -307,6 +308,9 @@ module fsa_tb;
   int page_die [MAX_PAGES];
   bit page_fail_status [MAX_PAGES];
   int page_vector [MAX_PAGES];
+  realtime page_ready_time [MAX_PAGES];
+  realtime page_accept_time [MAX_PAGES];
+  bit page_unsettled [MAX_PAGES];
   int page_count = 0;
 
   int stripe_page [MAX_STRIPES][DATA_PAGES];
@@ -320,6 +324,7 @@ module fsa_tb;
   bit stripe_commanded [MAX_STRIPES];
   logic [7:0] stripe_fail [MAX_STRIPES];
   logic [7:0] stripe_drain_failed [MAX_STRIPES];
+  logic [7:0] stripe_drain_either [MAX_STRIPES];
   logic [7:0] stripe_used [MAX_STRIPES];
   int stripe_record [MAX_STRIPES];
   int stripe_vector [MAX_STRIPES];
@@ -362,6 +367,7 @@ module fsa_tb;
     stripe_commanded[stripe] = 1'b0;
     stripe_fail[stripe] = 8'd0;
     stripe_drain_failed[stripe] = 8'd0;
+    stripe_drain_either[stripe] = 8'd0;
     stripe_used[stripe] = 8'd0;
     stripe_record[stripe] = RECORD_NONE;
     stripe_vector[stripe] = (vector_queue.size() > 0) ? vector_queue.pop_front() : -1;
@@ -392,7 +398,16 @@ module fsa_tb;
     page_die[page] = -1;
     page_fail_status[page] = (page == fail_page_id);
     page_vector[page] = -1;
+    page_ready_time[page] = 0;
+    page_accept_time[page] = 0;
+    page_unsettled[page] = 1'b0;
     return page;
+  endfunction
+
+  // hand a page to the die choice
+  function automatic void queue_page(int page);
+    page_ready_time[page] = $realtime;
+    command_queue.push_back(page);
   endfunction
 
   function automatic void close_stripe(int stripe, int reason);
@@ -404,7 +419,7 @@ module fsa_tb;
       page_vector[parity] = stripe_vector[stripe] + BEATS_PER_PAGE * stripe_data_pages[stripe];
     stripe_reason[stripe] = reason;
     stripe_closed[stripe] = 1'b1;
-    command_queue.push_back(parity);
+    queue_page(parity);
     stripes_closed_total++;
     $display("%0t ns: stripe %0d closed, %0d data pages, reason %0d", $time, stripe, stripe_data_pages[stripe], reason);
   endfunction
@@ -413,7 +428,7 @@ module fsa_tb;
     page_low[page] = page_words[page];
     page_high[page] = page_words[page];
     page_state[page] = PAGE_READY;
-    command_queue.push_back(page);
+    queue_page(page);
   endfunction
 
   // account one ingest handshake
@@ -553,6 +568,11 @@ module fsa_tb;
     return word;
   endfunction
 
+  // record bits that the documents leave open
+  function automatic logic [31:0] either_mask(int stripe, int index);
+    return (index == 2) ? {16'd0, stripe_drain_either[stripe], 8'd0} : 32'd0;
+  endfunction
+
   function automatic void check_record(logic [31:0] record [8]);
     int match;
     match = -1;
@@ -566,7 +586,7 @@ module fsa_tb;
       return;
     end
     for (int index = 0; index < 8; index++)
-      if (record[index] !== expected_record_word(match, index))
+      if ((record[index] | either_mask(match, index)) !== (expected_record_word(match, index) | either_mask(match, index)))
         error($sformatf("stripe %0d record word %0d is %08h, expected %08h", match, index, record[index],
                         expected_record_word(match, index)));
     if (match < last_record_stripe)
@@ -701,8 +721,13 @@ module fsa_tb;
   logic [7:0] rb_seen_before = 8'hFF;
   realtime rb_changed_at [8];
   realtime die_qualified_since [8];
+  realtime die_free_last [8];
   realtime channel_idle_since [2];
   realtime nand_release_time = -1.0;
+  realtime nand_reset_time = -1.0;
+  realtime last_offer_time = 0;
+  int choice_slack_cycles = 2;
+  realtime job_start_ns = 100.0;
   realtime core_reset_time = -1.0e9;
   int core_released_cycles = 0;
 
@@ -714,6 +739,7 @@ module fsa_tb;
     end
     for (int die = 0; die < 8; die++) begin
       die_qualified_since[die] = 0;
+      die_free_last[die] = 0;
       rb_changed_at[die] = 0;
       die_state[die] = DIE_IDLE;
       die_page[die] = -1;
@@ -754,6 +780,9 @@ module fsa_tb;
     int page;
     int stripe;
     int channel;
+    realtime slack;
+    realtime window;
+    bit passed_over;
     commands_offered++;
     command_rise_time = $realtime;
     if (command_queue.size() == 0) begin
@@ -771,11 +800,41 @@ module fsa_tb;
     if (channel_page[channel] != -1 || channel_queue[channel].size() > 0)
       error($sformatf("command to die %0d offered while channel %0d still has a die page in progress", die, channel));
 
-    // a lower die that has qualified for a while should have been taken
-    for (int lower = 0; lower < die; lower++)
-      if (!stripe_used[stripe][lower] && $realtime - die_qualified_since[lower] > 1000.0 &&
-          $realtime - channel_idle_since[lower % 2] > 1000.0)
-        error($sformatf("command to die %0d offered while die %0d qualified", die, lower));
+    // The encoder serves one channel at a time, and a completion after a core
+    // reset holds no drain job.
+    if (channel_page[1 - channel] >= 0 && page_state[channel_page[1 - channel]] != PAGE_CUT &&
+        BEATS_PER_PAGE - channel_beat[1 - channel] > JOB_TAIL_BEATS)
+      error($sformatf("command to die %0d offered while channel %0d has %0d beats of its die page to go", die,
+                      1 - channel, BEATS_PER_PAGE - channel_beat[1 - channel]));
+    if (!rst_nand_n && $realtime - nand_reset_time > 100.0)
+      error($sformatf("command to die %0d offered while rst_nand_n is asserted", die));
+
+    // The die is chosen in two steps. Once the channel is open, a lower die
+    // of that channel that has qualified for a few cycles must be taken.
+    slack = (real'(choice_slack_cycles) + 0.5) * core_period;
+    for (int lower = channel; lower < die; lower += 2)
+      if (!stripe_used[stripe][lower] && $realtime - die_qualified_since[lower] > slack)
+        error($sformatf("command to die %0d offered while die %0d of the opened channel qualified since %0.1f ns",
+                        die, lower, die_qualified_since[lower]));
+
+    // The channel was opened for the lowest die that qualified when the page
+    // became ready, which falls after the previous offer. A lower die of the
+    // other channel is passed over only if a die of this channel below it
+    // could have qualified at some time since then.
+    window = (page_ready_time[page] > last_offer_time) ? page_ready_time[page] : last_offer_time;
+    for (int lower = 1 - channel; lower < die; lower += 2) begin
+      if (stripe_used[stripe][lower] || die_qualified_since[lower] > window - slack ||
+          channel_idle_since[0] > window - slack || channel_idle_since[1] > window - slack)
+        continue;
+      passed_over = 1'b0;
+      for (int other = channel; other < lower; other += 2)
+        if (!stripe_used[stripe][other] && die_free_last[other] >= window - slack)
+          passed_over = 1'b1;
+      if (!passed_over)
+        error($sformatf("command to die %0d offered while die %0d qualified from before the page was ready (%0.1f ns)",
+                        die, lower, window));
+    end
+    last_offer_time = $realtime;
   endfunction
 
   function automatic void check_command(int die, logic [23:0] row);
@@ -812,11 +871,10 @@ module fsa_tb;
     $display("%0t ns: %s page %0d of stripe %0d to die %0d, row %0d", $time,
              page_is_parity[page] ? "parity" : "data", page, stripe, die, row);
 
-    // a command offered before a channel reset ended has lost its open page
-    if (!rst_nand_n || command_rise_time - core_period < nand_release_time)
-      fail_page(page);
-    else
-      channel_queue_push(die % 2, page);
+    // A command accepted during or after a channel reset had no drain job
+    // when the reset came, so the channel is opened again for the whole page.
+    page_accept_time[page] = $realtime;
+    channel_queue_push(die % 2, page);
   endfunction
 
   function automatic void accept_status(int die, bit fail);
@@ -884,11 +942,16 @@ module fsa_tb;
       error("seq_sts_ready low with clk_core out of reset");
 
     // how long each die and channel has qualified for a command
-    for (int d = 0; d < 8; d++)
+    for (int d = 0; d < 8; d++) begin
       if (!(seq_rb[d] === 1'b1 && die_state[d] == DIE_IDLE))
         die_qualified_since[d] = $realtime;
+      if (seq_rb[d] === 1'b1 && (die_state[d] == DIE_IDLE || die_stale[d]))
+        die_free_last[d] = $realtime;
+    end
+
+    // a channel counts as in reset until its FIFO flush has surely ended
     for (int c = 0; c < 2; c++)
-      if (!(channel_page[c] == -1 && channel_queue[c].size() == 0 && rst_nand_n))
+      if (!(channel_page[c] == -1 && channel_queue[c].size() == 0 && rst_nand_n && $realtime - nand_release_time > 500.0))
         channel_idle_since[c] = $realtime;
     for (int d = 0; d < 8; d++)
       if (seq_rb[d] !== rb_seen_before[d])
@@ -970,6 +1033,15 @@ module fsa_tb;
     channel_queue[channel].push_back(page);
   endfunction
 
+  // does a beat open the given page
+  function automatic bit first_beat_matches(int page, logic [31:0] data);
+    logic [63:0] with_word;
+    logic [63:0] without_word;
+    bit open_count;
+    expected_word(page, 0, with_word, without_word, open_count);
+    return data === with_word[63:32] || (open_count && data === without_word[63:32]);
+  endfunction
+
   function automatic void start_page(int channel, logic [31:0] data);
     channel_beat[channel] = 0;
     channel_zero[channel] = 1'b0;
@@ -983,6 +1055,13 @@ module fsa_tb;
       return;
     end
     channel_orphan_ok[channel] = 1'b0;
+    while (channel_queue[channel].size() > 0 && page_unsettled[channel_queue[channel][0]])
+      if (first_beat_matches(channel_queue[channel][0], data)) begin
+        page_unsettled[channel_queue[channel][0]] = 1'b0;
+        $display("%0t ns: page %0d sent again in full after the channel reset", $time, channel_queue[channel][0]);
+      end else begin
+        fail_page(channel_queue[channel].pop_front());
+      end
     if (channel_queue[channel].size() == 0) begin
       error($sformatf("channel %0d beat %08h with no die page commanded", channel, data));
       channel_page[channel] = -3;
@@ -1152,6 +1231,11 @@ module fsa_tb;
         error($sformatf("ch%0d_valid unknown", channel));
       if (valid[channel] === 1'b1 && ch_ready[channel] && rst_nand_n)
         check_beat(channel, data[channel], last[channel], abort[channel]);
+
+      // a page kept through a channel reset that never comes had been draining
+      if (rst_nand_n && valid[channel] !== 1'b1 && channel_page[channel] == -1 && channel_queue[channel].size() > 0 &&
+          page_unsettled[channel_queue[channel][0]] && $realtime - nand_release_time > 20000.0)
+        fail_page(channel_queue[channel].pop_front());
 
       // choose the next ready
       if (ready_hold[channel])
@@ -1444,7 +1528,7 @@ module fsa_tb;
       page_low[open_page] = (page_words[open_page] > 33) ? page_words[open_page] - 32 : 1;
       page_high[open_page] = page_words[open_page];
       page_state[open_page] = PAGE_READY;
-      command_queue.push_back(open_page);
+      queue_page(open_page);
       open_page = -1;
     end
     if (open_stripe >= 0) begin
@@ -1458,22 +1542,46 @@ module fsa_tb;
     $display("%0t ns: rst_in_n released", $time);
   endtask
 
-  // channel reset alone: the pages that were draining fail
+  // channel reset alone: the drain jobs that had started fail
   task automatic nand_reset(realtime length);
     int page;
+    int kept [$];
     @(negedge clk_nand);
     rst_nand_n = 1'b0;
+    nand_reset_time = $realtime;
     $display("%0t ns: rst_nand_n asserted", $time);
     for (int channel = 0; channel < 2; channel++) begin
       if (channel_page[channel] >= 0) begin
         page = channel_page[channel];
         fail_page(page);
-      end
-      while (channel_queue[channel].size() > 0) begin
-        page = channel_queue[channel].pop_front();
-        fail_page(page);
+
+        // Near its end the page's drain job may already have issued every
+        // word, so the reset cuts the die page without a job in progress.
+        if (BEATS_PER_PAGE - channel_beat[channel] <= JOB_TAIL_BEATS) begin
+          stripe_drain_either[page_stripe[page]][page_die[page]] = 1'b1;
+          $display("%0t ns: NOTE page %0d cut %0d beats before its end, drain-failed bit of die %0d not checked", $time,
+                   page, BEATS_PER_PAGE - channel_beat[channel], page_die[page]);
+        end
       end
       channel_page[channel] = -1;
+
+      // A page commanded just before the reset may not have started its
+      // drain job yet, and is then sent again in full. The first beat on
+      // the channel tells which.
+      kept.delete();
+      while (channel_queue[channel].size() > 0) begin
+        page = channel_queue[channel].pop_front();
+        if ($realtime - page_accept_time[page] < job_start_ns) begin
+          page_unsettled[page] = 1'b1;
+          kept.push_back(page);
+          $display("%0t ns: page %0d on die %0d commanded %0.1f ns before the channel reset, drain job may not have started",
+                   $time, page, page_die[page], $realtime - page_accept_time[page]);
+        end else begin
+          fail_page(page);
+        end
+      end
+      foreach (kept[i])
+        channel_queue[channel].push_back(kept[i]);
     end
     #(length);
     @(negedge clk_nand);
@@ -1483,6 +1591,7 @@ module fsa_tb;
   endtask
 
   function automatic void fail_page(int page);
+    page_unsettled[page] = 1'b0;
     page_state[page] = PAGE_FAILED;
     stripe_drain_failed[page_stripe[page]][page_die[page]] = 1'b1;
     $display("%0t ns: page %0d on die %0d cut by the channel reset", $time, page, page_die[page]);

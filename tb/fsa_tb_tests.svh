@@ -2,6 +2,9 @@
 
   // sustained workload with ready held high
   task automatic test_workload();
+    realtime steady_start;
+    realtime channel_bound_ns;
+    int steady_words;
     start_run(24'd1000);
 
     // check register decoding
@@ -22,6 +25,19 @@
     // run two full stripes
     send_words(DATA_PAGES * PAGE_WORDS, 1'b0);
     send_words(DATA_PAGES * PAGE_WORDS, 1'b0);
+
+    // Measure the payload rate once both slots hold pages. The channels drain
+    // die page by die page in turn, 8 die pages for every 7 data pages.
+    wait_handshakes(2 * PAGE_WORDS, 100.0);
+    steady_start = $realtime;
+    wait_handshakes(2 * DATA_PAGES * PAGE_WORDS, 500.0);
+    steady_words = 2 * DATA_PAGES * PAGE_WORDS - 2 * PAGE_WORDS;
+    channel_bound_ns = real'(steady_words) / real'(PAGE_WORDS) * 8.0 / 7.0 * BEATS_PER_PAGE * nand_period;
+    $display("payload rate: %0d words in %0.1f us, channel-bound time %0.1f us", steady_words,
+             ($realtime - steady_start) / 1000.0, channel_bound_ns / 1000.0);
+    if ($realtime - steady_start > 1.1 * channel_bound_ns)
+      error($sformatf("payload rate too low: %0d words took %0.1f us, channel-bound time %0.1f us", steady_words,
+                      ($realtime - steady_start) / 1000.0, channel_bound_ns / 1000.0));
     end_run(600.0);
     expect_register(REG_LAST_ROW, 32'h80FF_FFFF, 32'h8000_0000 | 32'(last_row), "LAST_ROW");
     $display("FIGURE drain_cycles %0d", drain_cycles_max);
@@ -49,6 +65,8 @@
     $display("fill rate: FIFO full from word %0d, t%0d = %0.3f ns, t2047 = %0.3f ns", fill_first_full, first,
              fill_time[first], fill_time[2047]);
     end_run(300.0);
+    if (figure > 512.5)
+      error($sformatf("fill rate %0.1f core cycles per plane page, at most 512 allowed", figure));
     $display("FIGURE fill_cycles %0d", int'(figure + 0.5));
   endtask
 
@@ -87,6 +105,7 @@
 
   // clk_nand reset alone while both channels drain, at beat 600 or later on channel 0
   task automatic test_reset_nand();
+    int held_page;
     start_run(24'd4000);
     send_words(DATA_PAGES * PAGE_WORDS, 1'b0);
     send_words(PAGE_WORDS + 300, 1'b1);
@@ -95,16 +114,20 @@
       @(posedge clk_nand);
     nand_reset(300.0);
 
-    // reset again while a command is offered and held: its page must fail
+    // Reset again while a command is offered and held. Its channel was open,
+    // so the whole die page follows the reset and is not marked failed.
     wait_commands(5, 200.0);
     command_hold = 1'b1;
     while (!command_pending)
       @(posedge clk_core);
+    held_page = command_queue[0];
     wait_us(0.5);
     nand_reset(300.0);
     wait_us(0.5);
     command_hold = 1'b0;
     end_run(600.0);
+    if (page_state[held_page] != PAGE_DONE)
+      error($sformatf("page %0d, commanded across the channel reset, was not sent in full", held_page));
   endtask
 
   // clk_cfg reset alone while a stripe fills
@@ -227,6 +250,10 @@
     send_words(DATA_PAGES * PAGE_WORDS, 1'b0);
     send_words(10, 1'b1);
     send_words(PAGE_WORDS + 100, 1'b1);
+    wait_traffic_done(400.0);
+
+    // flush on word 512 with every die ready and both channels idle
+    send_words(513, 1'b1);
     end_run(600.0);
   endtask
 

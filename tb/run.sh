@@ -4,7 +4,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-work=build/tb
+work=${TB_WORK:-build/tb}
 mkdir -p "$work"
 
 # runs, one plusargs entry each
