@@ -725,8 +725,10 @@ reset has ended. If the open has completed but the drain job has not started,
 the command is offered or already accepted and cannot be withdrawn. The block
 then opens the channel again once the reset has ended and sends the whole die
 page, which is not marked failed. A drain job that has started when
-``rst_nand_n`` falls fails, which sets the die's drain-failed bit in the record,
-and the record still waits for that die's program status. While
+``rst_nand_n`` falls fails, which sets the die's drain-failed bit in the record.
+So does a die page whose drain job has issued its last word but whose beats
+have not all been taken on the channel. The record still waits for that die's
+program status. While
 ``rst_nand_n`` is low no page is opened on either channel.
 
 Page open against a core reset

@@ -416,9 +416,10 @@ specification.
      - Every record in the queue. A record that the core had not yet handed
        over is pushed after the reset ends.
    * - rst_nand_n
-     - Drops both channel FIFOs. Each drain job in progress, and each job
-       handed to an engine while its channel is in reset, ends as a drain
-       failure of its die. A failed job frees its slot, and a failed parity job
+     - Drops both channel FIFOs. Each die page that its channel has not
+       taken in full, whether its drain job is still in progress or has issued
+       its last word and left beats in the FIFOs, and each job handed to an
+       engine while its channel is in reset, ends as a drain failure of its die. A failed job frees its slot, and a failed parity job
        releases every plane that holds data and that it had not yet read. A
        page whose open had not completed waits for a die again. After the
        reset ends, later pages drain normally.
