@@ -14,6 +14,7 @@ module channel_out #(
   output reg          chan_reset,
   input  wire         open_req,
   output reg          open_done,
+  output reg          page_cut,
   input  wire         clk_nand,
   input  wire         rst_nand_n,
   output reg          ch_valid,
@@ -151,17 +152,6 @@ module channel_out #(
     end
   end
 
-  // Return a credit per popped word and report the channel state
-  always @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      word_credit <= 1'b0;
-      chan_reset  <= 1'b1;
-    end else begin
-      word_credit <= stage_pop;
-      chan_reset  <= core_blocked;
-    end
-  end
-
   // Page open request, core side
   // The acknowledge passes one register more than the peer idle bit of the
   // FIFO, so a toggle cleared by a clk_nand reset is always seen after the
@@ -204,6 +194,48 @@ module channel_out #(
     end
   end
 
+  // Page sent, core side
+  // A die page is open on the channel from its open until its last beat is
+  // taken, so the open and sent toggles differ while it is out. The flag
+  // follows them only while the channel is unblocked, because a clk_nand reset
+  // clears both toggles and the flag must still show the page when the reset
+  // is seen.
+  reg  sent_toggle;
+  wire sent_sync;
+  reg  sent_seen;
+  reg  page_open;
+
+  sync_bit #(.RESET_VALUE(1'b0)) u_core_sent (
+    .clk   (clk_core),
+    .rst_n (rst_core_n),
+    .d     (sent_toggle),
+    .q     (sent_sync)
+  );
+
+  always @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      sent_seen <= 1'b0;
+      page_open <= 1'b0;
+    end else begin
+      sent_seen <= sent_sync;
+      page_open <= ~core_blocked & (open_ack_seen ^ sent_seen);
+    end
+  end
+
+  // Return a credit per popped word and report the channel state
+  // A channel that blocks with a die page still open has cut that page.
+  always @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      word_credit <= 1'b0;
+      chan_reset  <= 1'b1;
+      page_cut    <= 1'b0;
+    end else begin
+      word_credit <= stage_pop;
+      chan_reset  <= core_blocked;
+      page_cut    <= core_blocked & ~chan_reset & page_open;
+    end
+  end
+
   // Cross to clk_nand
   afifo #(
     .WIDTH     (33),
@@ -233,6 +265,7 @@ module channel_out #(
   reg  page_active;
   reg  page_completing;
   reg  [11:0] page_beat;
+  reg  page_final;
 
   sync_bit #(.RESET_VALUE(1'b0)) u_nand_open (
     .clk   (clk_nand),
@@ -241,8 +274,10 @@ module channel_out #(
     .q     (open_toggle_sync)
   );
 
-  wire open_start   = ~nand_blocked & ~page_active & (open_seen != open_ack);
   wire output_free  = ~ch_valid | ch_ready;
+  wire final_held   = ch_valid & ~ch_ready & page_final;
+  wire final_sent   = ch_valid & ch_ready & page_final & ~ch_abort;
+  wire open_start   = ~nand_blocked & ~page_active & ~final_held & (open_seen != open_ack);
   wire fifo_beat    = output_free & page_active & ~page_completing & head_valid;
   wire zero_beat    = output_free & page_completing;
   wire beat_loaded  = fifo_beat | zero_beat;
@@ -262,6 +297,20 @@ module channel_out #(
       else if (open_start)
         open_ack <= open_seen;
     end
+  end
+
+  // Report each die page taken in full
+  // A new page opens only once the last beat of the previous one is taken,
+  // so the open and sent toggles never run more than one page apart. A page
+  // completed with zero beats is not reported, because the core half that
+  // opened it has been reset.
+  always @(posedge clk_nand or negedge rst_nand_n) begin
+    if (!rst_nand_n)
+      sent_toggle <= 1'b0;
+    else if (nand_blocked)
+      sent_toggle <= 1'b0;
+    else if (final_sent)
+      sent_toggle <= ~sent_toggle;
   end
 
   // Count the beats of the open die page
@@ -293,19 +342,22 @@ module channel_out #(
   // Drive the channel outputs
   always @(posedge clk_nand or negedge rst_nand_n) begin
     if (!rst_nand_n) begin
-      ch_valid <= 1'b0;
-      ch_data  <= 32'b0;
-      ch_last  <= 1'b0;
-      ch_abort <= 1'b0;
+      ch_valid   <= 1'b0;
+      ch_data    <= 32'b0;
+      ch_last    <= 1'b0;
+      ch_abort   <= 1'b0;
+      page_final <= 1'b0;
     end else if (beat_loaded) begin
-      ch_valid <= 1'b1;
-      ch_data  <= page_completing ? 32'b0 : head[31:0];
-      ch_last  <= page_completing ? zero_last : head[32];
-      ch_abort <= page_completing & (page_beat == PAGE_BEATS - 12'd1);
+      ch_valid   <= 1'b1;
+      ch_data    <= page_completing ? 32'b0 : head[31:0];
+      ch_last    <= page_completing ? zero_last : head[32];
+      ch_abort   <= page_completing & (page_beat == PAGE_BEATS - 12'd1);
+      page_final <= (page_beat == PAGE_BEATS - 12'd1);
     end else if (ch_ready) begin
-      ch_valid <= 1'b0;
-      ch_last  <= 1'b0;
-      ch_abort <= 1'b0;
+      ch_valid   <= 1'b0;
+      ch_last    <= 1'b0;
+      ch_abort   <= 1'b0;
+      page_final <= 1'b0;
     end
   end
 

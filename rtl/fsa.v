@@ -336,6 +336,7 @@ module fsa (
     // Channel outputs
     wire [1:0] open_req;
     wire [1:0] open_done;
+    wire [1:0] page_cut;
 
     channel_out u_channel0 (
         .clk_core       (clk_core),
@@ -351,6 +352,7 @@ module fsa (
         .chan_reset     (chan_reset[0]),
         .open_req       (open_req[0]),
         .open_done      (open_done[0]),
+        .page_cut       (page_cut[0]),
         .ch_valid       (ch0_valid),
         .ch_ready       (ch0_ready),
         .ch_data        (ch0_data),
@@ -372,6 +374,7 @@ module fsa (
         .chan_reset     (chan_reset[1]),
         .open_req       (open_req[1]),
         .open_done      (open_done[1]),
+        .page_cut       (page_cut[1]),
         .ch_valid       (ch1_valid),
         .ch_ready       (ch1_ready),
         .ch_data        (ch1_data),
@@ -429,6 +432,7 @@ module fsa (
         .open_req        (open_req),
         .open_done       (open_done),
         .chan_reset      (chan_reset),
+        .page_cut        (page_cut),
         .arm_req         (arm_req),
         .arm_row         (arm_row),
         .arm_ack         (arm_ack),

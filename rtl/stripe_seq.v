@@ -43,6 +43,7 @@ module stripe_seq #(
     output reg  [1:0]   open_req,
     input  wire [1:0]   open_done,
     input  wire [1:0]   chan_reset,
+    input  wire [1:0]   page_cut,
 
     input  wire         arm_req,
     input  wire [23:0]  arm_row,
@@ -173,6 +174,7 @@ module stripe_seq #(
     reg  [1:0] channel_slot;
     reg  [1:0] channel_context;
     reg  [5:0] channel_die;
+    reg  [1:0] channel_started;
     reg  [1:0] channel_settled;
     reg  [5:0] settle_count;
 
@@ -252,6 +254,20 @@ module stripe_seq #(
                     channel_die[channel*3 +: 3] <= dispatch_die;
                 end else if (job_done[channel]) begin
                     channel_active[channel] <= 1'b0;
+                end
+            end
+
+            // Note whether the open die page belongs to the last job
+            // An open means the channel took the previous die page in full. A page
+            // opened for a job that has not started is sent again after a channel
+            // reset, so a cut of it fails no die.
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    channel_started[channel] <= 1'b0;
+                end else if (start_fire & (dispatch_channel == channel)) begin
+                    channel_started[channel] <= 1'b1;
+                end else if (open_done[channel]) begin
+                    channel_started[channel] <= 1'b0;
                 end
             end
         end
@@ -393,6 +409,8 @@ module stripe_seq #(
             wire [7:0] done1_mask = (job_done[1] & (channel_context[1] == context_index)) ? (8'd1 << channel_die[5:3]) : 8'd0;
             wire [7:0] fail0_mask = job_failed[0] ? done0_mask : 8'd0;
             wire [7:0] fail1_mask = job_failed[1] ? done1_mask : 8'd0;
+            wire [7:0] cut0_mask = (page_cut[0] & channel_started[0] & (channel_context[0] == context_index)) ? (8'd1 << channel_die[2:0]) : 8'd0;
+            wire [7:0] cut1_mask = (page_cut[1] & channel_started[1] & (channel_context[1] == context_index)) ? (8'd1 << channel_die[5:3]) : 8'd0;
 
             // Track the stripe
             always @(posedge clk or negedge rst_n) begin
@@ -497,7 +515,7 @@ module stripe_seq #(
                     drain_wait <= (drain_wait | choose_mask) & ~abort_mask & ~done0_mask & ~done1_mask;
                     status_wait <= (status_wait | accept_mask) & ~status_here;
                     program_fail <= (program_fail & ~status_here) | (status_fail ? status_here : 8'd0);
-                    drain_fail <= drain_fail | fail0_mask | fail1_mask;
+                    drain_fail <= drain_fail | fail0_mask | fail1_mask | cut0_mask | cut1_mask;
                 end
             end
 
