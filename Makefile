@@ -1,0 +1,111 @@
+# Dalianite-FSA build
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+BUILD     ?= build/flow
+SIGNOFF   ?= signoff
+
+WORK          := $(abspath $(BUILD))
+DESIGN_CONFIG := $(CURDIR)/flow/fsa/config.mk
+RESULTS       := $(WORK)/results/ihp-sg13g2/fsa/base
+LOGS          := $(WORK)/logs/ihp-sg13g2/fsa/base
+VIEWS         := $(WORK)/views
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(DESIGN_CONFIG) \
+	WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES)
+
+# Inputs of each stage that ORFS does not track
+RTL             = $(or $(VERILOG_FILES),$(wildcard rtl/*.v))
+SETUP           = flow/fsa/config.mk
+FLOORPLAN_FILES = flow/fsa/outline.tcl flow/fsa/floorplan.tcl flow/fsa/pins.tcl flow/fsa/tapcell.tcl \
+	flow/fsa/pdn.tcl flow/lib/tracks.tcl flow/lib/fastroute.tcl
+PLACE_FILES     = flow/fsa/pins.tcl flow/fsa/place.tcl
+CTS_FILES       = flow/fsa/cts.tcl
+
+.PHONY: all test synth floorplan place check-place report-place cts route final gds views signoff model clean
+
+all: place views model signoff
+
+synth: $(RESULTS)/1_synth.odb
+floorplan: $(RESULTS)/2_floorplan.odb
+place: $(RESULTS)/3_place.odb check-place
+# Report timing, density and congestion, and draw the placed layout
+report-place:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/report_placed.tcl RUN_LOG_NAME_STEM=report_placed
+	FSA_DEF=$(RESULTS)/3_place.def FSA_LEFS="$$(cat $(RESULTS)/3_place.lefs)" FSA_PNG=$(WORK)/placed.png \
+	  klayout -zz -r flow/lib/snapshot.py
+
+cts: $(RESULTS)/4_cts.odb
+route: $(RESULTS)/5_route.odb
+final: $(RESULTS)/6_final.odb
+gds: $(RESULTS)/6_final.gds
+
+# Run each stage afresh when its own inputs change
+$(RESULTS)/1_2_yosys.v: $(RTL) $(SETUP)
+	$(ORFS) clean_synth
+	$(ORFS) synth
+
+# Take a changed SDC into the synthesized database without a new synthesis
+$(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v flow/fsa/func.sdc
+	cp flow/fsa/func.sdc $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_FILES)
+	$(ORFS) clean_floorplan
+	$(ORFS) floorplan
+
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(PLACE_FILES)
+	$(ORFS) clean_place
+	$(ORFS) place
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_FILES)
+	$(ORFS) clean_cts
+	$(ORFS) cts
+
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
+	$(ORFS) clean_route
+	$(ORFS) route
+
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
+	$(ORFS) clean_finish
+	$(ORFS) finish
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	$(ORFS) gds
+
+# Check constraints, macros and supplies on the placed database
+# ORFS's run target hides the exit code behind tee, so each mode's check
+# leaves a mark when it passes.
+check-place: $(RESULTS)/3_place.odb
+	rm -f $(LOGS)/check_placed_*.pass
+	for mode in func shift; do \
+	  FSA_MODE=$$mode $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/check_placed.tcl RUN_LOG_NAME_STEM=check_placed_$$mode; \
+	done
+	test -f $(LOGS)/check_placed_func.pass
+	test -f $(LOGS)/check_placed_shift.pass
+
+# Collect the hand-off views
+views: gds
+	$(ORFS) generate_abstract
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(VIEWS)/fsa.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/fsa.v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/fsa.spef
+	cp $(RESULTS)/fsa.lef $(VIEWS)/fsa.lef
+	cp $(RESULTS)/fsa_typ.lib $(VIEWS)/fsa_typ.lib
+	cp flow/fsa/func.sdc flow/fsa/shift.sdc $(VIEWS)/
+
+signoff: gds
+	$(SIGNOFF) run signoff/fsa.toml
+	openroad -exit -no_splash tests/check_floorplan.tcl
+
+# Run the testbench and the four-state reset check
+test:
+	bash tb/run.sh
+	bash tests/xcheck/run.sh
+
+model:
+	bash model/murphi/run.sh
+
+clean:
+	rm -rf $(WORK)
