@@ -90,12 +90,12 @@ set_max_delay 8.695 -ignore_clock_latency -from [get_cells {u_ingest.u_fifo.stor
 set_false_path -hold -from [get_cells {u_ingest.u_fifo.storage*}] -to [get_clocks clk_core]
 
 # Channel FIFOs and page-open toggles, clk_core and clk_nand
-# The same holds for both channels' FIFOs, and the page-open request and
-# acknowledge toggles enter two-flop synchronizers too.
+# The same holds for both channels' FIFOs, and the page-open request, its
+# acknowledge and the page-sent toggles enter two-flop synchronizers too.
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_cells {u_channel*.u_fifo.*rd_wr*stage1* u_channel*.u_nand_open.stage1*}]
 set_false_path -hold -from [get_clocks clk_core] -to [get_cells {u_channel*.u_fifo.*rd_wr*stage1* u_channel*.u_nand_open.stage1*}]
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks clk_nand] -to [get_cells {u_channel*.u_fifo.*wr_rd*stage1* u_channel*.u_core_open_ack.stage1*}]
-set_false_path -hold -from [get_clocks clk_nand] -to [get_cells {u_channel*.u_fifo.*wr_rd*stage1* u_channel*.u_core_open_ack.stage1*}]
+set_max_delay 8.695 -ignore_clock_latency -from [get_clocks clk_nand] -to [get_cells {u_channel*.u_fifo.*wr_rd*stage1* u_channel*.u_core_open_ack.stage1* u_channel*.u_core_sent.stage1*}]
+set_false_path -hold -from [get_clocks clk_nand] -to [get_cells {u_channel*.u_fifo.*wr_rd*stage1* u_channel*.u_core_open_ack.stage1* u_channel*.u_core_sent.stage1*}]
 # Channel words are read straight from storage, as in the ingest FIFO.
 set_max_delay 10.0 -ignore_clock_latency -from [get_cells {u_channel*.u_fifo.storage*}] -to [get_clocks clk_nand]
 set_false_path -hold -from [get_cells {u_channel*.u_fifo.storage*}] -to [get_clocks clk_nand]
