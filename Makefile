@@ -17,9 +17,9 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(DESIGN_CONFI
 # Inputs of each stage that ORFS does not track
 RTL             = $(or $(VERILOG_FILES),$(wildcard rtl/*.v))
 SETUP           = flow/fsa/config.mk
-FLOORPLAN_FILES = flow/fsa/outline.tcl flow/fsa/floorplan.tcl flow/fsa/pins.tcl flow/fsa/tapcell.tcl \
-	flow/fsa/pdn.tcl flow/lib/tracks.tcl flow/lib/fastroute.tcl
-PLACE_FILES     = flow/fsa/pins.tcl flow/fsa/place.tcl
+FLOORPLAN_FILES = flow/fsa/outline.tcl flow/fsa/floorplan_scan.tcl flow/fsa/scan_swap.tcl flow/fsa/floorplan.tcl \
+	flow/fsa/pins.tcl flow/fsa/tapcell.tcl flow/fsa/pdn.tcl flow/lib/tracks.tcl flow/lib/fastroute.tcl
+PLACE_FILES     = flow/fsa/pins.tcl flow/fsa/scan_stitch.tcl flow/fsa/place.tcl
 CTS_FILES       = flow/fsa/cts.tcl
 
 .PHONY: all test synth floorplan place check-place report-place cts route final gds views signoff model clean
@@ -103,6 +103,7 @@ signoff: gds
 test:
 	bash tb/run.sh
 	bash tests/xcheck/run.sh
+	bash tests/afifo/run.sh
 
 model:
 	bash model/murphi/run.sh

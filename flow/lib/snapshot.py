@@ -24,9 +24,10 @@ view.max_hier()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
+view.set_config("cell-box-visible", "false")
 for layer in view.each_layer():
     name = layer.source
     layer.visible = any(key in name for key in ("OUTLINE", "Metal5", "TopMetal1", "PIN", "pin"))
 view.zoom_fit()
-view.save_image(os.environ["FSA_PNG"], 1800, 1200)
+view.save_image(os.environ["FSA_PNG"], 1200, 800)
 print("snapshot: wrote " + os.environ["FSA_PNG"])
