@@ -324,7 +324,6 @@ module fsa_tb;
   bit stripe_commanded [MAX_STRIPES];
   logic [7:0] stripe_fail [MAX_STRIPES];
   logic [7:0] stripe_drain_failed [MAX_STRIPES];
-  logic [7:0] stripe_drain_either [MAX_STRIPES];
   logic [7:0] stripe_used [MAX_STRIPES];
   int stripe_record [MAX_STRIPES];
   int stripe_vector [MAX_STRIPES];
@@ -367,7 +366,6 @@ module fsa_tb;
     stripe_commanded[stripe] = 1'b0;
     stripe_fail[stripe] = 8'd0;
     stripe_drain_failed[stripe] = 8'd0;
-    stripe_drain_either[stripe] = 8'd0;
     stripe_used[stripe] = 8'd0;
     stripe_record[stripe] = RECORD_NONE;
     stripe_vector[stripe] = (vector_queue.size() > 0) ? vector_queue.pop_front() : -1;
@@ -568,11 +566,6 @@ module fsa_tb;
     return word;
   endfunction
 
-  // record bits that the documents leave open
-  function automatic logic [31:0] either_mask(int stripe, int index);
-    return (index == 2) ? {16'd0, stripe_drain_either[stripe], 8'd0} : 32'd0;
-  endfunction
-
   function automatic void check_record(logic [31:0] record [8]);
     int match;
     match = -1;
@@ -586,7 +579,7 @@ module fsa_tb;
       return;
     end
     for (int index = 0; index < 8; index++)
-      if ((record[index] | either_mask(match, index)) !== (expected_record_word(match, index) | either_mask(match, index)))
+      if (record[index] !== expected_record_word(match, index))
         error($sformatf("stripe %0d record word %0d is %08h, expected %08h", match, index, record[index],
                         expected_record_word(match, index)));
     if (match < last_record_stripe)
@@ -1542,25 +1535,40 @@ module fsa_tb;
     $display("%0t ns: rst_in_n released", $time);
   endtask
 
-  // channel reset alone: the drain jobs that had started fail
+  // channel reset alone: every die page not yet taken in full fails
+  int tail_cuts = 0;
+
   task automatic nand_reset(realtime length);
     int page;
     int kept [$];
+    bit tail_cut [2];
     @(negedge clk_nand);
     rst_nand_n = 1'b0;
     nand_reset_time = $realtime;
     $display("%0t ns: rst_nand_n asserted", $time);
+
+    // A later command on the other channel shows that a page's drain job
+    // had issued its last word. Its die fails all the same.
+    for (int channel = 0; channel < 2; channel++) begin
+      tail_cut[channel] = 1'b0;
+      page = channel_page[channel];
+      if (page >= 0) begin
+        foreach (channel_queue[1 - channel][i])
+          if (page_accept_time[channel_queue[1 - channel][i]] > page_accept_time[page])
+            tail_cut[channel] = 1'b1;
+        if (channel_page[1 - channel] >= 0 && page_accept_time[channel_page[1 - channel]] > page_accept_time[page])
+          tail_cut[channel] = 1'b1;
+      end
+    end
+
     for (int channel = 0; channel < 2; channel++) begin
       if (channel_page[channel] >= 0) begin
         page = channel_page[channel];
         fail_page(page);
-
-        // Near its end the page's drain job may already have issued every
-        // word, so the reset cuts the die page without a job in progress.
-        if (BEATS_PER_PAGE - channel_beat[channel] <= JOB_TAIL_BEATS) begin
-          stripe_drain_either[page_stripe[page]][page_die[page]] = 1'b1;
-          $display("%0t ns: NOTE page %0d cut %0d beats before its end, drain-failed bit of die %0d not checked", $time,
-                   page, BEATS_PER_PAGE - channel_beat[channel], page_die[page]);
+        if (tail_cut[channel]) begin
+          tail_cuts++;
+          $display("%0t ns: page %0d cut %0d beats before its end, after its drain job issued its last word", $time,
+                   page, BEATS_PER_PAGE - channel_beat[channel]);
         end
       end
       channel_page[channel] = -1;

@@ -43,14 +43,18 @@
     $display("FIGURE drain_cycles %0d", drain_cycles_max);
   endtask
 
-  // fill rate with both slots free and a fast ingest clock
-  task automatic test_fill_rate();
+  // measure the fill rate over the next 2,048 words, with both slots free
+  task automatic measure_fill(int count, bit flush, output real figure);
     int first;
-    real figure;
-    start_run(24'd2000);
+    int start;
+    fill_handshakes = 0;
+    fill_last_low = -1;
+    fill_first_full = -1;
+    fill_saturation_broken = 1'b0;
     fill_measure = 1'b1;
-    send_words(DATA_PAGES * PAGE_WORDS, 1'b0);
-    wait_handshakes(2048, 200.0);
+    start = handshakes;
+    send_words(count, flush);
+    wait_handshakes(start + 2048, 200.0);
     fill_measure = 1'b0;
 
     // The FIFO counts as full from the first clk_in edge that sees in_tvalid
@@ -62,11 +66,44 @@
     if (fill_saturation_broken)
       error("ingest FIFO ran below full before word 2047, fill rate not measured");
     figure = 512.0 * (fill_time[2047] - fill_time[first]) / (real'(2047 - first) * core_period);
-    $display("fill rate: FIFO full from word %0d, t%0d = %0.3f ns, t2047 = %0.3f ns", fill_first_full, first,
-             fill_time[first], fill_time[2047]);
-    end_run(300.0);
+    $display("fill rate: FIFO full from word %0d, t%0d = %0.3f ns, t2047 = %0.3f ns, %0.1f core cycles per plane page",
+             fill_first_full, first, fill_time[first], fill_time[2047], figure);
     if (figure > 512.5)
       error($sformatf("fill rate %0.1f core cycles per plane page, at most 512 allowed", figure));
+  endtask
+
+  // every page of a stripe went to a die of one channel
+  function automatic void expect_stripe_channel(int stripe, int channel);
+    int page;
+    for (int i = 0; i <= stripe_data_pages[stripe]; i++) begin
+      page = (i < stripe_data_pages[stripe]) ? stripe_page[stripe][i] : stripe_parity_page[stripe];
+      if (page_die[page] % 2 != channel)
+        error($sformatf("page %0d of stripe %0d went to die %0d, not to channel %0d", page, stripe, page_die[page], channel));
+    end
+  endfunction
+
+  // fill rate with both slots free, at the start and after each slot has drained on each channel
+  task automatic test_fill_rate();
+    real figure;
+    real again;
+    start_run(24'd2000);
+    measure_fill(DATA_PAGES * PAGE_WORDS, 1'b0, figure);
+    wait_traffic_done(300.0);
+
+    // Two-page stripes, first with the dies of channel 1 busy and then those
+    // of channel 0, so that each slot drains on each channel.
+    for (int busy = 1; busy >= 0; busy--) begin
+      rb_force_low = (busy == 1) ? 8'hAA : 8'h55;
+      $display("%0t ns: dies of channel %0d held busy", $time, busy);
+      send_words(2 * PAGE_WORDS, 1'b1);
+      wait_traffic_done(300.0);
+      expect_stripe_channel(stripe_count - 1, 1 - busy);
+    end
+    rb_force_low = 8'h00;
+
+    // measure again: both slots take four plane pages at the core rate
+    measure_fill(3 * PAGE_WORDS, 1'b1, again);
+    end_run(300.0);
     $display("FIGURE fill_cycles %0d", int'(figure + 0.5));
   endtask
 
@@ -103,16 +140,24 @@
       error("a stripe open at an ingest reset did not close as aborted");
   endtask
 
-  // clk_nand reset alone while both channels drain, at beat 600 or later on channel 0
+  // clk_nand reset alone: pages cut on both channels, then commands held across resets
   task automatic test_reset_nand();
     int held_page;
+    int parity_page;
+    int parity_channel;
+    int previous_page;
     start_run(24'd4000);
     send_words(DATA_PAGES * PAGE_WORDS, 1'b0);
     send_words(PAGE_WORDS + 300, 1'b1);
     wait_commands(3, 200.0);
+
+    // Cut channel 0 once channel 1 has begun its page, so that channel 0's
+    // drain job has issued its last word. Both dies fail.
     while (!(channel_page[0] >= 0 && channel_page[1] >= 0 && channel_beat[0] >= 600))
       @(posedge clk_nand);
     nand_reset(300.0);
+    if (tail_cuts == 0)
+      error("the channel reset cut no page after its drain job's last word");
 
     // Reset again while a command is offered and held. Its channel was open,
     // so the whole die page follows the reset and is not marked failed.
@@ -125,9 +170,38 @@
     nand_reset(300.0);
     wait_us(0.5);
     command_hold = 1'b0;
+
+    // Hold the second stripe's parity command and reset. The previous die
+    // page on that channel was taken in full, so no die of the stripe fails.
+    while (!(stripe_count > 1 && stripe_parity_page[1] >= 0 && command_queue.size() > 0 &&
+             command_queue[0] == stripe_parity_page[1]))
+      @(posedge clk_core);
+    command_hold = 1'b1;
+    while (!command_pending)
+      @(posedge clk_core);
+    parity_page = command_queue[0];
+    parity_channel = int'(seq_cmd_die) % 2;
+    previous_page = -1;
+    for (int i = 0; i < stripe_data_pages[1]; i++)
+      if (page_die[stripe_page[1][i]] % 2 == parity_channel)
+        previous_page = stripe_page[1][i];
+    if (previous_page < 0 || page_state[previous_page] != PAGE_DONE)
+      error($sformatf("no data page of stripe 1 was taken in full on channel %0d", parity_channel));
+    while (channel_page[1 - parity_channel] != -1)
+      @(posedge clk_nand);
+    $display("%0t ns: parity page %0d held for die %0d, page %0d on die %0d taken before it", $time, parity_page,
+             seq_cmd_die, previous_page, page_die[previous_page]);
+    nand_reset(300.0);
+    wait_us(0.5);
+    command_hold = 1'b0;
+
     end_run(600.0);
     if (page_state[held_page] != PAGE_DONE)
       error($sformatf("page %0d, commanded across the channel reset, was not sent in full", held_page));
+    if (page_state[parity_page] != PAGE_DONE)
+      error($sformatf("parity page %0d, commanded across the channel reset, was not sent in full", parity_page));
+    if (stripe_record[1] != RECORD_READ)
+      error("record of stripe 1 not read");
   endtask
 
   // clk_cfg reset alone while a stripe fills
