@@ -5,10 +5,11 @@ Dalianite-FSA design review
 Before any design work, the plan of Dalianite-FSA was reviewed from the
 requirements and the plan alone. Concrete cases were worked through it step by
 step, and only faults that could be shown with a failing case were kept. A
-second review of the plan found R10 to R14. Every finding below has been
-folded into the specification. The covering tests are runs of the top-level
-testbench (``+test=NAME``) or the project's own scripts and sign-off checks,
-and none of them has run yet.
+second review of the plan found R10 to R14. R15 was found by the protocol
+models, and R16 and R17 by the testbench. Every finding below has been folded
+into the specification. The covering tests are runs of the top-level testbench
+(``+test=NAME``), the project's own scripts, or sign-off checks. The status
+gives the commit and run that last showed the result.
 
 .. list-table::
    :header-rows: 1
@@ -26,22 +27,22 @@ and none of them has run yet.
        99, so 924 of the 1,024 parity words sent are the old stripe's, and
        unknown after power-up.
      - serious
-     - The fill records the first page's word count (1,024 when full), and
-       the parity drain sends zero at every address at or beyond it.
-     - ``short_stripes``: flush at word 10 of the first page after reset and
-       after a full stripe, then a full page and a 100-word page. Gate
-       simulation from random and all-ones SRAM contents.
-     - planned
+     - The fill records the first page's word count (1,024 when full), and the
+       parity drain sends zero at every address at or beyond it.
+     - ``r1_flush``: flush at word 10 of the first page after reset and after a
+       full stripe, then a full page and a 100-word page. Gate simulation from
+       random and all-ones SRAM contents (sign-off gatesim).
+     - ``r1_flush`` passes (8a31436). Gate simulation not run yet.
    * - R2
-     - With 1,025 words and the parity die ready on an idle channel, the
-       parity drain's port B read of address 0 meets the P4 write of the same
-       address on one edge, and the two-port macro has no conflict handling.
+     - With 1,025 words and the parity die ready on an idle channel, the parity
+       drain's port B read of address 0 meets the P4 write of the same address
+       on one edge, and the two-port macro has no conflict handling.
      - moderate
      - A plane's parity drain starts only when its pipeline P0 to P4 is empty,
        and the pipeline model includes this interlock.
-     - ``parity_interlock``: 1,025, 1,026, 1,027 and 513 words with all dies
-       ready and ``seq_cmd_ready`` high, against the reference model.
-     - planned
+     - ``r2_short``: 1,025, 1,026 and 1,027 words against the reference model's
+       vectors. ``r1_flush``: 513 words. model/murphi/parity_pipe.m.
+     - passes (8a31436), model passes
    * - R3
      - After three stripe closes, a reset of ``clk_cfg`` alone clears its copy
        of the record toggle, so a phantom record and interrupt appear. A core
@@ -50,32 +51,31 @@ and none of them has run yet.
      - Every event between ``clk_cfg`` and ``clk_core`` is a request held until
        acknowledged, with both ends reset by either reset, and the
        specification states which records each reset drops.
-     - ``reset_cfg`` and ``reset_core``: close an odd number of stripes, reset
-       one domain, close one more, and compare records and interrupts with the
-       model.
-     - planned
+     - ``r3_records``: three stripes, a ``clk_cfg`` reset with a record queued,
+       one more stripe, a core reset with a record queued, one more stripe,
+       exact record and interrupt counts.
+     - passes (8a31436)
    * - R4
      - A reset synchronizer on a scan chain loads scan data, and the first 0
        shifted into it resets the chain being loaded, so every chain reads
        zeros.
      - serious
-     - In ``test_mode`` every reset synchronizer and FIFO reset combiner
-       passes its raw reset port, and the shift constraints set that case.
-     - Scan shift simulation of a 0011 pattern through every chain with the
-       reset ports high.
-     - planned
+     - In ``test_mode`` every reset synchronizer passes its raw reset port, and
+       the shift constraints set that case.
+     - tests/scan/run.sh: a 0011 pattern through every chain with the reset
+       ports high.
+     - open: scan insertion in progress
    * - R5
-     - A core reset at beat 600 resets both FIFO halves, the channel
-       controller still expects 452 beats, and every later page on the channel
-       is misframed. A status could also arrive while the core was in reset.
+     - A core reset at beat 600 resets both FIFO halves, the channel controller
+       still expects 452 beats, and every later page on the channel is
+       misframed. A status could also arrive while the core was in reset.
      - serious
      - The ``clk_nand`` half of channel_out is outside ``rst_core_n`` and
        completes a cut page with zero beats and ``chN_abort``, extended to the
        whole die page by R14. ``seq_sts_ready`` is added and held low in reset.
-     - ``reset_core``: reset at beat 600, then one more page. Check the beats
-       between ``chN_last`` edges, the abort flag, and that a status offered
-       during the reset is held until accepted.
-     - planned
+     - ``reset_core``: reset at beat 600, then one more page, a status offered
+       during the reset held until accepted.
+     - passes (8a31436)
    * - R6
      - A read-data register at 2.35 + 0.20 + 0.15 ns reaches 2.835 ns with the
        late derate, and a macro pin at 2.00 ns reaches 1.90 ns early, both
@@ -83,22 +83,20 @@ and none of them has run yet.
        instead of 6.86 ns.
      - serious
      - Every ``clk_core`` sink's nominal latency lies in 2.105 to 2.571 ns,
-       with macro pins at -0.12 ns and read-data registers at +0.10 ns, and
-       the two-port figure is corrected.
-     - Latency script with early and late derated latency of every sink at the
-       slow corner. Sign-off setup from B_CLK to P2 and A_CLK to D2, and hold
-       at the macro inputs.
-     - planned
+       with macro pins at -0.12 ns and read-data registers at +0.10 ns, and the
+       two-port figure is corrected.
+     - tests/clock/latency.tcl on the routed database. Sign-off setup from
+       B_CLK to P2 and A_CLK to D2, and hold at the macro inputs.
+     - open: clock tree in progress
    * - R7
      - The west column was packed to about 68% with the ingest FIFO, fill and
        configuration in 200 um, while each plane channel held about 8% and
        every route around the macros passed through the side columns.
      - moderate
-     - West column 290 um and east column 335 um. The configuration block
-       moves to the west end of the plane 1 channel over the South pins.
-     - Per-region utilization after the first global placement, and
-       global-route overflow in the west column.
-     - planned
+     - West column 290 um and east column 335 um. The configuration block moves
+       to the west end of the plane 1 channel over the South pins.
+     - Per-region utilization after global placement and global-route overflow.
+     - passes: west 28.6%, east 36.7%, 0 overflow (run 3)
    * - R8
      - The unit table gives about 27,000 placed cells at W = 64 and W can only
        be 32 or 64, so the cell-count rule could not reach 31,000. Tie cells
@@ -107,19 +105,19 @@ and none of them has run yet.
      - W stays at 64 unless the first count lies nearer 31,000 at 32. Placed
        cells, ties included, are counted at the first synthesis and placement,
        and the planned size is corrected from that count, never padded.
-     - Placed cell count from the first global placement against the unit
-       table.
-     - planned
+     - Synthesized counts at both widths (run 1) and the placed count (run 3).
+     - done: 46,823 cells at W = 64 and 43,750 at W = 32, so W = 32; 44,045
+       placed (runs 1 and 3)
    * - R9
      - Two slots allow only four core-limited plane pages, and the first words
-       enter at the ``clk_in`` rate while the FIFO fills, which biased the
-       fill figure to about 509 cycles.
+       enter at the ``clk_in`` rate while the FIFO fills, which biased the fill
+       figure to about 509 cycles.
      - moderate
-     - fill_cycles = 512 x (t2047 - t32) / (2,015 x core period), in a run
-       that starts with both slots free and ``clk_in`` at 5 ns.
-     - ``fill_rate`` prints 512. A mutant that stalls one cycle per page
-       raises it.
-     - planned
+     - fill_cycles = 512 x (t2047 - t32) / (2,015 x core period), in a run that
+       starts with both slots free and ``clk_in`` at 5 ns.
+     - ``fill_rate`` prints 512. An ingest stall injected at the ports raised
+       it to 521.
+     - passes (8a31436)
    * - R10
      - Fifty stripes are written to rows 100 to 149 and the core alone is
        reset. The row count restarts while START_ROW still holds 100, so the
@@ -129,53 +127,108 @@ and none of them has run yet.
      - A reset of ``clk_core`` or ``clk_cfg`` disarms the row, and no stripe
        starts until START_ROW is written again. LAST_ROW keeps the last issued
        row across a core reset.
-     - ``reset_core`` and ``reset_cfg``: after the reset, no command before a
-       START_ROW write, then the written row.
-     - planned
+     - ``reset_core``, ``reset_cfg`` and ``r3_records``: after the reset, no
+       command before a START_ROW write, then the written row.
+     - passes (8a31436)
    * - R11
      - Stripe N has a full first page, and its parity plane 1 is draining when
        stripe N+1 fills plane 0 with a one-word first page and a flush. The
        recorded count becomes 1, and stripe N's plane 1 parity leaves as zeros
        with valid BCH parity.
      - serious
-     - The parity drain copies the count when its job starts and holds it
-       until the job ends.
-     - ``short_stripes``: a full stripe followed at once by a one-word stripe,
-       with the parity channel held slow.
-     - planned
+     - The parity drain copies the count when its job starts and holds it until
+       the job ends.
+     - ``loading_die``: a one-word stripe while the previous parity plane 1
+       drains.
+     - passes (8a31436)
    * - R12
      - ``rst_nand_n`` falls just before a ``clk_core`` edge and clears the core
-       side's write pointer asynchronously while the drain and encoder run.
-       The drain can hang or shift later data. ``rst_in_n`` does the same to
-       the fill, and ``rst_core_n`` to the side that drives ``chN_valid``.
+       side's write pointer asynchronously while the drain and encoder run. The
+       drain can hang or shift later data. ``rst_in_n`` does the same to the
+       fill, and ``rst_core_n`` to the side that drives ``chN_valid``.
      - serious
      - No flop of one side of a FIFO is reset by the other side's reset. The
        side in reset asks for a flush, the other side blocks, clears its
-       pointers in its own clock and acknowledges, and only then does the
-       side in reset clear its own.
-     - ``reset_in``, ``reset_nand`` and ``reset_core`` with the reset asserted
-       at several phases of the other clock. The sign-off clock-domain
-       crossing check.
-     - planned
+       pointers in its own clock and acknowledges, and only then does the side
+       in reset clear its own.
+     - tests/afifo/run.sh: each side reset alone 30 times in mid-traffic over
+       seven clock ratios, also with late synchronizer resolution.
+       ``reset_in``, ``reset_nand``, ``reset_core``. The sign-off crossings
+       check.
+     - runs pass (8a31436). An asynchronous pointer reset is not caught by any
+       simulation, since the idle bit and the pointer arrive together; the
+       crossings check has not run yet.
    * - R13
      - Die 7 has accepted a parity command and is still loading plane 1 with
-       ``seq_rb[7]`` at 1 when the next stripe's one-word page is complete.
-       Die 7 is the only ready die and gets a second program command.
+       ``seq_rb[7]`` at 1 when the next stripe's one-word page is complete. Die
+       7 is the only ready die and gets a second program command.
      - serious
      - A die is busy from the acceptance of its command until its status has
        been accepted, whatever ``seq_rb`` shows.
-     - ``dies_busy``: a die model that keeps ``seq_rb`` at 1 while it loads,
-       and all dies busy for a while.
-     - planned
+     - ``loading_die``: the parity die is the only ready die while it loads.
+       ``stress``: all dies busy for 15 us.
+     - passes (8a31436)
    * - R14
      - Channel 0 has sent all 1,052 beats of plane 0 of die 0 when the core is
-       reset. No plane was cut, so nothing is completed, and the next die
-       page on the channel is taken as plane 1 of die 0. A reset between the
-       command and the first beat leaves a command without data.
+       reset. No plane was cut, so nothing is completed, and the next die page
+       on the channel is taken as plane 1 of die 0. A reset between the command
+       and the first beat leaves a command without data.
      - serious
      - The ``clk_nand`` half tracks the whole die page from its open, which
-       precedes the command, and after a core reset completes it to 2,104
-       beats with ``chN_abort`` on the last.
-     - ``reset_core``: reset between the planes and between the command and the
-       first beat, then one more page on the channel.
-     - planned
+       precedes the command, and after a core reset completes it to 2,104 beats
+       with ``chN_abort`` on the last.
+     - ``core_planes``: core reset between the planes and between the command
+       and the first beat, then one more stripe.
+     - passes (8a31436)
+   * - R15
+     - A stripe whose first page has 512 words or fewer never writes parity
+       plane 1, but its parity drain released plane 1 late. That release freed
+       plane 1 while the next stripe's parity was in it, and a later first page
+       overwrote it.
+     - serious
+     - The first word that a first page writes into a plane takes that plane,
+       and the parity drain releases only the planes that it reads.
+     - model/murphi/stripe.m. ``loading_die`` and ``r1_flush``.
+     - model and runs pass (8a31436)
+   * - R16
+     - ``rst_nand_n`` falls six beats before the end of a die page whose drain
+       job has issued its last word. The page is cut on the channel, but the
+       record shows no drain failure.
+     - serious
+     - channel_out reports a die page that is open on the channel when the
+       clk_nand side resets, and the sequencer sets the die's drain-failed bit.
+     - ``reset_nand``: the record word must show the bit.
+     - passes (d619ac6, bench 8a31436)
+   * - R17
+     - A page's channel open has completed, but its drain has not started, when
+       ``rst_nand_n`` falls. The command cannot be withdrawn, the channel is
+       opened again and the page is sent in full, yet the record marked it
+       drain-failed.
+     - moderate
+     - Such a page is not marked failed, and the specification says so.
+     - ``reset_nand``: a command held across the reset, the page expected in
+       full without the bit.
+     - passes (2ae8aa7, bench 8a31436)
+
+Known weaknesses
+================
+
+These were found while building and testing the design and are not fixed.
+
+* ``in_tready`` can stay high for up to three ``clk_in`` edges after
+  ``rst_core_n`` falls, because the core reset reaches the ingest side only
+  through the FIFO's synchronized flush request. Words taken in that window are
+  dropped with the FIFO. The testbench allows four edges.
+* A START_ROW write while ``clk_core`` is in reset, or in the two ``clk_cfg``
+  cycles after, is answered OKAY but does not arm the row. STATUS.row_armed
+  shows whether a write took.
+* The link between ``clk_cfg`` and ``clk_core`` is reset by both resets, asserted
+  asynchronously in each clock. The two clocks are synchronous, so the release
+  is timed, but the assertion is a reset-domain crossing that no check judges.
+* Four mutants survive the testbench. Three of them (``older_slot`` with the
+  parity term stuck, the ``job_count`` load condition inverted, and the parity
+  pipeline idle test stuck at 1) change nothing at the ports, by a reading of
+  the states that they alter, which no input sequence reaches. No proof of this
+  was run, and the command did not set them aside. The fourth
+  leaves the drain's read address unreset, which reaches only the pins of an
+  idle macro.
