@@ -15,6 +15,9 @@ export FSA_FLOW_DIR   = $(FSA_FLOW)
 export FSA_FUNC_SDC   = $(FSA_FLOW)/func.sdc
 export FSA_SHIFT_SDC  = $(FSA_FLOW)/shift.sdc
 
+# Leave scan_en free in the flow's constraints, so that hold repair covers shift
+export FSA_SCAN_EN_FREE = 1
+
 # Memories
 SRAM_DIR    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
@@ -36,7 +39,10 @@ export SYNTH_HIERARCHICAL = 0
 
 # Floorplan
 # The outline follows the synthesized area at 53% with macros, unless DIE_AREA
-# and CORE_AREA are given (they are fixed here at RTL freeze).
+# and CORE_AREA are given. They are fixed here at RTL freeze, from the area of
+# the frozen RTL's synthesis with scan flops (outline.tcl, run 4).
+export DIE_AREA  = 0 0 2415.84 1610.28
+export CORE_AREA = 17.28 11.34 2398.56 1598.94
 export FSA_UTILIZATION  = 0.53
 export FSA_ASPECT       = 1.5
 export FSA_MARGIN_X     = 17.28
@@ -46,6 +52,7 @@ export FSA_PB_GAP       = 40
 export FSA_PARITY_GAP   = 10
 export FSA_WEST_SHARE   = 0.465
 export PRE_FLOORPLAN_TCL   = $(FSA_FLOW)/outline.tcl
+export POST_FLOORPLAN_TCL  = $(FSA_FLOW)/floorplan_scan.tcl
 export MACRO_PLACEMENT_TCL = $(FSA_FLOW)/floorplan.tcl
 export MACRO_PLACE_HALO    = $(FSA_MACRO_HALO) $(FSA_MACRO_HALO)
 export TAPCELL_TCL         = $(FSA_FLOW)/tapcell.tcl
@@ -65,20 +72,29 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export SETUP_SLACK_MARGIN     = 0.05
 export HOLD_SLACK_MARGIN      = 0.05
 export TNS_END_PERCENT        = 100
+export POST_GLOBAL_PLACE_TCL  = $(FSA_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = $(FSA_FLOW)/place.tcl
 
+# Scan
+# Only the single-drive scan flop with both outputs is used, so the resizer
+# may not trade it for another.
+export DONT_USE_CELLS = sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_2 sg13g2_sdfbbp_1
+
 # Clock tree
-# The Liberty fanout limit of 8 binds the tree too. Timing repair moves to
-# POST_CTS_TCL, after the SDC is read again against the built tree.
+# The Liberty fanout limit of 8 binds the tree too. clk_core gets its own
+# trunk ahead of the tree builder, and timing repair moves to a step of its
+# own after the schedule, once the SDC is read again against the built tree.
 export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 100
+export CTS_BUF_DISTANCE       = 250
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(FSA_FLOW)/cts.tcl
+export PRE_CTS_TCL            = $(FSA_FLOW)/clock_trunk.tcl
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FILL_CELLS        = sg13g2_fill_1 sg13g2_fill_2
+export PRE_GLOBAL_ROUTE_TCL = $(FSA_FLOW)/global_route.tcl
+export GLOBAL_ROUTE_ARGS    = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
 
 # Reports
 export SKIP_REPORT_METRICS = 0

@@ -16,8 +16,18 @@ set_clock_uncertainty -setup 0.3 [get_clocks {clk_in clk_nand}]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # Test inputs
-# Hold scan shift and the test bypasses off in functional mode.
-set_case_analysis 0 [get_ports scan_en]
+# The flow leaves scan_en free, so that hold repair covers the shift paths too.
+if {![info exists ::env(FSA_SCAN_EN_FREE)]} {
+  # Hold scan shift off in functional mode
+  set_case_analysis 0 [get_ports scan_en]
+} else {
+  # scan_en changes only between shift and capture, so it is bounded by one
+  # core period into every clock domain and gets no hold repair of its own.
+  set_input_delay 0.0 -clock clk_core [get_ports scan_en]
+  set_max_delay 8.695 -ignore_clock_latency -from [get_ports scan_en]
+  set_false_path -hold -from [get_ports scan_en]
+}
+# Hold the test bypasses off in functional mode
 set_case_analysis 0 [get_ports test_mode]
 
 # Drivers, loads and derates
@@ -63,16 +73,25 @@ set_input_delay -min 0.0 {*}$config_clock $config_inputs
 set_output_delay -max 7.8 {*}$config_clock $config_outputs
 set_output_delay -min 0.0 {*}$config_clock $config_outputs
 
-# Scan ports by chain clock
-# scan_en holds the chains off here, so these only keep the ports clocked.
-# Chains 0 to 3 and 7 run on clk_core, 4 on clk_cfg, 5 on clk_in and 6 on
-# clk_nand.
-foreach {clock chains} {clk_core {0 1 2 3 7} clk_cfg {4} clk_in {5} clk_nand {6}} {
-  set reference [at_mean_arrival $clock]
-  foreach chain $chains {
-    set_input_delay 0.0 {*}$reference [get_ports "scan_in\[$chain\]"]
-    set_output_delay 0.0 {*}$reference [get_ports "scan_out\[$chain\]"]
+# Scan ports
+# scan_en holds every chain off in this mode, so scan_in reaches no register
+# and scan_out only shows the last flop of its chain. scan_out is bounded by
+# one core period in place of a port budget, without a hold check.
+set_max_delay 8.695 -to [get_ports scan_out*]
+set_false_path -hold -to [get_ports scan_out*]
+# The flow leaves scan_en free, so there each scan input is clocked by its
+# chain's clock and the first flops are timed. Chains 0 to 3 and 7 run on
+# clk_core, 4 on clk_cfg, 5 on clk_in and 6 on clk_nand.
+if {[info exists ::env(FSA_SCAN_EN_FREE)]} {
+  foreach {clock chains} {clk_core {0 1 2 3 7} clk_cfg {4} clk_in {5} clk_nand {6}} {
+    foreach chain $chains {
+      set_input_delay 0.0 {*}[at_mean_arrival $clock] [get_ports "scan_in\[$chain\]"]
+      set_output_delay 0.0 {*}[at_mean_arrival $clock] [get_ports "scan_out\[$chain\]"]
+    }
   }
+} else {
+  # Tie the scan inputs off, as the chip does outside test
+  set_case_analysis 0 [get_ports scan_in*]
 }
 
 # Ingest FIFO, clk_in and clk_core

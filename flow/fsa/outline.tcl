@@ -10,7 +10,10 @@ set to_um [expr {1.0 / [$block getDbUnitsPerMicron]}]
 
 # Sum cell and macro areas
 # Buffers that the floorplan step strips (ABC's, away from the ports) are left
-# out, and each tie cell counts once for every pin it will drive alone.
+# out, and each tie cell counts once for every pin it will drive alone. Every
+# flop counts at the size of the scan flop that replaces it after this step.
+set scan_master [[ord::get_db] findMaster sg13g2_sdfrbp_1]
+set scan_area [expr {[$scan_master getWidth] * $to_um * [$scan_master getHeight] * $to_um}]
 set cell_area 0.0
 set macro_area 0.0
 set stripped 0
@@ -31,6 +34,9 @@ foreach inst [$block getInsts] {
       incr stripped
       continue
     }
+  }
+  if {[string match sg13g2_dfrbp* [$master getName]]} {
+    set area $scan_area
   }
   if {[string match sg13g2_tie* [$master getName]]} {
     foreach iterm [$inst getITerms] {

@@ -1,0 +1,34 @@
+# Clock schedule and timing repair after the tree
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/4_1_cts.odb
+read_sdc $::env(RESULTS_DIR)/4_cts.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Set the insertion delay and the offsets
+source $::env(FSA_FLOW_DIR)/clock_schedule.tcl
+source $::env(FSA_FLOW_DIR)/clock_offsets.tcl
+
+# Read the constraints again against the built tree
+# Port budgets count from the tree's mean arrival, which only exists now.
+set ::clock_tree_built 1
+source $::env(FSA_FUNC_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair setup and hold at both corners, then legalize and connect the new cells
+repair_timing_helper
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+write_db $::env(RESULTS_DIR)/4_2_schedule.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/4_2_schedule.sdc
