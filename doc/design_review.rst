@@ -64,7 +64,8 @@ gives the commit and run that last showed the result.
        the shift constraints set that case.
      - tests/scan/run.sh: a 0011 pattern through every chain with the reset
        ports high.
-     - open: scan insertion in progress
+     - passes on the placed and clock-tree netlists (run 4): 8 chains, 7,776
+       flops, and every clk_core chain misses with ``rst_core_n`` low
    * - R5
      - A core reset at beat 600 resets both FIFO halves, the channel controller
        still expects 452 beats, and every later page on the channel is
@@ -87,7 +88,8 @@ gives the commit and run that last showed the result.
        two-port figure is corrected.
      - tests/clock/latency.tcl on the routed database. Sign-off setup from
        B_CLK to P2 and A_CLK to D2, and hold at the macro inputs.
-     - open: clock tree in progress
+     - fails on the routed block (run 8): 2,278 sinks below 2.0 ns, macro
+       offset -0.046 ns for -0.12; listed in signoff/pending
    * - R7
      - The west column was packed to about 68% with the ingest FIFO, fill and
        configuration in 200 um, while each plane channel held about 8% and
@@ -155,9 +157,10 @@ gives the commit and run that last showed the result.
        seven clock ratios, also with late synchronizer resolution.
        ``reset_in``, ``reset_nand``, ``reset_core``. The sign-off crossings
        check.
-     - runs pass (8a31436). An asynchronous pointer reset is not caught by any
-       simulation, since the idle bit and the pointer arrive together; the
-       crossings check has not run yet.
+     - runs pass (8a31436), and the sign-off crossings check passes on the
+       scan-inserted placed database (run 4). An asynchronous pointer reset is
+       not caught by any simulation, since the idle bit and the pointer arrive
+       together.
    * - R13
      - Die 7 has accepted a parity command and is still loading plane 1 with
        ``seq_rb[7]`` at 1 when the next stripe's one-word page is complete. Die

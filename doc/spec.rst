@@ -16,11 +16,10 @@ meet, are given in the Dalianite-FSA interface specification. This document
 describes the function, the pipelines, the resets, the clocking and the
 floorplan.
 
-This document holds no measured result. Every figure marked *(estimate)* comes
-from the estimate made when the block was planned, and it is replaced by the
-synthesized and placed figure once that is recorded. Figures derived from the
-clock periods and the code are exact, but they have not yet been measured on
-the design.
+The RTL is frozen at commit d619ac6. From then on an RTL change needs a reason
+from a report, a review finding or a failing test. Figures marked *(estimate)*
+come from the estimate made when the block was planned. Measured figures name
+the run in runs/ that made them.
 
 
 Data flow
@@ -513,8 +512,31 @@ In mode ``func`` all four clocks run at these periods with ``scan_en`` and
 period (0.261 ns on ``clk_core``) and hold uncertainty is 50 ps in both modes.
 
 Every register is a scan flop (``sg13g2_sdfrbp_1``), and chains never mix clock
-domains. Eight chains are planned, four on ``clk_core`` and one on each other
-clock, balanced in length and stitched after placement. Clock gates take their
+domains. There are eight chains, stitched by placement after global placement.
+Five are on ``clk_core``, because it holds most of the registers, and one is on
+each other clock. The flow swaps 7,776 flip-flops for scan flops (run 4 in
+runs/).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Scan flops
+   * - 0, 1, 2, 3, 7
+     - ``clk_core``
+     - 1,069 to 1,070 each
+   * - 4
+     - ``clk_cfg``
+     - 937
+   * - 5
+     - ``clk_in``
+     - 1,325
+   * - 6
+     - ``clk_nand``
+     - 166
+
+No chain ends on the first stage of a synchronizer. Clock gates take their
 test enable from ``test_mode``. In ``test_mode`` every reset synchronizer and
 every FIFO reset combiner passes its raw reset port, so that shifting a chain
 never resets a register. Macro outputs are captured by scan flops, and the
@@ -604,9 +626,12 @@ Floorplan
 
 The outline is 3:2 and starts at 53% utilization, macros included. With 0.56 mm2
 of synthesized cells *(estimate)* and 1.203 mm2 of macros, the core is
-(1.203 + 0.56) / 0.53 = 3.33 mm2, or 2,235 x 1,490 um. The outline is fixed from
-the synthesized area at RTL freeze. Outside the macros, the standard cells then
-fill about 26% of the core.
+(1.203 + 0.56) / 0.53 = 3.33 mm2, or 2,235 x 1,490 um. The outline was fixed at
+RTL freeze from the synthesized area of the frozen RTL with every flip-flop
+counted as a scan flop (run 4): a core of 2381.28 x 1587.60 um (3.781 mm2) and a
+die of 2415.84 x 1610.28 um (3.890 mm2), 3:2 at 53% with macros. The routed
+block of run 8 reaches 57.0% with the clock tree, repair and hold cells. The
+sizes below are those of the planned outline.
 
 .. code-block:: text
 

@@ -54,3 +54,58 @@ placement. Area is standard-cell area without the macros (1.203 mm2).
      - 44,045
      - 0.695
      - `03-placement-w32.rst <03-placement-w32.rst>`_
+   * - 4
+     - d619ac6
+     - placement with scan, eight chains
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - not run
+     - not counted
+     - not counted
+     - `04-scan-placement.rst <04-scan-placement.rst>`_
+   * - 5
+     - d619ac6
+     - clock tree with the schedule (estimate)
+     - +0.15 (estimate)
+     - 0
+     - +0.05 (estimate)
+     - none
+     - none
+     - not counted
+     - 0.951
+     - `05-clock-tree.rst <05-clock-tree.rst>`_
+   * - 6
+     - d619ac6
+     - global route, then detailed route
+     - not recorded
+     - not recorded
+     - not recorded
+     - 2, then 0
+     - 0
+     - not counted
+     - not counted
+     - `06-first-route.rst <06-first-route.rst>`_
+   * - 7
+     - d619ac6
+     - GDS, first sign-off run
+     - -1.40
+     - -13.1
+     - -0.35
+     - 0
+     - 0 (router)
+     - not counted
+     - not counted
+     - `07-first-routed.rst <07-first-routed.rst>`_
+   * - 8
+     - d619ac6
+     - GDS, sign-off run with names repaired
+     - -1.52
+     - -13.7
+     - -0.13
+     - 0
+     - 0 (router)
+     - 48,510
+     - 0.953
+     - `08-final-block.rst <08-final-block.rst>`_

@@ -10,38 +10,48 @@ one parity page, and the dies are ordered by the flash command sequencer's ready
 status. Configuration and stripe-close records use AXI4-Lite.
 
 The block is built flat in IHP SG13G2 for 115 MHz, with four clocks (clk_core,
-clk_cfg, clk_in, clk_nand), full scan and a scheduled clock skew on clk_core.
+clk_cfg, clk_in, clk_nand), full scan in eight chains and a scheduled clock skew on
+clk_core. The encoder is 32 bits wide, so the two channels drain in turn.
 
-![Placed block, run 3](runs/03-placed.png)
+![Routed block, run 8](runs/08-routed.png)
 
 The page buffers sit along the top and bottom edges, the parity macros back to back
-across the middle, ingest and fill in the west column and the encoder and channel
+across the middle, ingest and fill in the west column, and the encoder and channel
 outputs in the east column.
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench and the flow through
-placement are in place, and the bench, coverage and mutants pass in `signoff`. The
-clock trees, routing, GDS and the full sign-off run have not been completed yet; every
-open item is listed in `signoff/pending`. The RTL is not frozen.
+The design is **not signed off**. The first full pass reached a routed GDS (run 8),
+and `signoff` gives SIGNOFF FAIL on it. Setup timing, hold timing, electrical limits
+and the clk_core insertion-delay window are missed; every miss stands in
+`signoff/pending` with its figure. The RTL is frozen at commit d619ac6: from then on
+an RTL change needs a reason from a report, a review finding or a failing test.
 
 ## Targets and results
 
+Figures of run 8 come from `signoff run` on its routed database (timing and layout
+checks) and from the project's own scripts on the same database.
+
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| clk_core period | 8.695 ns | WNS +0.257 ns at placement (slow corner, 5% derates, ideal clocks, before scan) | run 3, 9c56d43 |
-| Plane-page fill | 512 core cycles at most | 512 | bench `fill_rate`, 8362ab8 |
-| Plane-page drain | 1,052 channel cycles at most | 1,052 | bench `workload`, 8362ab8 |
-| Placed cells | about 31,000 | 44,045 | run 3, 9c56d43 |
-| Outline | 3:2 at 53% starting utilization | core 2284.80 x 1523.34 um, 53.1% | run 3, 9c56d43 |
-| clk_core insertion delay | 2.0 to 2.7 ns at every sink | not measured (no clock tree yet) | |
-| Skew | 0.6 ns unscheduled clk_core, 0.5 ns other clocks | not measured | |
-| Skew schedule realized | within 0.15 ns | not measured | |
-| Hold buffers | under 10% of standard-cell area | not measured | |
-| Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | set in the flow, not yet routed | |
-| Static IR drop | 3% per rail | not measured | |
+| clk_core setup at the slow corner | slack 0 or more | -1.52 ns (47 endpoints) | run 8 |
+| Hold, func, all corners | slack 0 or more | -0.13 ns slow, -0.10 ns fast | run 8 |
+| Hold, shift | slack 0 or more | -1.18 ns (FIFO crossings timed in shift) | run 8 |
+| Plane-page fill | 512 core cycles at most | 512 | bench `fill_rate`, 8a31436 |
+| Plane-page drain | 1,052 channel cycles at most | 1,052 | bench `workload`, 8a31436 |
+| clk_core insertion delay | 2.0 to 2.7 ns at every sink | 1.774 to 2.552 ns, 2,278 of 5,360 sinks below 2.0 | run 8, tests/clock/latency.tcl |
+| Skew, unscheduled clk_core | 0.6 ns | 0.410 ns | run 8 |
+| Skew, other clocks | 0.5 ns | clk_cfg 0.396, clk_in 0.073, clk_nand 0.043 ns | run 8 |
+| clk_cfg against clk_core mean | within 0.3 ns | 2.383 against 2.153 ns | run 8 |
+| Skew schedule realized | within 0.15 ns | macro pins -0.046 for -0.12 ns; read data +0.111 for +0.10 ns, 13 of 384 off by more than 0.15 | run 8 |
+| Hold buffers | under 10% of standard-cell area | 0.54% (315 buffers) | run 8, tests/clock/hold_share.tcl |
+| Outline | 3:2 at 53% starting utilization | die 2415.84 x 1610.28 um (3.890 mm2), core 2381.28 x 1587.60 um | run 4 |
+| Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals on Metal2 to Metal5, 0 router violations | run 8 |
+| Static IR drop | 3% per rail | 0.18% (fed over every TopMetal1 pin) | run 8 |
+| Placed cells | about 31,000 | 48,510 | run 8 |
 | Line and branch coverage | 90% | 98.4% lines, 97.4% branches | signoff coverage, 8362ab8 |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 17 of 20 | signoff mutants, 8362ab8 |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 18 of 20 | signoff mutants, 8a31436 |
+| Power at the workload | none | 75.8 mW | run 8 |
 
 ## Tools
 
@@ -57,18 +67,20 @@ The test command is
 
     make test
 
-which builds the testbench with Verilator, runs its twelve runs, runs the
-four-state reset check in Icarus, and runs the asynchronous FIFO reset runs. CI (`.ci/run`) runs it, then
-`signoff run signoff/fsa.toml --only lock,design,bench,coverage,mutants`, the flow
-through placement with its checks, `signoff run --early` on the placed database and
-`tests/check_floorplan.tcl`.
+which builds the testbench with Verilator and runs its twelve runs, runs the
+four-state reset check in Icarus, and runs the asynchronous FIFO reset runs. CI
+(`.ci/run`) runs it, then `signoff run signoff/fsa.toml --only
+lock,design,bench,coverage,mutants`, the flow through placement with its checks,
+`signoff run --early` on the placed database and `tests/check_floorplan.tcl`.
 
 | Command | Result |
 |---|---|
-| `make place` | synthesis, floorplan, power grid and placement in `build/flow` |
-| `make report-place` | placed timing, region density, congestion and a picture |
-| `make` | every stage to GDS, the hand-off views, the models and the sign-off run |
+| `make place` | synthesis, scan flops, floorplan, power grid, placement and chains in `build/flow` |
+| `make cts`, `make route`, `make gds` | clock trees with the schedule, routing, GDS |
+| `make views` | GDS, LEF, Liberty at each corner, netlist, SPEF and SDC in `build/flow/views` |
+| `make scan` | the scan shift simulation through every chain |
 | `make signoff` | `signoff run signoff/fsa.toml` and the project's own checks |
+| `make` | every stage, the views, the models and the sign-off |
 | `make model` | the Murphi protocol models |
 
 ## Contents
@@ -78,8 +90,8 @@ through placement with its checks, `signoff run --early` on the placed database 
 | `rtl/` | Verilog, one module per file, top `fsa` |
 | `tb/` | self-checking testbench |
 | `model/` | reference model, BCH model and Murphi protocol models |
-| `tests/` | vectors, the four-state check and the floorplan check |
+| `tests/` | vectors, the four-state check, FIFO reset runs, scan shift simulation, clock and floorplan checks |
 | `flow/` | the block's flow scripts and constraints by mode |
 | `signoff/` | sign-off configuration, locked limits and open items |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, clock schedule, design review |
 | `runs/` | run table and run records |
