@@ -109,3 +109,14 @@ placement. Area is standard-cell area without the macros (1.203 mm2).
      - 48,510
      - 0.953
      - `08-final-block.rst <08-final-block.rst>`_
+   * - 9
+     - d619ac6
+     - timing sign-off of run 8 with the shift crossing bounds
+     - -1.52
+     - -13.7
+     - -0.13
+     - 0
+     - 0 (router)
+     - 48,510
+     - 0.953
+     - `09-shift-crossings.rst <09-shift-crossings.rst>`_

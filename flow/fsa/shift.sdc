@@ -50,3 +50,15 @@ shift_ports clk_core {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[7]} {s
 shift_ports clk_cfg {scan_in[4]} {scan_out[4]}
 shift_ports clk_in {scan_in[5]} {scan_out[5]}
 shift_ports clk_nand {scan_in[6]} {scan_out[6]}
+
+# Asynchronous crossings
+# In shift every scan flop takes SCD, and no chain crosses a clock domain, so
+# the FIFO pointers, handshake levels and words that cross clocks in func mode
+# carry nothing here. They keep a bound of one shift period into each
+# synchronizer first stage and storage read, and no hold check.
+set shift_crossings [get_cells {u_ingest.u_fifo.*stage1* u_channel*.u_fifo.*stage1* u_channel*.u_nand_open.stage1* u_channel*.u_core_open_ack.stage1* u_channel*.u_core_sent.stage1*}]
+set_max_delay 40.0 -ignore_clock_latency -to $shift_crossings
+set_false_path -hold -to $shift_crossings
+set shift_storage [get_cells {u_ingest.u_fifo.storage* u_channel*.u_fifo.storage*}]
+set_max_delay 40.0 -ignore_clock_latency -from $shift_storage
+set_false_path -hold -from $shift_storage

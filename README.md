@@ -21,10 +21,11 @@ outputs in the east column.
 
 ## Status
 
-The design is **not signed off**. The first full pass reached a routed GDS (run 8),
-and `signoff` gives SIGNOFF FAIL on it. Setup timing, hold timing, electrical limits
-and the clk_core insertion-delay window are missed; every miss stands in
-`signoff/pending` with its figure. The RTL is frozen at commit d619ac6: from then on
+The design is **not signed off**. The first full pass reached a routed GDS (runs 8
+and 9). Setup timing, hold timing, electrical limits and the clk_core
+insertion-delay window are missed, and every miss stands in `signoff/pending` with
+its figure. The kit's DRC deck did not finish on this GDS within the session, so
+`drc` has no verdict yet. The RTL is frozen at commit d619ac6: from then on
 an RTL change needs a reason from a report, a review finding or a failing test.
 
 ## Targets and results
@@ -36,7 +37,7 @@ checks) and from the project's own scripts on the same database.
 |---|---|---|---|
 | clk_core setup at the slow corner | slack 0 or more | -1.52 ns (47 endpoints) | run 8 |
 | Hold, func, all corners | slack 0 or more | -0.13 ns slow, -0.10 ns fast | run 8 |
-| Hold, shift | slack 0 or more | -1.18 ns (FIFO crossings timed in shift) | run 8 |
+| Hold, shift | slack 0 or more | -0.13 ns slow (macro inputs, as in func) | run 9 |
 | Plane-page fill | 512 core cycles at most | 512 | bench `fill_rate`, 8a31436 |
 | Plane-page drain | 1,052 channel cycles at most | 1,052 | bench `workload`, 8a31436 |
 | clk_core insertion delay | 2.0 to 2.7 ns at every sink | 1.774 to 2.552 ns, 2,278 of 5,360 sinks below 2.0 | run 8, tests/clock/latency.tcl |
