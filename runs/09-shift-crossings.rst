@@ -25,8 +25,10 @@ chain crosses a clock domain.
 so the shift mode now misses only the macro-input hold that the functional mode
 misses too. The 14 exceptions that run 8 found matching no path all matched in
 this run, with the functional constraints unchanged, and the cause of the
-earlier report was not found. The same sign-off run with the logic checks
-passed structure, equiv, crossings, gatesim and rtl on this database.
+earlier report was not found. A sign-off run of the logic checks and the decks
+on this database passed structure, equiv, crossings, gatesim, rtl and lvs (11
+of 11 items, 980 s). The kit's DRC deck was still running when the run was
+recorded.
 
 .. list-table::
    :header-rows: 1

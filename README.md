@@ -24,8 +24,8 @@ outputs in the east column.
 The design is **not signed off**. The first full pass reached a routed GDS (runs 8
 and 9). Setup timing, hold timing, electrical limits and the clk_core
 insertion-delay window are missed, and every miss stands in `signoff/pending` with
-its figure. The kit's DRC deck did not finish on this GDS within the session, so
-`drc` has no verdict yet. The RTL is frozen at commit d619ac6: from then on
+its figure. LVS passes on this GDS. The kit's DRC deck did not finish on it within
+the session, so `drc` has no verdict yet. The RTL is frozen at commit d619ac6: from then on
 an RTL change needs a reason from a report, a review finding or a failing test.
 
 ## Targets and results
