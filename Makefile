@@ -21,8 +21,9 @@ FLOORPLAN_FILES = flow/fsa/outline.tcl flow/fsa/floorplan_scan.tcl flow/fsa/scan
 	flow/fsa/pins.tcl flow/fsa/tapcell.tcl flow/fsa/pdn.tcl flow/lib/tracks.tcl flow/lib/fastroute.tcl
 PLACE_FILES     = flow/fsa/pins.tcl flow/fsa/scan_stitch.tcl flow/fsa/place.tcl
 CTS_FILES       = flow/fsa/clock_trunk.tcl flow/fsa/clock_repair.tcl flow/fsa/clock_schedule.tcl flow/fsa/clock_offsets.tcl
+ECO_FILES       = flow/fsa/eco_common.tcl flow/fsa/eco_clock.tcl flow/fsa/eco.tcl
 
-.PHONY: all test synth floorplan place check-place report-place cts route final gds views check-clock picture signoff model scan clean
+.PHONY: all test synth floorplan place check-place report-place cts route eco final gds views check-clock picture signoff model scan clean
 
 all: place views model signoff
 
@@ -36,7 +37,8 @@ report-place:
 	  klayout -zz -r flow/lib/snapshot.py
 
 cts: $(RESULTS)/4_cts.odb
-route: $(RESULTS)/5_route.odb
+route: $(RESULTS)/5_3_fillcell.odb
+eco: $(RESULTS)/5_route.odb
 final: $(RESULTS)/6_final.odb
 gds: $(RESULTS)/6_final.gds
 
@@ -71,9 +73,20 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_FILES)
 	cp $(RESULTS)/4_2_schedule.odb $(RESULTS)/4_cts.odb
 	cp $(RESULTS)/4_2_schedule.sdc $(RESULTS)/4_cts.sdc
 
-$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb flow/fsa/global_route.tcl
+$(RESULTS)/5_3_fillcell.odb: $(RESULTS)/4_cts.odb flow/fsa/global_route.tcl
 	$(ORFS) clean_route
 	$(ORFS) do-route
+	rm -f $(RESULTS)/5_route.odb
+
+# Trim the clock, then repair timing, each against the extracted block
+$(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(ECO_FILES)
+	rm -f $(RESULTS)/5_4_clock.odb $(RESULTS)/5_5_eco.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/fsa/eco_clock.tcl RUN_LOG_NAME_STEM=5_4_clock
+	test -f $(RESULTS)/5_4_clock.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/fsa/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
+	test -f $(RESULTS)/5_5_eco.odb
+	cp $(RESULTS)/5_5_eco.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_5_eco.sdc $(RESULTS)/5_route.sdc
 
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 	$(ORFS) clean_finish

@@ -1,0 +1,38 @@
+# Timing repair of the routed block
+
+source $::env(FSA_FLOW_DIR)/eco_common.tcl
+source $::env(FSA_FLOW_DIR)/eco_trim.tcl
+eco_load 5_4_clock.odb $::eco_constraints
+set stem $::env(RESULTS_DIR)/5_5_eco
+set before [cell_snapshot]
+extract_corners $stem.before
+report_state "routed block"
+
+# Trim the clock again against the routed tree
+measure_corrections $stem.before
+open_edits
+trim_clock $::eco_core_target -0.12 1
+end_trim $stem.before
+report_state "clock trimmed"
+
+# Repair against the extracted wires
+# The Liberty fanout limit of 8 is not in the constraints, so it is set here.
+set_max_fanout 8 [current_design]
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
+
+# Delay the configuration reset at its synchronizer's first stage
+# In shift mode rst_cfg_n is an ordinary clk_cfg input, and its removal check
+# there missed by 7 ps at the fast corner (run 8). The flow's constraints
+# leave the reset ports without a hold check, so repair cannot see it.
+insert_buffer -load_pins [get_pins {u_reset_cfg.stage1$_DFF_PN0_/RESET_B}] -buffer_cell sg13g2_dlygate4sd1_1 \
+  -buffer_name reset_cfg_hold_ -net_name reset_cfg_hold_
+close_edits $before 5_5_eco
+
+# Check the result against a new extraction
+extract_corners $stem.after
+report_state "after the repair"
+
+write_db $stem.odb
+write_sdc -no_timestamp $stem.sdc

@@ -1,0 +1,161 @@
+# Clock trim against the extracted tree
+
+proc clock_sinks {} {
+  set pins {}
+  foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+    lappend pins $pin
+  }
+  foreach inst [get_cells -filter "is_memory==1" *] {
+    foreach pin [get_pins -of_objects $inst] {
+      if {[regexp {^[AB]_CLK$} [get_property $pin lib_pin_name]]} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
+
+proc mean_latency {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise] + [dict get $::correction [get_full_name $pin]]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc location_of {pin} {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+
+# First guesses of each delay cell at the slow corner
+# Each insertion replaces its cell's figure with the delay it really added.
+set ::cell_delays {
+  sg13g2_buf_2 0.09 sg13g2_buf_1 0.13 sg13g2_dlygate4sd1_1 0.30 sg13g2_dlygate4sd2_1 0.45 sg13g2_dlygate4sd3_1 0.75
+}
+
+# Add delay ahead of pins until a set of sinks reaches a target mean
+# Each step takes the cell whose delay best fits what remains, and stops when
+# no cell would bring the mean nearer.
+proc delay_ahead {label load_pins measured target location} {
+  set count 0
+  set mean [mean_latency $measured]
+  while {$count < 6} {
+    set remaining [expr {$target - $mean}]
+    set best ""
+    dict for {cell delay} $::cell_delays {
+      set error [expr {abs($remaining - $delay)}]
+      if {$best eq "" || $error < [lindex $best 0]} {
+        set best [list $error $cell]
+      }
+    }
+    lassign $best error cell
+    if {$error >= abs($remaining) - 0.005} {
+      break
+    }
+    insert_buffer -load_pins $load_pins -buffer_cell $cell -location $location \
+      -buffer_name ${label}_${count}_ -net_name ${label}_${count}_
+    estimate_parasitics -placement
+    incr count
+    set previous $mean
+    set mean [mean_latency $measured]
+    if {$mean - $previous > 0.03} {
+      dict set ::cell_delays $cell [expr {$mean - $previous}]
+    }
+    set load_pins [get_pins -of_objects [lindex [get_cells ${label}_[expr {$count - 1}]_*] 0] -filter "direction==input"]
+  }
+  return $count
+}
+
+
+# Keep each sink's difference between extraction and estimate
+# The schedule is defined at the slow corner with nominal wires and without
+# the derates. Edits are judged on the placement estimate plus that
+# difference, since new nets have no extracted wires.
+proc measure_corrections {stem} {
+  read_spef -corner slow $stem.nominal.spef
+  set_timing_derate -early 1.0
+  set_timing_derate -late 1.0
+  set extracted [dict create]
+  foreach pin [clock_sinks] {
+    dict set extracted [get_full_name $pin] [get_property $pin arrival_max_rise]
+  }
+  estimate_parasitics -placement
+  set ::correction [dict create]
+  foreach pin [clock_sinks] {
+    set name [get_full_name $pin]
+    dict set ::correction $name [expr {[dict get $extracted $name] - [get_property $pin arrival_max_rise]}]
+  }
+}
+
+# Trim every tap to the target and every macro branch to its offset
+proc trim_clock {target macro_offset round} {
+  # Group the unscheduled clk_core registers by tap
+  set taps [dict create]
+  foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+    set inst [get_full_name [get_cells -of_objects $pin]]
+    if {[get_property [get_cells -of_objects $pin] is_memory]
+        || [string match {u_parity[01].prd_data*} $inst] || [string match {u_page_buffer.read_data_slot*} $inst]} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    for {set depth 0} {$depth < 30} {incr depth} {
+      set driver [get_full_name [get_cells -of_objects [get_pins -of_objects $net -filter "direction==output"]]]
+      if {[regexp {^clk_core_tap[0-9]+$} $driver]} {
+        break
+      }
+      set net [get_nets -of_objects [get_pins -of_objects [get_cells $driver] -filter "direction==input"]]
+    }
+    if {![regexp {^clk_core_tap[0-9]+$} $driver]} {
+      error "eco: no clk_core tap found above $inst"
+    }
+    dict lappend taps $driver $pin
+  }
+
+  # Bring each tap to the target
+  # The delay goes behind the tap, whose output net is short, so that the
+  # trunk nets ahead of it keep their routes.
+  dict for {tap pins} $taps {
+    set start [mean_latency $pins]
+    set loads [get_pins -of_objects [get_nets -of_objects [get_pins $tap/X]] -filter "direction==input"]
+    set count [delay_ahead ${tap}_trim$round $loads $pins $target [location_of [get_pins $tap/X]]]
+    puts [format "eco: %s %4d registers, %.3f ns, %d cells ahead, now %.3f ns" $tap [llength $pins] $start $count \
+      [mean_latency $pins]]
+  }
+  set core_mean [mean_latency [concat {*}[dict values $taps]]]
+  puts [format "eco: clk_core unscheduled mean %.3f ns for %.3f" $core_mean $target]
+
+  # Bring each macro branch to its offset
+  foreach branch [get_cells -regexp {clk_core_macro[0-9]+}] {
+    set name [get_full_name $branch]
+    set pins {}
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $name/X]] -filter "direction==input"] {
+      if {[dict exists $::correction [get_full_name $pin]]} {
+        lappend pins $pin
+      }
+    }
+    set start [mean_latency $pins]
+    set count [delay_ahead ${name}_trim$round [get_pins $name/A] $pins [expr {$core_mean + $macro_offset}] \
+      [location_of [get_pins $name/A]]]
+    puts [format "eco: %s %d macro clock pins, %.3f ns, %d cells ahead, now %.3f ns" $name [llength $pins] $start \
+      $count [mean_latency $pins]]
+  }
+  return $core_mean
+}
+
+# Restore the constraints' derates and the extracted wires
+proc end_trim {stem} {
+  set constraints [open $::env(RESULTS_DIR)/$::eco_constraints]
+  foreach line [split [read $constraints] \n] {
+    if {[string match set_timing_derate* $line]} {
+      eval $line
+    }
+  }
+  close $constraints
+  read_spef -corner slow $stem.slow.spef
+  read_spef -corner fast $stem.fast.spef
+}
