@@ -77,7 +77,9 @@ lock,design,bench,coverage,mutants`, the flow through placement with its checks,
 | Command | Result |
 |---|---|
 | `make place` | synthesis, scan flops, floorplan, power grid, placement and chains in `build/flow` |
-| `make cts`, `make route`, `make gds` | clock trees with the schedule, routing, GDS |
+| `make cts`, `make route` | clock trees with the schedule, routing |
+| `make eco` | the clock trim and timing repair of the routed block against its extraction |
+| `make gds` | the final report and the GDS |
 | `make views` | GDS, LEF, Liberty at each corner, netlist, SPEF and SDC in `build/flow/views` |
 | `make scan` | the scan shift simulation through every chain |
 | `make signoff` | `signoff run signoff/fsa.toml` and the project's own checks |
