@@ -94,6 +94,10 @@ proc measure_corrections {stem} {
 
 # Trim every tap to the target and every macro branch to its offset
 proc trim_clock {target macro_offset round} {
+  # Estimate again after the fillers and the incremental global route, since
+  # insertions otherwise stop on an inconsistent estimate (EST-0104)
+  estimate_parasitics -placement
+
   # Group the unscheduled clk_core registers by tap
   set taps [dict create]
   foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
