@@ -30,9 +30,8 @@ insert_buffer -load_pins [get_pins {u_reset_cfg.stage1$_DFF_PN0_/RESET_B}] -buff
   -buffer_name reset_cfg_hold_ -net_name reset_cfg_hold_
 close_edits $before 5_5_eco
 
-# Check the result against a new extraction
-extract_corners $stem.after
-report_state "after the repair"
-
+# Leave the check to the final report and sign-off
+# A second extraction in one session compounds the corner factors of
+# adjust_rc, so the block is not extracted again here.
 write_db $stem.odb
 write_sdc -no_timestamp $stem.sdc
