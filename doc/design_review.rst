@@ -88,8 +88,9 @@ gives the commit and run that last showed the result.
        two-port figure is corrected.
      - tests/clock/latency.tcl on the routed database. Sign-off setup from
        B_CLK to P2 and A_CLK to D2, and hold at the macro inputs.
-     - fails on the routed block (run 8): 2,278 sinks below 2.0 ns, macro
-       offset -0.046 ns for -0.12; listed in signoff/pending
+     - fails narrowly on the routed block (run 11): 4 read-data registers
+       at up to 2.714 ns, two macro pins 0.151 ns off their offset, hold
+       -0.028 ns at one macro input; listed in signoff/pending
    * - R7
      - The west column was packed to about 68% with the ingest FIFO, fill and
        configuration in 200 um, while each plane channel held about 8% and

@@ -630,7 +630,7 @@ of synthesized cells *(estimate)* and 1.203 mm2 of macros, the core is
 RTL freeze from the synthesized area of the frozen RTL with every flip-flop
 counted as a scan flop (run 4): a core of 2381.28 x 1587.60 um (3.781 mm2) and a
 die of 2415.84 x 1610.28 um (3.890 mm2), 3:2 at 53% with macros. The routed
-block of run 8 reaches 57.0% with the clock tree, repair and hold cells. The
+block of run 11 reaches 57% with the clock tree, repair and hold cells. The
 sizes below are those of the planned outline.
 
 .. code-block:: text

@@ -120,3 +120,25 @@ placement. Area is standard-cell area without the macros (1.203 mm2).
      - 48,510
      - 0.953
      - `09-shift-crossings.rst <09-shift-crossings.rst>`_
+   * - 10
+     - 78ef88a
+     - GDS and full sign-off from a clean checkout
+     - -1.52
+     - -13.7
+     - -0.13
+     - 0
+     - see record
+     - 48,510
+     - 0.953
+     - `10-clean-checkout.rst <10-clean-checkout.rst>`_
+   * - 11
+     - b12f570
+     - repair of the routed block, GDS and full sign-off
+     - -0.028
+     - -0.114
+     - -0.028
+     - 0
+     - see record
+     - 48,739
+     - 0.957
+     - `11-routed-repair.rst <11-routed-repair.rst>`_

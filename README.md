@@ -13,7 +13,7 @@ The block is built flat in IHP SG13G2 for 115 MHz, with four clocks (clk_core,
 clk_cfg, clk_in, clk_nand), full scan in eight chains and a scheduled clock skew on
 clk_core. The encoder is 32 bits wide, so the two channels drain in turn.
 
-![Routed block, run 8](runs/08-routed.png)
+![Routed block, run 11](runs/11-routed.png)
 
 The page buffers sit along the top and bottom edges, the parity macros back to back
 across the middle, ingest and fill in the west column, and the encoder and channel
@@ -21,38 +21,40 @@ outputs in the east column.
 
 ## Status
 
-The design is **not signed off**. The first full pass reached a routed GDS (runs 8
-and 9). Setup timing, hold timing, electrical limits and the clk_core
-insertion-delay window are missed, and every miss stands in `signoff/pending` with
-its figure. LVS passes on this GDS. The kit's DRC deck did not finish on it within
-the session, so `drc` has no verdict yet. The RTL is frozen at commit d619ac6: from then on
-an RTL change needs a reason from a report, a review finding or a failing test.
+The design is **not signed off**. One `make signoff` from a clean checkout built
+the block to GDS and judged it in both modes (run 10). A repair stage on the
+routed block then brought setup from -1.52 to -0.028 ns and the clk_core
+insertion delay from 2,278 sinks outside the window to 4 (run 11). Setup, hold
+at one macro input, slew and capacitance are still missed by small margins, and
+every miss stands in `signoff/pending` with its figure. DRC_STATUS The RTL is
+frozen at commit d619ac6: from then on an RTL change needs a reason from a
+report, a review finding or a failing test.
 
 ## Targets and results
 
-Figures of run 8 come from `signoff run` on its routed database (timing and layout
-checks) and from the project's own scripts on the same database.
+Figures of run 11 come from `signoff run signoff/fsa.toml` on its routed
+database and from the project's own scripts on the same database.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| clk_core setup at the slow corner | slack 0 or more | -1.52 ns (47 endpoints) | run 8 |
-| Hold, func, all corners | slack 0 or more | -0.13 ns slow, -0.10 ns fast | run 8 |
-| Hold, shift | slack 0 or more | -0.13 ns slow (macro inputs, as in func) | run 9 |
+| clk_core setup at the slow corner | slack 0 or more | -0.028 ns (6 endpoints) | run 11, b12f570 |
+| Hold, func and shift, all corners | slack 0 or more | -0.014 ns typical, -0.028 ns fast (1 endpoint) | run 11 |
 | Plane-page fill | 512 core cycles at most | 512 | bench `fill_rate`, 8a31436 |
 | Plane-page drain | 1,052 channel cycles at most | 1,052 | bench `workload`, 8a31436 |
-| clk_core insertion delay | 2.0 to 2.7 ns at every sink | 1.774 to 2.552 ns, 2,278 of 5,360 sinks below 2.0 | run 8, tests/clock/latency.tcl |
-| Skew, unscheduled clk_core | 0.6 ns | 0.410 ns | run 8 |
-| Skew, other clocks | 0.5 ns | clk_cfg 0.396, clk_in 0.073, clk_nand 0.043 ns | run 8 |
-| clk_cfg against clk_core mean | within 0.3 ns | 2.383 against 2.153 ns | run 8 |
-| Skew schedule realized | within 0.15 ns | macro pins -0.046 for -0.12 ns; read data +0.111 for +0.10 ns, 13 of 384 off by more than 0.15 | run 8 |
-| Hold buffers | under 10% of standard-cell area | 0.54% (315 buffers) | run 8, tests/clock/hold_share.tcl |
+| clk_core insertion delay | 2.0 to 2.7 ns at every sink | 2.009 to 2.714 ns, 4 of 5,360 sinks above 2.7 | run 11, tests/clock/latency.tcl |
+| Skew, unscheduled clk_core | 0.6 ns | 0.275 ns | run 11 |
+| Skew, other clocks | 0.5 ns | clk_cfg 0.394, clk_in 0.073, clk_nand 0.035 ns | run 11 |
+| clk_cfg against clk_core mean | within 0.3 ns | 2.381 against 2.348 ns | run 11 |
+| Skew schedule realized | within 0.15 ns | macro pins -0.068 for -0.12 ns, 2 of 12 pins off by 0.151; read data +0.088 for +0.10 ns | run 11 |
+| Hold buffers | under 10% of standard-cell area | 0.72% (422 buffers) | run 11, tests/clock/hold_share.tcl |
+| Slew, capacitance, fanout | Liberty limits | 10, 31 and 0 pins over at slow | run 11 |
 | Outline | 3:2 at 53% starting utilization | die 2415.84 x 1610.28 um (3.890 mm2), core 2381.28 x 1587.60 um | run 4 |
-| Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals on Metal2 to Metal5, 0 router violations | run 8 |
-| Static IR drop | 3% per rail | 0.18% (fed over every TopMetal1 pin) | run 8 |
-| Placed cells | about 31,000 | 48,510 | run 8 |
+| Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals on Metal2 to Metal5, 0 router violations | run 11 |
+| Static IR drop | 3% per rail | IR_FIGURE (fed over every TopMetal1 pin) | run 11 |
+| Placed cells | about 31,000 | 48,739 | run 11 |
 | Line and branch coverage | 90% | 98.4% lines, 97.4% branches | signoff coverage, 8362ab8 |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 18 of 20 | signoff mutants, 8a31436 |
-| Power at the workload | none | 75.8 mW | run 8 |
+| Power at the workload | none | POWER_FIGURE | run 11 |
 
 ## Tools
 
