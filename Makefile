@@ -124,8 +124,10 @@ views: gds
 
 # Check insertion delay, skew, the offsets and the hold-buffer share
 check-clock: final
-	FLOW_HOME=$(FLOW_HOME) FSA_ODB=$(RESULTS)/6_final.odb openroad -exit -no_splash tests/clock/latency.tcl
-	FSA_ODB=$(RESULTS)/6_final.odb openroad -exit -no_splash tests/clock/hold_share.tcl
+	status=0; \
+	FLOW_HOME=$(FLOW_HOME) FSA_ODB=$(RESULTS)/6_final.odb openroad -exit -no_splash tests/clock/latency.tcl || status=1; \
+	FSA_ODB=$(RESULTS)/6_final.odb openroad -exit -no_splash tests/clock/hold_share.tcl || status=1; \
+	exit $$status
 
 # Draw the routed layout
 picture: gds

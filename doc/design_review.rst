@@ -236,3 +236,13 @@ These were found while building and testing the design and are not fixed.
   was run, and the command did not set them aside. The fourth
   leaves the drain's read address unreset, which reaches only the pins of an
   idle macro.
+* In shift mode the false hold paths into the synchronizer first stages and
+  out of the FIFO storage (flow/fsa/shift.sdc) name whole cells, so they also
+  cover the scan paths into and out of those flops. signoff lists them as
+  exceptions inside one clock that need a proof or an assertion, and none has
+  been written. An own timing run of run 11's block at the fast corner, with
+  the two exceptions taken out, found those scan paths meeting hold (+0.13 ns
+  into the first stages, +0.10 ns out of the storage). Narrowing them to the
+  functional D pins was tried on the same block, and the ``constrained`` check
+  then found a ``clk_core`` to ``clk_cfg`` crossing into
+  ``u_config.read_data`` without a bound in shift, so the change was not kept.

@@ -7,6 +7,9 @@ corner with 5% derates and 3% setup uncertainty, from the stage named. Hold is
 the worst hold slack at that stage, before the clock tree when the stage is
 placement. Area is standard-cell area without the macros (1.203 mm2).
 
+runs/signoff.csv holds the main figures that ``signoff run --record`` wrote for
+run 11, against which the ``record`` check compares every later run.
+
 .. list-table::
    :header-rows: 1
 

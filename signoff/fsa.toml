@@ -15,8 +15,8 @@ synth = "$results/1_2_yosys.v"
 odb = "$results/$stage.odb"
 gds = "$results/6_final.gds"
 
-# The kit's extra rules took over two hours on this die (run 10), so they are
-# left out, as at a release of a block of over 10,000 cells
+# With the kit's extra rules, drc took 3 h 39 min on this die (run 10), so
+# they are left out, as at a release of a block of over 10,000 cells
 [decks]
 extra_rules = false
 
