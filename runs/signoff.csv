@@ -12,4 +12,5 @@ fsa,period_ns,8.695
 fsa,power_mw,76.328
 fsa,setup_slack_ns,-0.028186
 fsa,synth_cells,43742
+fsa,timed_endpoints,45519
 fsa,wire_length_um,3.39437e+06

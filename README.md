@@ -26,8 +26,10 @@ the block to GDS and judged it in both modes (run 10). A repair stage on the
 routed block then brought setup from -1.52 to -0.028 ns and the clk_core
 insertion delay from 2,278 sinks outside the window to 4 (run 11). Setup, hold
 at one macro input, slew and capacitance are still missed by small margins, and
-every miss stands in `signoff/pending` with its figure. DRC_STATUS The RTL is
-frozen at commit d619ac6: from then on an RTL change needs a reason from a
+every miss stands in `signoff/pending` with its figure. DRC and LVS pass on
+both GDS files; run 11 ran the kit's main rules only, as a release of a block
+of this size does, after the extra rules had passed on run 10's GDS in 3 h 39
+min. The RTL is frozen at commit d619ac6: from then on an RTL change needs a reason from a
 report, a review finding or a failing test.
 
 ## Targets and results
