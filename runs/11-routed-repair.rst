@@ -52,9 +52,26 @@ After the routing failure above, the second session was run once more from the
 same input at b12f570, and make rebuilt the final report, the GDS and the
 sign-off from it.
 
-``signoff run signoff/fsa.toml`` (main DRC rules only)::
+``make signoff`` then ran ``signoff run signoff/fsa.toml`` with the kit's main
+DRC rules only, as at a release, and the project's own scripts::
 
-   SIGNOFF_LINES
+   PASS  design size bench structure equiv crossings placement antenna
+         parasitics coverage corners grid gatesim macros mutants clocks
+         constrained exceptions sdc power routing ir rtl goals
+   PASS  lvs          11 of 11 items passed, 1046 s
+   PASS  drc          3 of 3 items passed, 1088 s
+   OPEN  electrical   7 of 19 items passed
+   OPEN  slack        37 of 42 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF OPEN fsa (not signed off): 27 passed; open: slack, electrical
+   check_floorplan: 96 passed, 0 failed
+   latency: 8 failed
+   hold_share: 422 hold buffers, 6891 um2 of 957040 um2 in 48739 cells, 0.72% (limit 10%)
+
+The first two full runs of this block failed only ``record``: no figures had
+been recorded, and then the first recording left out the timed-endpoint count.
+runs/signoff.csv now holds the figures that ``signoff run --record`` wrote for
+this block.
 
 .. list-table::
    :header-rows: 1
@@ -95,6 +112,12 @@ sign-off from it.
    * - utilization
      - 57.0%
      - 57%
+   * - power at the workload
+     - 75.8 mW
+     - 76.3 mW
+   * - static IR drop, VDD
+     - 0.18%
+     - 0.171%
 
 The remaining setup misses are channel 1's word-beat decode into its FIFO
 storage, and the hold miss is one page-buffer data input. Both, the slew and

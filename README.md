@@ -21,7 +21,8 @@ outputs in the east column.
 
 ## Status
 
-The design is **not signed off**. One `make signoff` from a clean checkout built
+The design is **not signed off**: the last sign-off run ends SIGNOFF OPEN, with
+slack and electrical open (run 11). One `make signoff` from a clean checkout built
 the block to GDS and judged it in both modes (run 10). A repair stage on the
 routed block then brought setup from -1.52 to -0.028 ns and the clk_core
 insertion delay from 2,278 sinks outside the window to 4 (run 11). Setup, hold
@@ -52,11 +53,11 @@ database and from the project's own scripts on the same database.
 | Slew, capacitance, fanout | Liberty limits | 10, 31 and 0 pins over at slow | run 11 |
 | Outline | 3:2 at 53% starting utilization | die 2415.84 x 1610.28 um (3.890 mm2), core 2381.28 x 1587.60 um | run 4 |
 | Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals on Metal2 to Metal5, 0 router violations | run 11 |
-| Static IR drop | 3% per rail | IR_FIGURE (fed over every TopMetal1 pin) | run 11 |
+| Static IR drop | 3% per rail | 0.171% VDD, 0.117% VSS (fed over every TopMetal1 pin) | run 11 |
 | Placed cells | about 31,000 | 48,739 | run 11 |
 | Line and branch coverage | 90% | 98.4% lines, 97.4% branches | signoff coverage, 8362ab8 |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 18 of 20 | signoff mutants, 8a31436 |
-| Power at the workload | none | POWER_FIGURE | run 11 |
+| Power at the workload | none | 76.3 mW | run 11 |
 
 ## Tools
 
