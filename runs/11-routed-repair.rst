@@ -50,7 +50,8 @@ cell with ``EST-0104 inconsistent parasitics state`` and was run again alone
 after the fix, whose only effect on the first session is one more estimate.
 After the routing failure above, the second session was run once more from the
 same input at b12f570, and make rebuilt the final report, the GDS and the
-sign-off from it.
+sign-off from it. The verdict below is from the last ``make signoff`` at
+f0d0387, which only added the recorded figures.
 
 ``make signoff`` then ran ``signoff run signoff/fsa.toml`` with the kit's main
 DRC rules only, as at a release, and the project's own scripts::
