@@ -105,3 +105,9 @@ max = 512
 [[goal]]
 figure = "bench_drain_cycles"
 max = 1052
+
+# outline fixed at RTL freeze: 2415.84 x 1610.28 um, 3:2 at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 3890000
+max = 3890400
