@@ -51,14 +51,25 @@ shift_ports clk_cfg {scan_in[4]} {scan_out[4]}
 shift_ports clk_in {scan_in[5]} {scan_out[5]}
 shift_ports clk_nand {scan_in[6]} {scan_out[6]}
 
-# Asynchronous crossings
-# In shift every scan flop takes SCD, and no chain crosses a clock domain, so
-# the FIFO pointers, handshake levels and words that cross clocks in func mode
-# carry nothing here. They keep a bound of one shift period into each
-# synchronizer first stage and storage read, and no hold check.
-set shift_crossings [get_cells {u_ingest.u_fifo.*stage1* u_channel*.u_fifo.*stage1* u_channel*.u_nand_open.stage1* u_channel*.u_core_open_ack.stage1* u_channel*.u_core_sent.stage1*}]
-set_max_delay 40.0 -ignore_clock_latency -to $shift_crossings
-set_false_path -hold -to $shift_crossings
-set shift_storage [get_cells {u_ingest.u_fifo.storage* u_channel*.u_fifo.storage*}]
-set_max_delay 40.0 -ignore_clock_latency -from $shift_storage
-set_false_path -hold -from $shift_storage
+# Ingest FIFO, clk_in and clk_core
+# Only the paths from the other clock into each synchronizer's first stage,
+# and from the FIFO storage to the reading clock, carry nothing in shift. They
+# keep a bound of one shift period, and no hold check, with the same -from and
+# -to as in func mode. The scan path into each first stage and out of each
+# storage flop stays in its own chain's clock, so it keeps its hold check.
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk_in] -to [get_cells {u_ingest.u_fifo.*rd_wr*stage1*}]
+set_false_path -hold -from [get_clocks clk_in] -to [get_cells {u_ingest.u_fifo.*rd_wr*stage1*}]
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_cells {u_ingest.u_fifo.*wr_rd*stage1*}]
+set_false_path -hold -from [get_clocks clk_core] -to [get_cells {u_ingest.u_fifo.*wr_rd*stage1*}]
+set_max_delay 40.0 -ignore_clock_latency -from [get_cells {u_ingest.u_fifo.storage*}] -to [get_clocks clk_core]
+set_false_path -hold -from [get_cells {u_ingest.u_fifo.storage*}] -to [get_clocks clk_core]
+
+# Channel FIFOs and page-open toggles, clk_core and clk_nand
+# The same holds for both channels' pointers, toggles and storage words, each
+# bounded by one shift period from the other clock without a hold check.
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_cells {u_channel*.u_fifo.*rd_wr*stage1* u_channel*.u_nand_open.stage1*}]
+set_false_path -hold -from [get_clocks clk_core] -to [get_cells {u_channel*.u_fifo.*rd_wr*stage1* u_channel*.u_nand_open.stage1*}]
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk_nand] -to [get_cells {u_channel*.u_fifo.*wr_rd*stage1* u_channel*.u_core_open_ack.stage1* u_channel*.u_core_sent.stage1*}]
+set_false_path -hold -from [get_clocks clk_nand] -to [get_cells {u_channel*.u_fifo.*wr_rd*stage1* u_channel*.u_core_open_ack.stage1* u_channel*.u_core_sent.stage1*}]
+set_max_delay 40.0 -ignore_clock_latency -from [get_cells {u_channel*.u_fifo.storage*}] -to [get_clocks clk_nand]
+set_false_path -hold -from [get_cells {u_channel*.u_fifo.storage*}] -to [get_clocks clk_nand]
