@@ -149,7 +149,11 @@ dict for {chain order} $chain_flops {
 
 # Stitch each chain from its scan input to its scan output
 # Each port gets its own buffer beside the pin. scan_out is tied low in the
-# RTL, so the tie cell goes.
+# RTL, so the tie cell goes and an AND gate with test_mode feeds the buffer.
+# Some chains end on FIFO entries without reset, which would otherwise show
+# an unknown at the port after power-up (four-state check on run 11).
+set gate_master [[ord::get_db] findMaster sg13g2_and2_1]
+set test_mode_net [[$block findBTerm test_mode] getNet]
 set listing [open $::env(RESULTS_DIR)/scan_chains.txt w]
 foreach chain [lsort -integer [dict keys $chain_flops]] {
   set order [dict get $chain_flops $chain]
@@ -178,8 +182,14 @@ foreach chain [lsort -integer [dict keys $chain_flops]] {
     }
     odb::dbInst_destroy $inst
   }
+  set out_gate [odb::dbInst_create $block $gate_master "scan_out_gate$chain"]
+  set gated [odb::dbNet_create $block "scan_out_gated$chain"]
+  [$out_gate findITerm A] connect $previous
+  [$out_gate findITerm B] connect $test_mode_net
+  [$out_gate findITerm X] connect $gated
+  place_near $out_gate $out_port
   set out_buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer$chain"]
-  [$out_buffer findITerm A] connect $previous
+  [$out_buffer findITerm A] connect $gated
   [$out_buffer findITerm X] connect $out_net
   place_near $out_buffer $out_port
 

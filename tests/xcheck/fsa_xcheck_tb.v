@@ -85,9 +85,44 @@ module fsa_xcheck_tb;
                            seq_cmd_valid, seq_sts_ready, cfg_awready, cfg_wready, cfg_bvalid,
                            cfg_arready, cfg_rvalid, cfg_irq, scan_out[3:0]};
 
+    // Name the control outputs for the report
+    reg [8*16-1:0] control_name [0:18];
+
+    initial begin
+        control_name[18] = "in_tready";
+        control_name[17] = "ch0_valid";
+        control_name[16] = "ch0_last";
+        control_name[15] = "ch0_abort";
+        control_name[14] = "ch1_valid";
+        control_name[13] = "ch1_last";
+        control_name[12] = "ch1_abort";
+        control_name[11] = "seq_cmd_valid";
+        control_name[10] = "seq_sts_ready";
+        control_name[9]  = "cfg_awready";
+        control_name[8]  = "cfg_wready";
+        control_name[7]  = "cfg_bvalid";
+        control_name[6]  = "cfg_arready";
+        control_name[5]  = "cfg_rvalid";
+        control_name[4]  = "cfg_irq";
+        control_name[3]  = "scan_out[3]";
+        control_name[2]  = "scan_out[2]";
+        control_name[1]  = "scan_out[1]";
+        control_name[0]  = "scan_out[0]";
+        $timeformat(-9, 1, " ns", 1);
+    end
+
     reg     checking = 1'b0;
     integer errors   = 0;
     integer samples  = 0;
+    integer output_errors [0:18];
+    time    output_first  [0:18];
+    integer index;
+
+    initial begin
+        for (index = 0; index < 19; index = index + 1) begin
+            output_errors[index] = 0;
+        end
+    end
 
     // Check every clk_core edge once the resets have acted
     always @(posedge clk_core) begin
@@ -95,8 +130,16 @@ module fsa_xcheck_tb;
             samples = samples + 1;
             if (^control === 1'bx) begin
                 errors = errors + 1;
-                if (errors <= 5) begin
-                    $display("XCHECK unknown control output at %0t ns: %b", $time, control);
+                for (index = 18; index >= 0; index = index - 1) begin
+                    if (control[index] !== 1'b0 && control[index] !== 1'b1) begin
+                        if (output_errors[index] == 0) begin
+                            output_first[index] = $time;
+                        end
+                        output_errors[index] = output_errors[index] + 1;
+                        if (errors <= 5) begin
+                            $display("XCHECK unknown control output at %t: %0s", $time, control_name[index]);
+                        end
+                    end
                 end
             end
         end
@@ -164,6 +207,14 @@ module fsa_xcheck_tb;
         checking = 1'b0;
         $display("xcheck: %0d samples, %0d with an unknown control output, %0d commands, %0d beats",
                  samples, errors, commands, beats);
+
+        // Report each output that was unknown
+        for (index = 18; index >= 0; index = index - 1) begin
+            if (output_errors[index] > 0) begin
+                $display("xcheck: %0s unknown in %0d samples, first at %t",
+                         control_name[index], output_errors[index], output_first[index]);
+            end
+        end
         if (errors == 0 && samples > 1000 && commands == 2 && beats >= 4208) begin
             $display("XCHECK PASS");
         end else begin
