@@ -33,7 +33,10 @@ export CORNERS   = slow fast
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # Synthesis
-export ABC_AREA           = 1
+# The speed script maps with &nf, which keeps the flop enable and FIFO read
+# multiplexers as mux2 and mux4 cells. The area script's map command builds
+# them from NAND, OAI and inverter gates, for about 10,000 more cells.
+export ABC_AREA           = 0
 export REMOVE_ABC_BUFFERS = 1
 export SYNTH_HIERARCHICAL = 0
 
@@ -72,6 +75,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export SETUP_SLACK_MARGIN     = 0.05
 export HOLD_SLACK_MARGIN      = 0.05
 export TNS_END_PERCENT        = 100
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FSA_FLOW)/macro_nets.tcl
 export POST_GLOBAL_PLACE_TCL  = $(FSA_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = $(FSA_FLOW)/place.tcl
 
