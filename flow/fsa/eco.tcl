@@ -18,16 +18,23 @@ report_state "clock trimmed"
 # Repair against the extracted wires
 # The Liberty fanout limit of 8 is not in the constraints, so it is set here.
 set_max_fanout 8 [current_design]
-repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_design -slew_margin 20 -cap_margin 25 -max_wire_length 600 -verbose
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 
-# Delay the configuration reset at its synchronizer's first stage
+# Delay the configuration reset at the synchronizers that it reaches
 # In shift mode rst_cfg_n is an ordinary clk_cfg input, and its removal check
-# there missed by 7 ps at the fast corner (run 8). The flow's constraints
-# leave the reset ports without a hold check, so repair cannot see it.
-insert_buffer -load_pins [get_pins {u_reset_cfg.stage1$_DFF_PN0_/RESET_B}] -buffer_cell sg13g2_dlygate4sd1_1 \
-  -buffer_name reset_cfg_hold_ -net_name reset_cfg_hold_
+# missed by 7 ps at the fast corner at u_reset_cfg (run 8) and by 3 ps at the
+# clk_core link synchronizer (run 11 with a third repair round). The flow's
+# constraints leave the reset ports without a hold check, so repair cannot
+# see it.
+set index 0
+foreach pin [get_pins {u_reset_cfg.stage*/RESET_B u_reset_link_cfg.stage*/RESET_B u_reset_link_core.stage*/RESET_B}] {
+  insert_buffer -load_pins $pin -buffer_cell sg13g2_dlygate4sd1_1 \
+    -buffer_name reset_cfg_hold${index}_ -net_name reset_cfg_hold${index}_
+  incr index
+}
+puts "eco: $index delay cells on the configuration reset"
 close_edits $before 5_5_eco
 
 # Leave the check to the final report and sign-off

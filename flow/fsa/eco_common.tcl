@@ -2,8 +2,8 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
-# Unscheduled clk_core target, nominal at the slow corner
-set ::eco_core_target 2.31
+# Unscheduled clk_core target at the slow corner, without derates
+set ::eco_core_target 2.35
 
 # Inputs, from the routing stage unless given
 set ::eco_input 5_3_fillcell.odb

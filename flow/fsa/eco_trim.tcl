@@ -73,11 +73,11 @@ proc delay_ahead {label load_pins measured target location} {
 
 
 # Keep each sink's difference between extraction and estimate
-# The schedule is defined at the slow corner with nominal wires and without
-# the derates. Edits are judged on the placement estimate plus that
+# The schedule is defined at the slow corner with sign-off's wire factor and
+# without the derates. Edits are judged on the placement estimate plus that
 # difference, since new nets have no extracted wires.
 proc measure_corrections {stem} {
-  read_spef -corner slow $stem.nominal.spef
+  read_spef -corner slow $stem.slow.spef
   set_timing_derate -early 1.0
   set_timing_derate -late 1.0
   set extracted [dict create]
@@ -162,4 +162,155 @@ proc end_trim {stem} {
   close $constraints
   read_spef -corner slow $stem.slow.spef
   read_spef -corner fast $stem.fast.spef
+}
+
+
+# Second trim, which may also take delay out
+# Routing again moves a branch by up to 0.15 ns either way, and delay cells
+# alone can only make it later. A group later than its target by more than
+# the tolerance first loses the chain cell whose delay best fits the excess.
+proc cell_delay {inst} {
+  set input [get_property [get_pins $inst/A] arrival_max_rise]
+  set output [get_property [get_pins $inst/X] arrival_max_rise]
+  return [expr {$output - $input}]
+}
+
+# Move a delay cell's loads to its input net and delete it
+# remove_buffers stops incremental global routing on the merged net
+# (GRT-0703), so the netlist is edited directly.
+proc bypass_cell {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+proc take_out {pattern pins target tolerance} {
+  set removed 0
+  while {$removed < 3} {
+    set excess [expr {[mean_latency $pins] - $target}]
+    if {$excess <= $tolerance} {
+      break
+    }
+    set best ""
+    foreach cell [get_cells -quiet $pattern] {
+      set name [get_full_name $cell]
+      set error [expr {abs($excess - [cell_delay $name])}]
+      if {$best eq "" || $error < [lindex $best 0]} {
+        set best [list $error $name]
+      }
+    }
+    if {$best eq "" || [lindex $best 0] >= $excess} {
+      break
+    }
+    set name [lindex $best 1]
+    puts [format "eco: taking out %s (%.3f ns) for %.3f ns late" $name [cell_delay $name] $excess]
+    bypass_cell $name
+    estimate_parasitics -placement
+    incr removed
+  }
+  return $removed
+}
+
+proc retrim_clock {target macro_offset read_offset round tolerance read_tolerance} {
+  estimate_parasitics -placement
+
+  # Taps
+  set taps [dict create]
+  set read_groups [dict create]
+  foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    set inst [get_full_name $cell]
+    if {[get_property $cell is_memory]} {
+      continue
+    }
+    set driver [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]]
+    if {[string match {u_parity[01].prd_data*} $inst] || [string match {u_page_buffer.read_data_slot*} $inst]} {
+      dict lappend read_groups $driver $pin
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    for {set depth 0} {$depth < 30} {incr depth} {
+      set driver [get_full_name [get_cells -of_objects [get_pins -of_objects $net -filter "direction==output"]]]
+      if {[regexp {^clk_core_tap[0-9]+$} $driver]} {
+        break
+      }
+      set net [get_nets -of_objects [get_pins -of_objects [get_cells $driver] -filter "direction==input"]]
+    }
+    if {![regexp {^clk_core_tap[0-9]+$} $driver]} {
+      error "eco: no clk_core tap found above $inst"
+    }
+    dict lappend taps $driver $pin
+  }
+  dict for {tap pins} $taps {
+    set start [mean_latency $pins]
+    set removed [take_out "${tap}_trim* ${tap}_delay*" $pins $target $tolerance]
+    set added 0
+    if {[mean_latency $pins] < $target - $tolerance} {
+      set loads [get_pins -of_objects [get_nets -of_objects [get_pins $tap/X]] -filter "direction==input"]
+      set added [delay_ahead ${tap}_trim$round $loads $pins $target [location_of [get_pins $tap/X]]]
+    }
+    puts [format "eco: %s %4d registers, %.3f ns, %d out, %d in, now %.3f ns" $tap [llength $pins] $start \
+      $removed $added [mean_latency $pins]]
+  }
+  set core_mean [mean_latency [concat {*}[dict values $taps]]]
+  puts [format "eco: clk_core unscheduled mean %.3f ns for %.3f" $core_mean $target]
+
+  # Macro branches
+  set macro_target [expr {$core_mean + $macro_offset}]
+  foreach branch [get_cells -regexp {clk_core_macro[0-9]+}] {
+    set name [get_full_name $branch]
+    set pins {}
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $name/X]] -filter "direction==input"] {
+      if {[dict exists $::correction [get_full_name $pin]]} {
+        lappend pins $pin
+      }
+    }
+    set start [mean_latency $pins]
+    set removed [take_out "${name}_trim* ${name}_delay*" $pins $macro_target $tolerance]
+    set added 0
+    if {[mean_latency $pins] < $macro_target - $tolerance} {
+      set added [delay_ahead ${name}_trim$round [get_pins $name/A] $pins $macro_target [location_of [get_pins $name/A]]]
+    }
+    puts [format "eco: %s %d macro clock pins, %.3f ns, %d out, %d in, now %.3f ns for %.3f" $name [llength $pins] \
+      $start $removed $added [mean_latency $pins] $macro_target]
+  }
+
+  # Read-data leaf groups
+  # Each group is the set of read-data registers on one clock net. Only the
+  # delay cells of the read-data chains ahead of it may be taken out.
+  set read_target [expr {$core_mean + $read_offset}]
+  set index 0
+  dict for {driver pins} $read_groups {
+    set start [mean_latency $pins]
+    set chain {}
+    set cell $driver
+    while {[string match read_data_* $cell]} {
+      lappend chain $cell
+      set cell [get_full_name [get_cells -of_objects [get_pins -of_objects \
+        [get_nets -of_objects [get_pins $cell/A]] -filter "direction==output"]]]
+    }
+    set removed 0
+    if {[llength $chain]} {
+      set removed [take_out $chain $pins $read_target $read_tolerance]
+    }
+    set added 0
+    if {[mean_latency $pins] < $read_target - $read_tolerance} {
+      set added [delay_ahead read_data_trim${round}_$index $pins $pins $read_target [location_of [lindex $pins 0]]]
+    }
+    if {$removed || $added} {
+      puts [format "eco: read data under %s, %d registers, %.3f ns, %d out, %d in, now %.3f ns for %.3f" $driver \
+        [llength $pins] $start $removed $added [mean_latency $pins] $read_target]
+    }
+    incr index
+  }
+  return $core_mean
 }

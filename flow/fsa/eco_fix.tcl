@@ -1,0 +1,31 @@
+# Final repair of the routed block
+
+source $::env(FSA_FLOW_DIR)/eco_common.tcl
+source $::env(FSA_FLOW_DIR)/eco_trim.tcl
+eco_load 5_5_eco.odb $::eco_constraints
+set stem $::env(RESULTS_DIR)/5_6_fix
+set before [cell_snapshot]
+extract_corners $stem.before
+report_state "routed block"
+
+# Trim the clock both ways against the routed tree
+# Read-data groups move only when they are 0.08 ns off, since each of their
+# chains drives a few registers and its first cell can overshoot.
+measure_corrections $stem.before
+open_edits
+retrim_clock $::eco_core_target -0.12 0.10 2 0.04 0.08
+end_trim $stem.before
+report_state "clock trimmed"
+
+# Repair what routing again left over
+# Each round routes every net again, which moved slack by up to 0.1 ns and
+# wire capacitance by up to a third on the longest nets (run 11), so the
+# margins cover that spread, and no wire may run over 600 um unbuffered.
+set_max_fanout 8 [current_design]
+repair_design -slew_margin 25 -cap_margin 30 -max_wire_length 600 -verbose
+repair_timing -setup -setup_margin 0.12 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.1 -verbose
+close_edits $before 5_6_fix
+
+write_db $stem.odb
+write_sdc -no_timestamp $stem.sdc
