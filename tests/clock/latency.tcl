@@ -9,6 +9,14 @@ set spef [file rootname $database].spef
 if {[info exists ::env(FSA_SPEF)]} {
   set spef $::env(FSA_SPEF)
 }
+set fast_spef [file rootname $database].fast.spef
+if {[info exists ::env(FSA_SPEF_FAST)]} {
+  set fast_spef $::env(FSA_SPEF_FAST)
+}
+set table ""
+if {[info exists ::env(FSA_TABLE)]} {
+  set table $::env(FSA_TABLE)
+}
 set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set flow_home /opt/orfs/flow
 if {[info exists ::env(FLOW_HOME)]} {
@@ -43,33 +51,54 @@ set schedule {
   read_data 0.10
 }
 
-# Load the slow corner and the database
-if {![file readable $database]} {
-  fail "cannot read $database"
-  finish
+# Load both corners and the database
+# Only the slow corner is checked. The fast corner is reported for the chip's
+# clock tree, and the kit's fast SRAM models are characterized at -55 C.
+foreach file [list $database $fast_spef] {
+  if {![file readable $file]} {
+    fail "cannot read $file"
+    finish
+  }
+}
+
+# Refuse parasitics older than the database
+# An extraction is always written after its database, so an older one belongs
+# to an earlier layout.
+foreach file [list $spef $fast_spef] {
+  if {[file readable $file] && [file mtime $file] < [file mtime $database]} {
+    fail "$file is older than $database"
+    finish
+  }
 }
 if {[catch {
-  read_liberty $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  define_corners slow fast
+  read_liberty -corner slow $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  read_liberty -corner fast $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
   foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
-    read_liberty $pdk/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+    read_liberty -corner slow $pdk/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+    read_liberty -corner fast $pdk/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib
   }
   read_db $database
   set ::clock_tree_built 1
   read_sdc flow/fsa/func.sdc
   set_propagated_clock [all_clocks]
   if {[file readable $spef]} {
-    puts "latency: parasitics from $spef"
-    read_spef $spef
+    set slow_parasitics $spef
+    puts "latency: slow parasitics from $spef"
+    read_spef -corner slow $spef
   } else {
-    puts "latency: parasitics estimated from placement"
+    set slow_parasitics "estimated from placement"
+    puts "latency: slow parasitics estimated from placement"
     source $flow_home/platforms/ihp-sg13g2/setRC.tcl
     estimate_parasitics -placement
   }
+  puts "latency: fast parasitics from $fast_spef"
+  read_spef -corner fast $fast_spef
 } message]} {
   fail "cannot load the design: $message"
   finish
 }
-puts "latency: $database, slow corner"
+puts "latency: $database, slow corner checked, fast corner reported"
 
 # Collect the sinks of each clock
 # Sinks are register clock pins and the macros' clock pins.
@@ -111,8 +140,33 @@ proc stats {values} {
   return [list $low $high [expr {$sum / [llength $values]}]]
 }
 
+# Take a sink's rising clock arrival at one corner
+# The arrival properties of a pin give the extreme over both corners, so the
+# paths at the pin are read one by one and kept by their tag's corner.
+proc arrival {pin corner side} {
+  set vertex [lindex [$pin vertices] 0]
+  set paths [$vertex path_iterator rise $side]
+  set found ""
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ (\S+) } [$path tag] -> tag_corner] || $tag_corner ne $corner} {
+      continue
+    }
+    set time [sta::time_sta_ui [$path arrival]]
+    if {$found eq "" || ($side eq "max" && $time > $found) || ($side eq "min" && $time < $found)} {
+      set found $time
+    }
+  }
+  $paths finish
+  if {$found eq ""} {
+    error "no $side arrival at [get_full_name $pin] at the $corner corner"
+  }
+  return $found
+}
+
 # Measure derated arrivals, then nominal ones with the derates taken off
 set clocks {clk_core clk_cfg clk_in clk_nand}
+set corners {slow fast}
 set sinks [dict create]
 foreach clock $clocks {
   dict set sinks $clock [sinks_of $clock]
@@ -121,19 +175,33 @@ foreach clock $clocks {
     finish
   }
 }
+puts "latency: measuring [llength [concat {*}[dict values $sinks]]] sinks at both corners"
 set early [dict create]
 set late [dict create]
-foreach pin [dict get $sinks clk_core] {
-  dict set early [get_full_name $pin] [get_property $pin arrival_min_rise]
-  dict set late [get_full_name $pin] [get_property $pin arrival_max_rise]
-}
-set_timing_derate -early 1.0
-set_timing_derate -late 1.0
 set nominal [dict create]
-foreach clock $clocks {
-  foreach pin [dict get $sinks $clock] {
-    dict set nominal $clock [get_full_name $pin] [get_property $pin arrival_max_rise]
+if {[catch {
+  sta::find_timing
+  foreach corner $corners {
+    foreach clock $clocks {
+      foreach pin [dict get $sinks $clock] {
+        dict set early $corner [get_full_name $pin] [arrival $pin $corner min]
+        dict set late $corner [get_full_name $pin] [arrival $pin $corner max]
+      }
+    }
   }
+  set_timing_derate -early 1.0
+  set_timing_derate -late 1.0
+  sta::find_timing
+  foreach corner $corners {
+    foreach clock $clocks {
+      foreach pin [dict get $sinks $clock] {
+        dict set nominal $corner $clock [get_full_name $pin] [arrival $pin $corner max]
+      }
+    }
+  }
+} message]} {
+  fail "cannot measure the clock arrivals: $message"
+  finish
 }
 
 # Check every clk_core sink inside the window
@@ -143,8 +211,8 @@ set lowest ""
 set highest ""
 foreach pin [dict get $sinks clk_core] {
   set name [get_full_name $pin]
-  set minimum [dict get $early $name]
-  set maximum [dict get $late $name]
+  set minimum [dict get $early slow $name]
+  set maximum [dict get $late slow $name]
   if {$lowest eq "" || $minimum < [lindex $lowest 0]} {
     set lowest [list $minimum $name]
   }
@@ -168,7 +236,7 @@ if {$outside} {
 set groups [dict create unscheduled {} macro_pins {} read_data {}]
 foreach pin [dict get $sinks clk_core] {
   set name [get_full_name $pin]
-  dict lappend groups [group_of $pin] [list $name [dict get $nominal clk_core $name]]
+  dict lappend groups [group_of $pin] [list $name [dict get $nominal slow clk_core $name]]
 }
 set unscheduled [lmap item [dict get $groups unscheduled] {lindex $item 1}]
 lassign [stats $unscheduled] low high core_mean
@@ -208,7 +276,7 @@ dict for {group offset} $schedule {
 
 # Check the other clocks' skew, and clk_cfg against the clk_core mean
 foreach clock {clk_cfg clk_in clk_nand} {
-  set values [dict values [dict get $nominal $clock]]
+  set values [dict values [dict get $nominal slow $clock]]
   lassign [stats $values] low high mean
   puts [format "latency: %-8s %4d sinks, nominal %.3f to %.3f ns, mean %.3f ns, skew %.3f ns" \
     $clock [llength $values] $low $high $mean [expr {$high - $low}]]
@@ -217,6 +285,105 @@ foreach clock {clk_cfg clk_in clk_nand} {
   }
   if {$clock eq "clk_cfg" && abs($mean - $core_mean) > $cfg_balance} {
     fail [format "clk_cfg mean %.3f ns is %.3f ns from the clk_core mean" $mean [expr {$mean - $core_mean}]]
+  }
+}
+
+# List the schedule's rows
+# Each row is a clock, a group, a pin or the group's name, its scheduled
+# offset and its pins. The read-data row of one pin is the register with the
+# latest derated arrival at slow. Offsets count from the unscheduled mean of
+# the same corner.
+set names [dict create]
+foreach pin [dict get $sinks clk_core] {
+  dict lappend names [group_of $pin] [get_full_name $pin]
+}
+set latest ""
+foreach name [dict get $names read_data] {
+  if {$latest eq "" || [dict get $late slow $name] > [dict get $late slow $latest]} {
+    set latest $name
+  }
+}
+set rows {}
+foreach name [lsort -dictionary [dict get $names macro_pins]] {
+  lappend rows [list clk_core macro_pins $name [dict get $schedule macro_pins] [list $name]]
+}
+lappend rows [list clk_core macro_pins macro_pins [dict get $schedule macro_pins] [dict get $names macro_pins]]
+lappend rows [list clk_core read_data read_data [dict get $schedule read_data] [dict get $names read_data]]
+lappend rows [list clk_core read_data $latest [dict get $schedule read_data] [list $latest]]
+lappend rows [list clk_core unscheduled unscheduled 0 [dict get $names unscheduled]]
+lappend rows [list clk_cfg all all 0 [dict keys [dict get $nominal slow clk_cfg]]]
+foreach clock {clk_in clk_nand} {
+  lappend rows [list $clock all all "" [dict keys [dict get $nominal slow $clock]]]
+}
+
+# Measure each row at both corners
+proc mean_of {corner clock members} {
+  lindex [stats [lmap name $members {dict get $::nominal $corner $clock $name}]] 2
+}
+
+set reference [dict create]
+foreach corner $corners {
+  dict set reference $corner [mean_of $corner clk_core [dict get $names unscheduled]]
+}
+set figures {}
+foreach row $rows {
+  lassign $row clock group sink scheduled members
+  set measured [dict create]
+  foreach corner $corners {
+    set latency [mean_of $corner $clock $members]
+    set realized ""
+    if {$scheduled ne ""} {
+      set realized [expr {$latency - [dict get $reference $corner]}]
+    }
+    set minimum [tcl::mathfunc::min {*}[lmap name $members {dict get $early $corner $name}]]
+    set maximum [tcl::mathfunc::max {*}[lmap name $members {dict get $late $corner $name}]]
+    dict set measured $corner [list $realized $latency $minimum $maximum]
+  }
+  lappend figures [list $clock $group $sink [llength $members] $scheduled $measured]
+}
+
+# Report every row at each corner
+proc number {value form {empty -}} {
+  if {$value eq ""} {
+    return $empty
+  }
+  return [format $form $value]
+}
+
+foreach corner $corners {
+  foreach figure $figures {
+    lassign $figure clock group sink count scheduled measured
+    lassign [dict get $measured $corner] realized latency minimum maximum
+    puts [format "latency: %-4s %-8s %-11s %-46s %4d %-5s offset %6s ns for %5s, latency %.3f ns, derated %.3f to %.3f ns" \
+      $corner $clock $group $sink $count [expr {$count == 1 ? "sink," : "sinks,"}] \
+      [number $realized %+.3f] [number $scheduled %+.2f] $latency $minimum $maximum]
+  }
+}
+
+# Write the table
+if {$table ne ""} {
+  if {[catch {
+    set channel [open $table w]
+    puts $channel "# Generated by tests/clock/latency.tcl from $database. Do not edit by hand."
+    puts $channel "# Parasitics: slow $slow_parasitics, fast $fast_spef. Slow is 1.08 V and 125 C, fast 1.32 V and -40 C with the SRAM models of -55 C."
+    puts $channel "# Offsets count from the unscheduled clk_core mean of the same corner. Times in ns."
+    puts $channel "# The read_data row of one pin is the read-data register with the latest derated arrival at slow."
+    puts $channel [join {clock group sink sinks scheduled_offset realized_offset_slow latency_slow early_min_slow late_max_slow realized_offset_fast latency_fast} \t]
+    foreach figure $figures {
+      lassign $figure clock group sink count scheduled measured
+      lassign [dict get $measured slow] slow_offset slow_latency slow_minimum slow_maximum
+      lassign [dict get $measured fast] fast_offset fast_latency
+      set fields [list $clock $group $sink $count [number $scheduled %.2f ""]]
+      foreach value [list $slow_offset $slow_latency $slow_minimum $slow_maximum $fast_offset $fast_latency] {
+        lappend fields [number $value %.3f ""]
+      }
+      puts $channel [join $fields \t]
+    }
+    close $channel
+  } message]} {
+    fail "cannot write $table: $message"
+  } else {
+    puts "latency: table written to $table"
   }
 }
 
