@@ -19,11 +19,12 @@ RTL             = $(or $(VERILOG_FILES),$(wildcard rtl/*.v))
 SETUP           = flow/fsa/config.mk
 FLOORPLAN_FILES = flow/fsa/outline.tcl flow/fsa/floorplan_scan.tcl flow/fsa/scan_swap.tcl flow/fsa/floorplan.tcl \
 	flow/fsa/pins.tcl flow/fsa/tapcell.tcl flow/fsa/pdn.tcl flow/lib/tracks.tcl flow/lib/fastroute.tcl
-PLACE_FILES     = flow/fsa/pins.tcl flow/fsa/scan_stitch.tcl flow/fsa/place.tcl
+PLACE_FILES     = flow/fsa/pins.tcl flow/fsa/macro_nets.tcl flow/fsa/scan_stitch.tcl flow/fsa/place.tcl
 CTS_FILES       = flow/fsa/clock_trunk.tcl flow/fsa/clock_repair.tcl flow/fsa/clock_schedule.tcl flow/fsa/clock_offsets.tcl
-ECO_FILES       = flow/fsa/eco_common.tcl flow/fsa/eco_clock.tcl flow/fsa/eco.tcl
+ECO_FILES       = flow/fsa/eco_common.tcl flow/fsa/eco_trim.tcl flow/fsa/eco_clock.tcl flow/fsa/eco.tcl \
+	flow/fsa/eco_fix.tcl
 
-.PHONY: all test synth floorplan place check-place report-place cts route eco final gds views check-clock picture signoff model scan clean
+.PHONY: all test synth floorplan place check-place report-place cts route eco final gds views check-views check-clock check-netlist picture signoff model scan clean
 
 all: place views model signoff
 
@@ -78,15 +79,18 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/4_cts.odb flow/fsa/global_route.tcl
 	$(ORFS) do-route
 	rm -f $(RESULTS)/5_route.odb
 
-# Trim the clock, then repair timing, each against the extracted block
+# Trim the clock, repair timing, then trim and repair what is left, each
+# against the extracted block
 $(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(ECO_FILES)
-	rm -f $(RESULTS)/5_4_clock.odb $(RESULTS)/5_5_eco.odb
+	rm -f $(RESULTS)/5_4_clock.odb $(RESULTS)/5_5_eco.odb $(RESULTS)/5_6_fix.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/fsa/eco_clock.tcl RUN_LOG_NAME_STEM=5_4_clock
 	test -f $(RESULTS)/5_4_clock.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/fsa/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
 	test -f $(RESULTS)/5_5_eco.odb
-	cp $(RESULTS)/5_5_eco.odb $(RESULTS)/5_route.odb
-	cp $(RESULTS)/5_5_eco.sdc $(RESULTS)/5_route.sdc
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/fsa/eco_fix.tcl RUN_LOG_NAME_STEM=5_6_fix
+	test -f $(RESULTS)/5_6_fix.odb
+	cp $(RESULTS)/5_6_fix.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_6_fix.sdc $(RESULTS)/5_route.sdc
 
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 	$(ORFS) clean_finish
@@ -107,25 +111,55 @@ check-place: $(RESULTS)/3_place.odb
 	test -f $(LOGS)/check_placed_shift.pass
 
 # Collect the hand-off views
-# Each timing view is written in a session of its own, because with several
-# corners loaded the fast view gets the slow corner's clock-to-output.
+# Each timing model is written in a session of its own, because with several
+# corners loaded the fast view gets the slow corner's clock-to-output. The
+# corner SPEFs scale the nominal extraction's capacitance, as sign-off does.
 views: gds
-	$(ORFS) do-generate_abstract CORNERS=fast
-	$(ORFS) do-generate_abstract CORNERS=slow
+	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
 	cp $(RESULTS)/6_final.gds $(VIEWS)/fsa.gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/fsa.v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/fsa.spef
-	cp $(RESULTS)/fsa.lef $(VIEWS)/fsa.lef
-	cp $(RESULTS)/fsa_slow.lib $(VIEWS)/fsa_slow.lib
-	cp $(RESULTS)/fsa_fast.lib $(VIEWS)/fsa_fast.lib
-	cp $(RESULTS)/scan_chains.txt $(VIEWS)/fsa_scan_chains.txt
+	cp $(RESULTS)/6_final.spef $(VIEWS)/fsa_typ.spef
+	sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT 1.12 PF/' $(RESULTS)/6_final.spef > $(VIEWS)/fsa_slow.spef
+	sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT 0.88 PF/' $(RESULTS)/6_final.spef > $(VIEWS)/fsa_fast.spef
+	grep -q '^\*C_UNIT 1.12 PF$$' $(VIEWS)/fsa_slow.spef
+	grep -q '^\*C_UNIT 0.88 PF$$' $(VIEWS)/fsa_fast.spef
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/fsa/abstract.tcl RUN_LOG_NAME_STEM=views_abstract FSA_VIEWS=$(VIEWS)
+	for corner in slow fast typ; do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/fsa/timing_model.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    CORNERS=$$corner FSA_VIEWS=$(VIEWS) || exit 1; \
+	done
 	cp flow/fsa/func.sdc flow/fsa/shift.sdc $(VIEWS)/
+	cp $(RESULTS)/scan_chains.txt $(VIEWS)/fsa_scan_chains.txt
+	cd $(VIEWS) && ls fsa.lef fsa.v fsa_physical.v fsa_slow.lib fsa_slow_min.lib fsa_fast.lib fsa_fast_min.lib \
+	  fsa_typ.lib fsa_typ_min.lib
+
+# Read each view back, and fail at the end if any failed
+# The Liberty check compares the model with flat timing of the same corner,
+# so flat_ports.tcl runs ahead of it.
+check-views:
+	status=0; \
+	FSA_RESULTS=$(RESULTS) FSA_VIEWS=$(VIEWS) openroad -exit -no_splash -no_init -threads $(NUM_CORES) \
+	  tests/views/lef.tcl || status=1; \
+	for corner in slow fast typ; do \
+	  for netlist in fsa.v fsa_physical.v; do \
+	    FSA_VIEWS=$(VIEWS) FSA_CORNER=$$corner FSA_NETLIST=$(VIEWS)/$$netlist \
+	      openroad -exit -no_splash -no_init -threads $(NUM_CORES) tests/views/netlist.tcl || status=1; \
+	  done; \
+	  FSA_VIEWS=$(VIEWS) FSA_CORNER=$$corner sta -exit -no_splash -threads $(NUM_CORES) tests/views/flat_ports.tcl || status=1; \
+	  FSA_VIEWS=$(VIEWS) FSA_CORNER=$$corner sta -exit -no_splash -threads $(NUM_CORES) tests/views/liberty.tcl || status=1; \
+	done; \
+	exit $$status
 
 # Check insertion delay, skew, the offsets and the hold-buffer share
+# The clock is timed on sign-off's extraction at both corners, so the sign-off
+# must have run on this database first. The schedule with its realized offsets
+# goes to clock_schedule.tsv.
 check-clock: final
 	status=0; \
-	FLOW_HOME=$(FLOW_HOME) FSA_ODB=$(RESULTS)/6_final.odb openroad -exit -no_splash tests/clock/latency.tcl || status=1; \
+	FLOW_HOME=$(FLOW_HOME) FSA_ODB=$(RESULTS)/6_final.odb \
+	  FSA_SPEF=$(CURDIR)/build/signoff/fsa/parasitics/slow_1p08V_125C.spef \
+	  FSA_SPEF_FAST=$(CURDIR)/build/signoff/fsa/parasitics/fast_1p32V_m40C.spef \
+	  FSA_TABLE=$(WORK)/clock_schedule.tsv openroad -exit -no_splash tests/clock/latency.tcl || status=1; \
 	FSA_ODB=$(RESULTS)/6_final.odb openroad -exit -no_splash tests/clock/hold_share.tcl || status=1; \
 	exit $$status
 
@@ -139,6 +173,18 @@ signoff: gds
 	$(SIGNOFF) run signoff/fsa.toml || status=1; \
 	openroad -exit -no_splash tests/check_floorplan.tcl || status=1; \
 	$(MAKE) --no-print-directory check-clock || status=1; \
+	$(MAKE) --no-print-directory check-netlist || status=1; \
+	exit $$status
+
+# Check the routed netlist: four-state reset, scan shift, and shift-mode hold
+# on the crossing flops' chains at the fast corner
+check-netlist: final
+	status=0; \
+	XCHECK_RTL=$(RESULTS)/6_final.v XCHECK_WORK=$(WORK)/xcheck bash tests/xcheck/run.sh || status=1; \
+	RESULTS=$(RESULTS) SCAN_WORK=$(WORK)/scan_sim bash tests/scan/run.sh $(RESULTS)/6_final.v || status=1; \
+	FSA_ODB=$(RESULTS)/6_final.odb \
+	  FSA_SPEF_FAST=$(CURDIR)/build/signoff/fsa/parasitics/fast_1p32V_m40C.spef \
+	  openroad -exit -no_splash tests/scan/shift_hold.tcl || status=1; \
 	exit $$status
 
 # Run the testbench and the four-state reset check

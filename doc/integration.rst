@@ -1,0 +1,701 @@
+==========================
+Dalianite-FSA integration
+==========================
+
+Dalianite-FSA (``fsa``) is a hard block of 2415.84 x 1610.28 um in IHP SG13G2
+that holds the whole write path of the NAND flash recorder controller. You
+place it with the payload router on its West edge, the two ONFI channel
+controllers on its East edge, the flash command sequencer on its North edge and
+the AXI4-Lite configuration bus on its South edge. It runs on four clocks,
+contains eight SRAM macros and has full scan in eight chains. The function and
+the port protocols are given in the Dalianite-FSA specification and the
+Dalianite-FSA interface specification.
+
+The block is not signed off. Its last sign-off (run 11) ends SIGNOFF OPEN.
+Setup misses by 0.028 ns at the slow corner, hold misses by 0.028 ns at the
+fast corner at one macro data input, and a few pins miss their slew and
+capacitance limits. Every figure below names its run. Figures of run 11 come
+from its routed database, timed on sign-off's extraction at the slow corner
+(1.08 V, 125 C) and at the fast corner (1.32 V, -40 C).
+
+
+Outline and pins
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 28 34 10 18
+
+   * - Edge
+     - Interface
+     - Pins
+     - Layer
+     - Span in run 11 (um)
+   * - North
+     - die commands and status
+     - ``clk_core``, ``rst_core_n``, ``seq_*`` (45)
+     - Metal2
+     - x 1995.3 to 2037.7
+   * - South
+     - configuration and test
+     - ``clk_cfg``, ``rst_cfg_n``, ``cfg_*``, ``scan_en``, ``scan_in``,
+       ``scan_out``, ``test_mode`` (126)
+     - Metal2
+     - x 2.3 to 366.3
+   * - West
+     - ingest
+     - ``clk_in``, ``rst_in_n``, ``in_*`` (85)
+     - Metal3
+     - y 769.8 to 840.5
+   * - East
+     - channel streams
+     - ``clk_nand``, ``rst_nand_n``, ``ch0_*``, ``ch1_*`` (74)
+     - Metal3
+     - y 774.0 to 835.5
+
+Spans count from the lower-left corner of the die. The sides are fixed, and the
+pin placer orders the pins within each span again on every run, so take the
+positions from the LEF of the run you integrate. Signals inside the block route
+on Metal2 to Metal5 and its power grid uses Metal5 and TopMetal1, so your wires
+can cross the block only on TopMetal2.
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 20 14 30
+
+   * - Clock
+     - Source
+     - Period
+     - Pin
+     - Relation
+   * - clk_core
+     - chip divider
+     - 8.695 ns (115 MHz)
+     - North
+     - shared with the flash command sequencer
+   * - clk_cfg
+     - chip divider
+     - 17.39 ns (57.5 MHz)
+     - South
+     - synchronous 1:2 with clk_core, rising edges aligned
+   * - clk_in
+     - payload router
+     - 10.0 ns (100 MHz)
+     - West
+     - asynchronous
+   * - clk_nand
+     - channel controllers
+     - 10.0 ns (100 MHz)
+     - East
+     - asynchronous
+
+In scan shift you drive all four clock pins from the tester at 40 ns (25 MHz).
+Setup uncertainty is 3% of each period and hold uncertainty is 50 ps in both
+modes.
+
+Insertion delay of clk_core
+---------------------------
+
+The flash command sequencer sees ``clk_core`` at its registers 2.35 ns after its
+clock root. The block is built so that every ``clk_core`` sink, registers and
+macro clock pins alike, sees 2.0 to 2.7 ns from the block's ``clk_core`` pin at
+the slow corner with the 5% OCV derates. The unscheduled registers are centred
+on 2.35 ns, and the macro clock pins and the read-data registers follow the
+skew schedule given in the Dalianite-FSA clock schedule. You must bring
+``clk_core`` from the divider to the block's pin with the same delay as to the
+root of the flash command sequencer's tree, so that both count their insertion
+delay from the same edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Sinks (run 11)
+     - Slow, nominal mean (ns)
+     - Slow, derated (ns)
+     - Fast, nominal mean (ns)
+   * - clk_core, unscheduled registers (4,964)
+     - 2.436
+     - 2.094 to 2.672
+     - 1.147
+   * - clk_core, macro clock pins (12)
+     - 2.362
+     - 2.126 to 2.595
+     - 1.149
+   * - clk_core, read-data registers (384)
+     - 2.529
+     - 2.217 to 2.811
+     - 1.204
+   * - clk_cfg registers (937)
+     - 2.403
+     - 1.920 to 2.594
+     - 1.046
+   * - clk_in registers (1,325)
+     - 0.951
+     - 0.830 to 1.028
+     - 0.399
+   * - clk_nand registers (166)
+     - 0.714
+     - 0.637 to 0.767
+     - 0.311
+
+Run 11 does not yet meet the window. Its unscheduled mean is 0.086 ns above
+2.35 ns, and 117 read-data registers reach up to 2.811 ns with the late
+derate. The figures of every macro clock pin and scheduled group are given in
+the clock schedule and in the plain table ``clock_schedule.tsv`` that comes
+with the views.
+
+The North budgets below count from the mean arrival at the block's ``clk_core``
+registers, which sign-off puts at 2.415 ns at the slow corner, midway between
+the early and late arrivals (run 11), while the sequencer's registers sit at
+2.35 ns. When the block's registers are the later ones, a block output reaches
+the sequencer that much later against the sequencer's clock, and a sequencer
+output reaches the block that much earlier. Count the difference (0.065 ns in
+run 11) against the 4.0 ns output budget and the hold of the North inputs when
+you time these paths in the chip.
+
+Phase of clk_cfg
+----------------
+
+``clk_cfg`` comes from the same divider, and every rising edge of it falls on a
+rising edge of ``clk_core``. Paths between the two clocks are timed as
+synchronous paths of one core period, with the two pins' edges taken as
+aligned. You must therefore bring both clocks to the block's pins in phase.
+Inside the block, the ``clk_cfg`` tree is balanced to the ``clk_core`` mean within
+0.3 ns (-0.034 ns at slow in run 11). Skew between the two pins comes off the
+hold slack of the paths between the clocks, which at the fast corner is
+0.157 ns from ``clk_cfg`` to ``clk_core`` and 0.172 ns the other way (run 11,
+worst path each way, measured in OpenSTA on sign-off's extraction). Keep the
+rising edges at the two pins within 0.15 ns of each other at every corner. The
+setup slack of these paths is 2.654 ns or more at slow.
+
+Clock pins
+----------
+
+The constraints drive every input, the clock pins included, from an
+``sg13g2_buf_2`` (pin X), and they set no input transition. The block was built
+and signed off with the edge that this buffer gives into each clock pin's load,
+which is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 18 36
+
+   * - Pin (run 11)
+     - First cell
+     - Load at slow (fF)
+     - Transition, slow and fast (ns)
+   * - clk_core
+     - ``sg13g2_buf_4``
+     - 5.5
+     - 0.035 and 0.015
+   * - clk_cfg
+     - ``sg13g2_dlygate4sd3_1``
+     - 3.5
+     - 0.030 and 0.012
+   * - clk_in
+     - ``sg13g2_buf_16``
+     - 82.6
+     - 0.269 and 0.094
+   * - clk_nand
+     - ``sg13g2_buf_16``
+     - 61.5
+     - 0.204 and 0.073
+
+The load is the first cell's input and the wire to it from sign-off's
+extraction. The transitions are those that OpenSTA gives at the pins with the
+constraints' driver. Drive each clock pin with an edge at least as fast as
+listed, because a slower edge adds delay in the first stage of the tree and
+moves the insertion delay.
+
+
+Port timing
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 22 22 22
+
+   * - Interface
+     - Edge
+     - Clock
+     - Input delay, max and min (ns)
+     - Output delay, max and min (ns)
+   * - ingest
+     - West
+     - clk_in
+     - 4.5 and 0
+     - 5.0 and 0
+   * - channel streams
+     - East
+     - clk_nand
+     - 4.5 and 0
+     - 5.5 and 0
+   * - die commands and status
+     - North
+     - clk_core
+     - 3.5 and 0
+     - 4.0 and 0
+   * - configuration
+     - South
+     - clk_cfg
+     - 7.0 and 0
+     - 7.8 and 0
+   * - every port, in scan shift
+     - all
+     - its interface's or chain's clock
+     - 10 and 0
+     - 10 and 0
+
+These are the specification's budgets. Each counts from the mean clock arrival
+at the block's registers of that clock, not from the clock pin. The constraints
+take the register nearest the mean as the reference. An input may change no
+earlier than a clock edge and must reach the pin no later than its budget after
+it. An output changes no earlier than a clock edge and is valid at the pin from
+the period less its budget after it (4.695 ns on the North outputs) until the
+next edge. Every input is timed as driven by ``sg13g2_buf_2`` and every output
+as loaded with 20 fF, so a weaker driver or a heavier load needs a buffer next
+to the pin.
+
+The reset ports have no budget. Each is asserted asynchronously and released
+through a synchronizer, and the constraints bound the path from the pin to its
+synchronizers by one period of the fastest clock that it resets (8.695 ns for
+``rst_core_n`` and ``rst_cfg_n``, 10.0 ns for ``rst_in_n`` and ``rst_nand_n``)
+without a hold check. You can release them from any clock domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Result (run 11, sign-off)
+     - Slow
+     - Fast
+   * - output setup slack, worst port
+     - 2.324 ns (``seq_cmd_row[20]``)
+     - 3.665 ns (``seq_cmd_valid``)
+   * - output hold slack, worst port
+     - 0.456 ns (``cfg_irq``)
+     - 0.168 ns (``cfg_irq``)
+   * - skew of the clk_core port registers (46)
+     - 0.093 ns
+     - 0.036 ns
+   * - skew of the clk_cfg port registers (78)
+     - 0.334 ns
+     - 0.152 ns
+   * - skew of the clk_in port registers (1,310)
+     - 0.048 ns
+     - 0.045 ns
+   * - skew of the clk_nand port registers (124)
+     - 0.019 ns
+     - 0.027 ns
+
+
+Scan ports and test_mode
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Port
+     - Functional use
+     - Scan shift
+   * - ``scan_en``
+     - tie to 0
+     - 1, shift enable of every scan flop
+   * - ``test_mode``
+     - tie to 0
+     - 1, held static
+   * - ``scan_in[7:0]``
+     - tie to 0
+     - chain inputs
+   * - ``scan_out[7:0]``
+     - leave open
+     - chain outputs
+
+``test_mode`` enables every clock gate and passes the raw reset ports through
+every reset synchronizer and FIFO reset combiner, so that a shift never resets a
+register. The raw reset ports then reach the registers directly, so you must
+hold all four high while you shift. The functional constraints hold ``scan_en``,
+``test_mode`` and the scan inputs at 0 and bound ``scan_out`` by one core
+period. The flow itself leaves ``scan_en`` free, bounded by one core period
+(8.695 ns) into every domain without a hold check, so change ``scan_en`` only
+between shift and capture and let it settle within that time. In shift, every
+port is timed against the clock of its interface, and each scan port against the
+clock of its chain.
+
+
+Resets
+======
+
+Each clock has its own active-low reset port (``rst_core_n``, ``rst_cfg_n``,
+``rst_in_n``, ``rst_nand_n``), asserted asynchronously and released through a
+two-flop synchronizer in its own domain. No port accepts a transfer while the
+logic behind it is in reset.
+
+Power-up
+--------
+
+Bring the block up in this order:
+
+1. Start all four clocks and keep them running while the resets are asserted.
+   The asynchronous FIFOs clear their pointers through a flush handshake in
+   both of their clocks, so a FIFO with a stopped clock stays blocked.
+2. Assert all four resets.
+3. Release them in any order.
+4. Once ``rst_cfg_n`` and ``rst_core_n`` are both released, write CTRL and
+   START_ROW, and read STATUS until ``row_armed`` is 1. A START_ROW write
+   during a core reset is answered but does not arm the row.
+5. Start the ingest traffic. Until a row is armed, words wait in the ingest
+   FIFO and ``in_tready`` falls once it is full.
+
+The testbench holds all four resets low for 200 ns with the clocks running,
+releases ``rst_cfg_n``, ``rst_core_n``, ``rst_in_n`` and ``rst_nand_n`` in turn within
+23 ns, and waits 20 ``clk_cfg`` cycles before its first access.
+
+Each domain alone
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 30 24
+
+   * - Reset
+     - Effect
+     - Ports during the reset
+     - After the release
+   * - rst_in_n
+     - Drops the words in the ingest FIFO and closes the current stripe with
+       the page in progress (reason 2). The rest of the block keeps running.
+     - ``in_tready`` is 0. Every other port runs.
+     - ``in_tready`` rises once the FIFO flush has completed in both clocks.
+   * - rst_core_n
+     - Clears the stripes, slots, outstanding commands and the records not yet
+       queued, and disarms the row. Each channel with an open die page
+       completes it to 2,104 beats.
+     - ``in_tready``, ``seq_cmd_valid`` and ``seq_sts_ready`` are 0. A channel
+       sends the zero beats that complete an open die page, with ``chN_abort``
+       on beat 2,104, and otherwise shows ``chN_valid`` at 0. The AXI4-Lite port
+       and ``cfg_irq`` run, and the record queue is kept.
+     - Write START_ROW again only once the flash command sequencer has reported
+       the end of every program outstanding at the reset. Statuses for those
+       programs are accepted and ignored.
+   * - rst_cfg_n
+     - Returns the registers and the record queue to their reset values and
+       disarms the row. The running stripe finishes with its row.
+     - The AXI4-Lite ready and valid outputs and ``cfg_irq`` are 0.
+       ``seq_cmd_valid`` runs, but no new stripe starts. ``in_tready`` runs and
+       falls when the FIFO is full.
+     - Write CTRL and START_ROW again. A record that the core had not yet
+       handed over is pushed now. LAST_ROW reads as not valid until the next
+       stripe's first command, so take the last row from your own copy of the
+       records.
+   * - rst_nand_n
+     - Drops both channel FIFOs. Each die page that its channel has not taken
+       in full ends as a drain failure of its die, reported in the record.
+     - ``chN_valid`` and ``chN_abort`` are 0. ``seq_cmd_valid`` runs, for pages
+       opened before the reset only, and no page is opened.
+     - Later pages drain normally once the FIFO flush has completed.
+
+Each ready or valid that a reset holds at 0 stays at 0 in the first cycle after
+the reset port rises, and for at least the two cycles of the domain's
+synchronizer. A port behind an asynchronous FIFO (``in_tready``, ``chN_valid``)
+also waits for the flush, which takes a few cycles of both clocks. A transfer
+offered in the first cycle after a reset is therefore held by its sender and
+taken later. The exact number of cycles is not part of the interface. The
+Dalianite-FSA interface specification gives every port during each reset
+(section Ports during reset) and the outcome where a reset meets a request
+(section Where requests meet).
+
+
+Power
+=====
+
+The block has one supply, VDD at 1.2 V nominal, and its ground VSS. Their pins
+are TopMetal1 straps 2.2 um wide that run north to south over the full core
+height (y 10.7 to 1599.6 um). Each net repeats every 75.6 um, VSS from
+x = 29.78 um and VDD from x = 67.58 um, so the straps alternate every 37.8 um,
+with 31 of VDD and 32 of VSS (run 11). Inside, Metal5 straps run east to west
+over the Metal1 rails and the macros' Metal4 supply pins.
+
+You must cross every TopMetal1 strap of both nets with your TopMetal2 straps
+and put TopVia2 at every crossing. The block's IR drop is computed with each
+TopMetal1 pin held at its supply along its whole length, so the drop along
+those straps between your crossings and the drop in your grid down to them
+come on top of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Rail
+     - Static IR drop (run 11)
+     - Worst point
+   * - VDD
+     - 0.171% (2.05 mV)
+     - ``u_bch_encoder.context0[187]`` at (2388.9, 968.2) um
+   * - VSS
+     - 0.117% (1.4 mV)
+     - clock buffer ``clkbuf_0_clk_core_tap3_out_split0`` at (1127.3, 911.4) um
+
+The drop is static, at the typical corner (1.2 V, 25 C) with the power of the
+workload below. The chip must hold every rail within 3%, and the block's own
+sign-off holds it to 3% too. In the chip the drops of the levels add, so the
+drop from your pads to the block's TopMetal1 pins plus the block's own must stay
+within 3%. With the figures of run 11 that leaves 2.83% on VDD and 2.88% on VSS
+for the chip's grid. If you share the 3% out between the levels, the block
+needs 0.2% of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Power at the workload (run 11)
+     - mW
+   * - clock tree
+     - 37.5
+   * - registers
+     - 28.2
+   * - combinational logic
+     - 7.5
+   * - SRAM macros
+     - 3.2
+   * - total (leakage 0.016)
+     - 76.3
+
+The figure is sign-off's, at the typical corner, for the testbench's sustained
+workload run (360 us), with activity from a simulation without cell delays, so
+glitch power is left out. It is an average VDD current of about 64 mA.
+
+
+Test
+====
+
+Every register is a scan flop (``sg13g2_sdfrbp_1``), and no chain mixes clock
+domains. The chains are stitched after global placement, in strips from west to
+east, and both ends of each chain lie at the south edge near the test pins,
+with a buffer next to each ``scan_in`` and ``scan_out`` pin. No chain ends on the
+first stage of a synchronizer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 22 44
+
+   * - Chain
+     - Clock
+     - Scan flops (run 11)
+     - Ports
+   * - 0
+     - clk_core
+     - 1,069
+     - ``scan_in[0]``, ``scan_out[0]``
+   * - 1
+     - clk_core
+     - 1,070
+     - ``scan_in[1]``, ``scan_out[1]``
+   * - 2
+     - clk_core
+     - 1,069
+     - ``scan_in[2]``, ``scan_out[2]``
+   * - 3
+     - clk_core
+     - 1,070
+     - ``scan_in[3]``, ``scan_out[3]``
+   * - 4
+     - clk_cfg
+     - 937
+     - ``scan_in[4]``, ``scan_out[4]``
+   * - 5
+     - clk_in
+     - 1,325
+     - ``scan_in[5]``, ``scan_out[5]``
+   * - 6
+     - clk_nand
+     - 166
+     - ``scan_in[6]``, ``scan_out[6]``
+   * - 7
+     - clk_core
+     - 1,070
+     - ``scan_in[7]``, ``scan_out[7]``
+
+The 7,776 flops load in 1,325 shift cycles of the longest chain, 53 us at
+25 MHz. The flow lists every chain flop by flop in ``scan_chains.txt``. The scan
+shift simulation (``make scan``) is recorded as passing on run 4's placed
+netlist, where it shifted a pattern through every chain. It has not been run on
+run 11's routed netlist.
+
+The eight SRAM macros are in no chain, and their outputs are captured by scan
+flops (the P2 and D2 read-data registers). Their BIST pins are tied off in the
+SRAM wrappers, so no BIST pin reaches a port of the block and you cannot run
+the macros' built-in test from the chip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - Macro
+     - Pins tied off
+     - Value
+   * - RM_IHPSG13_1P_512x64_c2_bm_bist (4)
+     - ``A_BIST_CLK``, ``A_BIST_EN``, ``A_BIST_MEN``, ``A_BIST_WEN``,
+       ``A_BIST_REN``, ``A_BIST_ADDR``, ``A_BIST_DIN``, ``A_BIST_BM``
+     - 0
+   * - RM_IHPSG13_2P_512x32_c2_bm_bist (4)
+     - the same on port A and on port B (``B_BIST_*``)
+     - 0
+   * - both
+     - ``A_DLY`` and ``B_DLY``, as the macro datasheet asks
+     - 1
+   * - both
+     - bit masks ``A_BM`` and ``B_BM``
+     - all ones
+
+
+Views
+=====
+
+``make views`` writes the hand-off views of the final database into
+``build/flow/views``, and ``make check-views`` reads each of them back. The
+views are never committed. Each figure below is from run 11.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 24 36
+
+   * - View
+     - File
+     - Corner and mode
+     - Checked by (run 11)
+   * - layout with metal fill
+     - ``fsa.gds``
+     - all
+     - sign-off's drc and lvs passed this file, which is copied unchanged
+   * - abstract
+     - ``fsa.lef``
+     - all
+     - ``tests/views/lef.tcl``: outline, direction, side, layer and position of
+       all 333 pins against the routed block, supply pins on TopMetal1, keep-outs
+   * - timing model
+     - ``fsa_slow.lib``, ``fsa_slow_min.lib``
+     - slow (1.08 V, 125 C), func
+     - ``tests/views/liberty.tcl``, against flat timing from
+       ``tests/views/flat_ports.tcl``
+   * - timing model
+     - ``fsa_fast.lib``, ``fsa_fast_min.lib``
+     - fast (1.32 V, -40 C), func
+     - the same
+   * - timing model
+     - ``fsa_typ.lib``, ``fsa_typ_min.lib``
+     - typical (1.20 V, 25 C), func
+     - the same
+   * - netlist
+     - ``fsa.v``
+     - all, without fill and decap cells
+     - ``tests/views/netlist.tcl``: links, and every loaded net is annotated
+       from each SPEF
+   * - netlist with every cell
+     - ``fsa_physical.v``
+     - all, with fill cells and supply connections
+     - the same
+   * - parasitics
+     - ``fsa_slow.spef``, ``fsa_fast.spef``, ``fsa_typ.spef``
+     - wire capacitance 1.12, 0.88 and 1.0 times the nominal extraction
+     - ``tests/views/netlist.tcl``: the capacitance unit of each corner
+   * - constraints
+     - ``func.sdc``, ``shift.sdc``
+     - func, shift
+     - the files that sign-off reads, copied from the checkout
+   * - scan chains
+     - ``fsa_scan_chains.txt``
+     - shift
+     - not read back
+
+The SPEF files hold the same extraction as sign-off's, with the capacitance
+unit scaled for the corner. Both netlists keep the 349 antenna diodes, because
+some extracted nets run through their pins. The flow's own ``6_final.v``
+leaves them out, and 37 nets are then only partly annotated.
+
+The keep-outs cover Metal1 to Metal5 over the whole outline, less a notch that
+clears each signal pin by the layer's spacing, because the margin around the
+core carries pin access wires up to Metal5. TopMetal1 is blocked everywhere
+except on the supply pins, so you reach the block only through those pins and
+cross it on TopMetal2. ORFS's own abstract also blocks the pins themselves,
+so it is not used.
+
+Timing models
+-------------
+
+Each model is written in a session of its own at its corner, from the routed
+block with the corner's extraction and the functional constraints as signed
+off, with every clock propagated. The clock insertion delay is therefore inside
+each arc. The models hold nominal delays. They carry no derate, no input driver
+and no output load, so your own constraints add them. Read each model with its
+early view:
+
+.. code-block:: tcl
+
+   read_liberty -corner slow -max fsa_slow.lib
+   read_liberty -corner slow -min fsa_slow_min.lib
+
+The model keeps only the latest clock-to-output of each output. The early view
+moves each clock-to-output table down to the earliest arrival, so that hold at
+the outputs is timed right. Without it, the hold slack of ``in_tready`` reads
+0.375 ns too good at slow. The SRAMs have slow, typical and fast views, so no
+figure rests on a typical-only view. Their fast view is at -55 C, against -40 C
+for the cells.
+
+The arcs start from an ideal edge at each clock pin. Your clock driver and its
+edge into the pin's capacitance come on top, so drive the clock pins as fast as
+the table in Clock pins asks. The port budgets count from the mean clock
+arrival at the block's registers, which lies inside the model. In a top that
+times the model with its clock pins as the reference, add the mean below to
+each input delay and subtract it from each output delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Mean register clock arrival from an ideal edge at the pin (run 11)
+     - Slow (ns)
+     - Fast (ns)
+     - Typical (ns)
+   * - clk_core
+     - 2.381
+     - 1.122
+     - 1.582
+   * - clk_cfg
+     - 2.352
+     - 1.023
+     - 1.497
+   * - clk_in
+     - 0.636
+     - 0.292
+     - 0.417
+   * - clk_nand
+     - 0.467
+     - 0.226
+     - 0.313
+
+``tests/views/liberty.tcl`` puts each model in a wrapper and applies the
+specification's port budgets with these offsets. It then compares the worst
+port slack of each interface, for input and output, setup and hold, with flat
+timing of the delivered netlist and SPEF under the same budgets. With ideal
+input edges, as the models are written, all agree within 0.007 ns at every
+corner. With the specification's ``sg13g2_buf_2`` on the inputs, the model's
+input setup slack reads up to 0.106 ns better and its input hold slack up to
+0.115 ns worse than flat timing at slow (0.025 and 0.013 ns at fast). The
+model's setup and hold margins are scalars taken with an ideal edge, and the
+long port wires of ``chN_ready`` and ``seq_rb`` see slow edges from that
+driver. Outputs agree within 0.007 ns in both cases.
+
+Constraints
+-----------
+
+``func.sdc`` and ``shift.sdc`` are the constraints as sign-off read them. They
+source ``/opt/signoff/sdc.tcl``, whose ``at_mean_arrival`` picks the register
+nearest the mean clock arrival as the reference pin of every port budget, so
+they can be read only where the sign-off command is installed.
