@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(DESIGN_CONFI
 RTL             = $(or $(VERILOG_FILES),$(wildcard rtl/*.v))
 SETUP           = flow/fsa/config.mk
 FLOORPLAN_FILES = flow/fsa/outline.tcl flow/fsa/floorplan_scan.tcl flow/fsa/scan_swap.tcl flow/fsa/floorplan.tcl \
-	flow/fsa/pins.tcl flow/fsa/tapcell.tcl flow/fsa/pdn.tcl flow/lib/tracks.tcl flow/lib/fastroute.tcl
+	flow/fsa/pins.tcl flow/fsa/tapcell.tcl flow/fsa/pdn.tcl flow/fsa/parasitics.tcl flow/lib/tracks.tcl flow/lib/fastroute.tcl
 PLACE_FILES     = flow/fsa/pins.tcl flow/fsa/macro_nets.tcl flow/fsa/scan_stitch.tcl flow/fsa/place.tcl
 CTS_FILES       = flow/fsa/clock_trunk.tcl flow/fsa/clock_repair.tcl flow/fsa/clock_schedule.tcl flow/fsa/clock_offsets.tcl
 ECO_FILES       = flow/fsa/eco_common.tcl flow/fsa/eco_trim.tcl flow/fsa/eco_clock.tcl flow/fsa/eco.tcl \

@@ -68,6 +68,14 @@ export FSA_PIN_LAYER_V = Metal2
 export IO_PLACER_H = $(FSA_PIN_LAYER_H)
 export IO_PLACER_V = $(FSA_PIN_LAYER_V)
 
+# Wire parasitics
+# The estimates take per-layer and per-length wire values fitted to run 11's
+# extraction, scaled to each corner as sign-off does, and repair keeps a
+# margin for the nets that route longer than their estimate.
+export LAYER_PARASITICS_FILE = $(FSA_FLOW)/parasitics.tcl
+export CAP_MARGIN            = 20
+export SLEW_MARGIN           = 20
+
 # Placement
 export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
