@@ -53,7 +53,8 @@ set schedule {
 
 # Load both corners and the database
 # Only the slow corner is checked. The fast corner is reported for the chip's
-# clock tree, and the kit's fast SRAM models are characterized at -55 C.
+# clock tree, and the kit's fast SRAM models are characterized at -55 C. The
+# cells are read from the flow's platform, as sign-off reads them.
 foreach file [list $database $fast_spef] {
   if {![file readable $file]} {
     fail "cannot read $file"
@@ -72,8 +73,8 @@ foreach file [list $spef $fast_spef] {
 }
 if {[catch {
   define_corners slow fast
-  read_liberty -corner slow $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-  read_liberty -corner fast $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+  read_liberty -corner slow $flow_home/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  read_liberty -corner fast $flow_home/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
   foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
     read_liberty -corner slow $pdk/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
     read_liberty -corner fast $pdk/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib

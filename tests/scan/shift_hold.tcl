@@ -11,10 +11,15 @@ if {[info exists ::env(FSA_SHIFT_SDC)]} {
   set constraints $::env(FSA_SHIFT_SDC)
 }
 set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set flow_home /opt/orfs/flow
+if {[info exists ::env(FLOW_HOME)]} {
+  set flow_home $::env(FLOW_HOME)
+}
 set failures 0
 
 # Load the fast corner and the shift constraints
-read_liberty $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+# The cells are read from the flow's platform, as sign-off reads them.
+read_liberty $flow_home/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
   read_liberty $pdk/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib
 }
