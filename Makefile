@@ -19,7 +19,7 @@ RTL             = $(or $(VERILOG_FILES),$(wildcard rtl/*.v))
 SETUP           = flow/fsa/config.mk
 FLOORPLAN_FILES = flow/fsa/outline.tcl flow/fsa/floorplan_scan.tcl flow/fsa/scan_swap.tcl flow/fsa/floorplan.tcl \
 	flow/fsa/pins.tcl flow/fsa/tapcell.tcl flow/fsa/pdn.tcl flow/fsa/parasitics.tcl flow/lib/tracks.tcl flow/lib/fastroute.tcl
-PLACE_FILES     = flow/fsa/pins.tcl flow/fsa/macro_nets.tcl flow/fsa/scan_stitch.tcl flow/fsa/place.tcl
+PLACE_FILES     = flow/fsa/pins.tcl flow/fsa/macro_nets.tcl flow/fsa/scan_stitch.tcl flow/fsa/resize.tcl flow/fsa/place.tcl
 CTS_FILES       = flow/fsa/clock_trunk.tcl flow/fsa/clock_repair.tcl flow/fsa/clock_schedule.tcl flow/fsa/clock_offsets.tcl
 ECO_FILES       = flow/fsa/eco_common.tcl flow/fsa/eco_trim.tcl flow/fsa/eco_clock.tcl flow/fsa/eco.tcl \
 	flow/fsa/eco_fix.tcl
@@ -114,7 +114,13 @@ check-place: $(RESULTS)/3_place.odb
 # Each timing model is written in a session of its own, because with several
 # corners loaded the fast view gets the slow corner's clock-to-output. The
 # corner SPEFs scale the nominal extraction's capacitance, as sign-off does.
+# The views follow make signoff, whose clock check writes the skew schedule
+# with its realized offsets. Each SDC view is the mode's constraints as
+# sign-off reads them at one corner, written without the sign-off helper.
 views: gds
+	test -f $(WORK)/clock_schedule.tsv || { echo "views: no $(WORK)/clock_schedule.tsv, run make signoff first"; exit 1; }
+	test $(WORK)/clock_schedule.tsv -nt $(RESULTS)/6_final.odb || \
+	  { echo "views: $(WORK)/clock_schedule.tsv is older than 6_final.odb, run make signoff again"; exit 1; }
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
 	cp $(RESULTS)/6_final.gds $(VIEWS)/fsa.gds
@@ -128,10 +134,17 @@ views: gds
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/fsa/timing_model.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	    CORNERS=$$corner FSA_VIEWS=$(VIEWS) || exit 1; \
 	done
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/fsa/view_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$${mode}_$$corner \
+	      CORNERS=$$corner FSA_MODE=$$mode FSA_VIEWS=$(VIEWS) || exit 1; \
+	  done; \
+	done
 	cp flow/fsa/func.sdc flow/fsa/shift.sdc $(VIEWS)/
 	cp $(RESULTS)/scan_chains.txt $(VIEWS)/fsa_scan_chains.txt
+	cp $(WORK)/clock_schedule.tsv $(VIEWS)/fsa_clock_schedule.tsv
 	cd $(VIEWS) && ls fsa.lef fsa.v fsa_physical.v fsa_slow.lib fsa_slow_min.lib fsa_fast.lib fsa_fast_min.lib \
-	  fsa_typ.lib fsa_typ_min.lib
+	  fsa_typ.lib fsa_typ_min.lib fsa_func_slow.sdc fsa_func_fast.sdc fsa_shift_slow.sdc fsa_shift_fast.sdc
 
 # Read each view back, and fail at the end if any failed
 # The Liberty check compares the model with flat timing of the same corner,
@@ -147,6 +160,14 @@ check-views:
 	  done; \
 	  FSA_VIEWS=$(VIEWS) FSA_CORNER=$$corner sta -exit -no_splash -threads $(NUM_CORES) tests/views/flat_ports.tcl || status=1; \
 	  FSA_VIEWS=$(VIEWS) FSA_CORNER=$$corner sta -exit -no_splash -threads $(NUM_CORES) tests/views/liberty.tcl || status=1; \
+	done; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    FSA_RESULTS=$(RESULTS) FSA_VIEWS=$(VIEWS) FSA_MODE=$$mode FSA_CORNER=$$corner FSA_SDC_SESSION=original \
+	      openroad -exit -no_splash -no_init -threads $(NUM_CORES) tests/views/sdc.tcl || status=1; \
+	    FSA_VIEWS=$(VIEWS) FSA_MODE=$$mode FSA_CORNER=$$corner \
+	      sta -exit -no_splash -threads $(NUM_CORES) tests/views/sdc.tcl || status=1; \
+	  done; \
 	done; \
 	exit $$status
 

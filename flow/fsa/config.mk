@@ -85,6 +85,7 @@ export HOLD_SLACK_MARGIN      = 0.05
 export TNS_END_PERCENT        = 100
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FSA_FLOW)/macro_nets.tcl
 export POST_GLOBAL_PLACE_TCL  = $(FSA_FLOW)/scan_stitch.tcl
+export PRE_RESIZE_TCL         = $(FSA_FLOW)/resize.tcl
 export POST_DETAIL_PLACE_TCL  = $(FSA_FLOW)/place.tcl
 
 # Scan

@@ -60,8 +60,10 @@ foreach net [$block getNets] {
 }
 
 # Keep the row buffers through placement
-# Timing-driven global placement starts by removing every buffer.
+# Timing-driven global placement starts by removing every buffer, and skips
+# those that drive a net marked dont_touch. Marking the buffer itself instead
+# stopped the placer's own repair on its input net (RSZ-3006).
 foreach buffer $buffers {
-  set_dont_touch $buffer
+  set_dont_touch [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction==output"]]
 }
 puts "macro nets: $count row buffers on $nets nets that feed more than one macro row"
