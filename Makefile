@@ -26,7 +26,7 @@ ECO_FILES       = flow/fsa/eco_common.tcl flow/fsa/eco_trim.tcl flow/fsa/eco_clo
 
 .PHONY: all test synth floorplan place check-place report-place cts route eco final gds views check-views check-clock check-netlist picture signoff model scan clean
 
-all: place views model signoff
+all: place signoff views model
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb

@@ -17,17 +17,20 @@ The tree builder then builds the tree below each tap. ``flow/fsa/clock_schedule.
 adds a delay chain at the port until the latest tap reaches 2.35 ns, a chain
 ahead of every earlier tap, a chain ahead of each read-data leaf group and each
 macro branch, and a chain at the ``clk_cfg`` port. These chains are sized on the
-placement estimate, which differs from the extracted tree by up to 0.3 ns a
-tap. After routing, ``flow/fsa/eco_clock.tcl`` and ``flow/fsa/eco.tcl`` therefore
-extract the block and trim it (``make eco``). They add a buffer level under
-every clock buffer with more than eight loads, then delay cells behind each tap
-until its registers reach 2.31 ns, and ahead of each macro branch buffer until
-its pins sit 0.12 ns before the unscheduled mean. Each edit is judged on the
+placement estimate, whose wire values ``flow/fsa/parasitics.tcl`` fits to the
+extraction at each corner. After routing, three sessions of ``make eco`` extract
+the block with sign-off's wire factors and trim it against that extraction.
+``flow/fsa/eco_clock.tcl`` adds a buffer level under every clock buffer with
+more than eight loads, then delay cells behind each tap until its registers
+reach 2.35 ns, and ahead of each macro branch buffer until its pins sit 0.12 ns
+before the unscheduled mean. ``flow/fsa/eco.tcl`` trims what the new routes
+moved. ``flow/fsa/eco_fix.tcl`` trims both ways: a tap, macro branch or
+read-data group that routing made late loses the delay cell whose delay best
+fits the excess, and one made early gets another. Each edit is judged on the
 placement estimate plus the sink's difference between extraction and estimate,
-because new nets have no extracted wires. The first session trims and routes
-again, and the second trims what the new routes moved. The target of 2.31 ns
-sits below the window's centre so that the latest read-data registers stay
-inside it. tests/clock/latency.tcl measures the result.
+because new nets have no extracted wires. tests/clock/latency.tcl measures the
+result on sign-off's extraction, at the slow corner for the checks and at the
+fast corner for the chip's clock tree.
 
 .. list-table::
    :header-rows: 1

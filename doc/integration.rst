@@ -146,7 +146,7 @@ delay from the same edge.
 Run 11 does not yet meet the window. Its unscheduled mean is 0.086 ns above
 2.35 ns, and 117 read-data registers reach up to 2.811 ns with the late
 derate. The figures of every macro clock pin and scheduled group are given in
-the clock schedule and in the plain table ``clock_schedule.tsv`` that comes
+the clock schedule and in the plain table ``fsa_clock_schedule.tsv`` that comes
 with the views.
 
 The North budgets below count from the mean arrival at the block's ``clk_core``
@@ -559,8 +559,11 @@ Views
 =====
 
 ``make views`` writes the hand-off views of the final database into
-``build/flow/views``, and ``make check-views`` reads each of them back. The
-views are never committed. Each figure below is from run 11.
+``build/flow/views``, and ``make check-views`` reads each of them back. Run
+``make views`` after ``make signoff``, because the views include the schedule
+table that sign-off's clock check writes. It stops when that table is missing
+or older than the final database. The views are never committed. Each figure
+below is from run 11.
 
 .. list-table::
    :header-rows: 1
@@ -609,6 +612,17 @@ views are never committed. Each figure below is from run 11.
      - ``func.sdc``, ``shift.sdc``
      - func, shift
      - the files that sign-off reads, copied from the checkout
+   * - standalone constraints
+     - ``fsa_func_slow.sdc``, ``fsa_func_fast.sdc``, ``fsa_shift_slow.sdc``,
+       ``fsa_shift_fast.sdc``
+     - func and shift, each at slow and fast
+     - ``tests/views/sdc.tcl``: read without the sign-off helper, and timed
+       against the original SDC
+   * - skew schedule with realized offsets
+     - ``fsa_clock_schedule.tsv``
+     - slow and fast, func
+     - written as ``clock_schedule.tsv`` by ``tests/clock/latency.tcl`` in
+       ``make signoff`` and copied unchanged, not read back
    * - scan chains
      - ``fsa_scan_chains.txt``
      - shift
@@ -695,7 +709,54 @@ driver. Outputs agree within 0.007 ns in both cases.
 Constraints
 -----------
 
-``func.sdc`` and ``shift.sdc`` are the constraints as sign-off read them. They
+``func.sdc`` and ``shift.sdc`` are the constraints as sign-off reads them. They
 source ``/opt/signoff/sdc.tcl``, whose ``at_mean_arrival`` picks the register
 nearest the mean clock arrival as the reference pin of every port budget, so
 they can be read only where the sign-off command is installed.
+
+Read the standalone views instead. ``flow/fsa/view_sdc.tcl`` writes each of
+them in a session of its own. It reads the routed block with the corner's
+Liberty and SPEF, sources the mode's SDC as sign-off does, and writes the
+constraints that the timer then holds with ``write_sdc``. Each view therefore
+names its reference pins and propagates its clocks, and needs only the netlist
+and the Liberty of its corner. Its ``set_units`` line gives ns and pF. The
+reference register of a clock moves with the corner (in run 11 all four clocks
+take another register at fast than at slow), so read the view of the corner
+that you time.
+
+``tests/views/sdc.tcl`` reads each view in plain OpenSTA with ``fsa.v`` and the
+corner's SPEF, and fails on any warning from the reader. It then compares the
+worst setup and hold slack, the setup and hold TNS and the slack of every
+endpoint with a session that sources the original SDC on the routed database,
+and fails on any difference above 0.001 ns. All four views of run 11 agree with
+the original within 0.0001 ns at every endpoint:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - View (run 11)
+     - Worst setup (ns)
+     - Worst hold (ns)
+     - Setup TNS (ns)
+     - Endpoints, setup and hold
+   * - ``fsa_func_slow.sdc``
+     - -0.028
+     - 0.021
+     - -0.114
+     - 21,583 and 21,507
+   * - ``fsa_func_fast.sdc``
+     - 3.484
+     - -0.028
+     - 0.000
+     - 21,583 and 21,507
+   * - ``fsa_shift_slow.sdc``
+     - 21.655
+     - 0.021
+     - 0.000
+     - 21,583 and 21,535
+   * - ``fsa_shift_fast.sdc``
+     - 26.214
+     - -0.028
+     - 0.000
+     - 21,583 and 21,535

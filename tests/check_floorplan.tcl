@@ -287,26 +287,53 @@ foreach bterm [$block getBTerms] {
 expect {$misplaced == 0 && $count > 0} "$count pins on their planned sides ($misplaced misplaced)"
 
 # Check no signal wire runs above Metal5
-set top_level [[[$block getDb] getTech] findLayer Metal5]
-set high_wires 0
+# Each routed net is decoded path by path, and a via counts at its top layer.
+# Special wiring on a signal net is checked as well.
+set top_level [[[[$block getDb] getTech] findLayer Metal5] getRoutingLevel]
+set decoder [odb::dbWireDecoder]
+set routed 0
+set high_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
+  set layers {}
   set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
-  }
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} {
-      continue
+  if {$wire ne "NULL"} {
+    incr routed
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+        lappend layers [[$decoder getTechVia] getTopLayer]
+      } elseif {$opcode == $odb::dbWireDecoder_VIA} {
+        lappend layers [[$decoder getVia] getTopLayer]
+      } else {
+        lappend layers [$decoder getLayer]
+      }
     }
-    if {[[$shape getTechLayer] getRoutingLevel] > [$top_level getRoutingLevel]} {
-      incr high_wires
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        lappend layers [$box getTechLayer]
+      } elseif {[$box getTechVia] ne "NULL"} {
+        lappend layers [[$box getTechVia] getTopLayer]
+      } else {
+        lappend layers [[$box getBlockVia] getTopLayer]
+      }
+    }
+  }
+  foreach layer [lsort -unique $layers] {
+    if {[$layer getRoutingLevel] > $top_level} {
+      lappend high_nets "[$net getName] on [$layer getName]"
+      break
     }
   }
 }
-expect {$high_wires == 0} "no signal wire above Metal5 ($high_wires)"
+expect {[llength $high_nets] == 0} "no signal wire above Metal5 ([llength $high_nets] of $routed routed nets)"
+foreach high_net [lrange $high_nets 0 9] {
+  puts "check_floorplan: net $high_net"
+}
 
 # Trace a clock pin back to its port through buffers, inverters and gates
 proc clock_source {iterm} {
