@@ -10,12 +10,16 @@ set dbu [$block getDbUnitsPerMicron]
 set offset [expr {round(($::env(FSA_MACRO_HALO) + 3) * $dbu)}]
 
 # Group each net's macro input pins by the pin edge of their row
+# The clock nets and tied pins are left alone.
 proc row_groups {net offset} {
   set groups [dict create]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {![[$inst getMaster] isBlock] || ![$iterm isInputSignal]} {
       continue
+    }
+    if {[regexp {^([AB]_)?CLK$} [[$iterm getMTerm] getName]]} {
+      return {}
     }
     set box [$inst getBBox]
     set pin [$iterm getBBox]
@@ -41,6 +45,15 @@ foreach net [$block getNets] {
   }
   set groups [row_groups $net $offset]
   if {[dict size $groups] < 2} {
+    continue
+  }
+  set tied 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      set tied 1
+    }
+  }
+  if {$tied} {
     continue
   }
   incr nets
