@@ -212,6 +212,7 @@ proc measure {label} {
   set result [dict create \
     wns [ns [sta::worst_slack_scene $scene max]] \
     tns [ns [sta::total_negative_slack_scene_cmd $scene max]] \
+    hold [ns [sta::worst_slack_scene $scene min]] \
     capacitance [violations max_capacitance $work/$label.capacitance.rpt] \
     slew [violations max_slew $work/$label.slew.rpt] \
     endpoints $endpoints]
@@ -494,7 +495,7 @@ foreach net $routed_names {
 }
 progress "routed length of [llength $routed_names] nets"
 tee -quiet -file $work/wire_length.log \
-  [list report_wire_length -net [lmap net $routed_names {dict get $db_name $net}] -detailed_route -file $work/wire_length.csv]
+  [list report_wire_length -net $routed_names -detailed_route -file $work/wire_length.csv]
 set channel [open $work/wire_length.csv]
 while {[gets $channel line] >= 0} {
   set fields [regexp -all -inline {\S+} $line]
@@ -503,15 +504,18 @@ while {[gets $channel line] >= 0} {
   }
 }
 close $channel
+if {[dict size $routed] < [llength $routed_names]} {
+  fail "routed length missing for [expr {[llength $routed_names] - [dict size $routed]}] nets"
+}
 
 # Write every net's figures when asked
 if {[env_var_exists_and_non_empty FSA_CSV]} {
   set channel [open $::env(FSA_CSV) w]
-  puts $channel [join [concat {net clock macro pins pin_fF steiner_um routed_um} [lmap layer $layers {set _ ${layer}_um}] \
+  puts $channel [join [concat {net clock macro pins pin_fF steiner_um routed_um} [lmap layer $layers {string cat $layer _um}] \
     {via_ohm placement_fF placement_ohm placement_base_ohm routing_fF routing_ohm extraction_fF extraction_ohm}] ,]
   foreach net $nets {
     set row [list $net [dict get $is_clock $net] [dict get $is_macro_net $net] [dict get $pin_count $net] \
-      [expr {[[dict get $sta_net $net] pin_capacitance $scene max] * 1e15}] [dict get $steiner $net] \
+      [dict get $pin_cap $net] [dict get $steiner $net] \
       [expr {[dict exists $routed $net] ? [dict get $routed $net] : ""}]]
     foreach layer $layers {
       lappend row [expr {$has_guides ? [dict get $layer_length $net $layer] : ""}]
@@ -655,8 +659,8 @@ puts "  extraction   $::env(FSA_SPEF_SLOW)"
 puts "  estimate     $rc_file"
 puts $rule
 puts [format "%-34s %14s %14s %14s" "Timing and limits" placement "global route" extraction]
-foreach {key label} {wns "worst setup slack (ns)" tns "total negative slack (ns)" capacitance "capacitance violations"
-                     slew "slew violations"} {
+foreach {key label} {wns "worst setup slack (ns)" tns "total negative slack (ns)" hold "worst hold slack (ns)"
+                     capacitance "capacitance violations" slew "slew violations"} {
   set row [format "%-34s" $label]
   foreach source {placement routing extraction} {
     if {[dict exists $results $source]} {
