@@ -20,9 +20,9 @@ report_state "clock trimmed"
 # Repair what routing again left over
 # Each round routes every net again, which moved slack by up to 0.1 ns and
 # wire capacitance by up to a third on the longest nets (run 11), so the
-# margins cover that spread, and no wire may run over 600 um unbuffered.
+# margins cover that spread.
 set_max_fanout 8 [current_design]
-repair_design -slew_margin 25 -cap_margin 30 -max_wire_length 600 -verbose
+repair_design -slew_margin 25 -cap_margin 30 -verbose
 repair_timing -setup -setup_margin 0.12 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.1 -verbose
 close_edits $before 5_6_fix
