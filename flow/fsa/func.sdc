@@ -74,11 +74,8 @@ set_output_delay -max 7.8 {*}$config_clock $config_outputs
 set_output_delay -min 0.0 {*}$config_clock $config_outputs
 
 # Scan ports
-# scan_en holds every chain off in this mode, so scan_in reaches no register
-# and scan_out only shows the last flop of its chain. scan_out is bounded by
-# one core period in place of a port budget, without a hold check.
-set_max_delay 8.695 -to [get_ports scan_out*]
-set_false_path -hold -to [get_ports scan_out*]
+# scan_en holds every chain off in this mode, so scan_in reaches no register,
+# and test_mode holds every scan_out low at its port gate.
 # The flow leaves scan_en free, so there each scan input is clocked by its
 # chain's clock and the first flops are timed. Chains 0 to 3 and 7 run on
 # clk_core, 4 on clk_cfg, 5 on clk_in and 6 on clk_nand.
