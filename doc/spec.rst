@@ -95,16 +95,150 @@ Units
      - AXI4-Lite registers, record queue, interrupt
      - 2,300
 
-The units add up to about 21,000 synthesized cells *(estimate)*. Repair, clock,
-hold and tie cells add about a quarter, and the SRAM wrappers tie off about
-1,850 macro pins, so the block is expected at 27,000 to 29,000 placed cells
-*(estimate)* against the 31,000 of the requirements. The sizing parameter is the
-encoder width ``ENC_WIDTH`` (W). Only 32 and 64 divide both the 64-bit word and
-the 8,192-bit codeword. W was planned at 64, to change to 32 only if the first
-count lay nearer 31,000 at 32. The first synthesis (run 1 in runs/) gave 46,093
-cells at W = 64 and 43,806 at W = 32, both above the planned figure, so W is 32
-and the two channels drain in turn. The placed count, tie cells included, is
-recorded in runs/, and the planned size is corrected from it, never padded.
+The units were first estimated at about 21,000 synthesized cells and 27,000
+to 29,000 placed cells. The routed block of run 12 holds 37,577 standard
+cells in 0.942 mm2, fill left out, and this is the planned size of the block.
+It lies above the 31,000 placed cells of the requirements, mainly because the
+estimate took the flip-flop FIFOs and the channel outputs too small and left
+the tie cells of the flip-flops without reset out. The table gives the count
+of run 12 by unit and class, as flow/lib/cell_count.tcl prints it for any
+database of the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 12 12 14 14
+
+   * - Unit or inserted cells
+     - Cells
+     - Logic
+     - Flip-flops
+     - Buffers and inverters
+     - Area (um2)
+   * - ingest
+     - 3,193
+     - 1,838
+     - 1,349
+     - 6
+     - 133,357
+   * - fill
+     - 414
+     - 262
+     - 132
+     - 20
+     - 12,387
+   * - page_buffer (and 4 macros)
+     - 682
+     - 415
+     - 262
+     - 5
+     - 25,507
+   * - parity, each plane (and 2 macros)
+     - 776
+     - 487
+     - 289
+     - 0
+     - 26,666
+   * - drain
+     - 759
+     - 476
+     - 197
+     - 86
+     - 21,060
+   * - bch_encoder
+     - 3,284
+     - 2,694
+     - 587
+     - 3
+     - 73,385
+   * - channel_out, channel 0
+     - 4,551
+     - 3,045
+     - 1,481
+     - 25
+     - 144,194
+   * - channel_out, channel 1
+     - 4,444
+     - 2,913
+     - 1,481
+     - 50
+     - 143,844
+   * - stripe_seq
+     - 3,203
+     - 2,357
+     - 764
+     - 82
+     - 77,772
+   * - config (and 8 clock gates)
+     - 1,483
+     - 511
+     - 933
+     - 31
+     - 76,998
+   * - reset synchronizers
+     - 21
+     - 7
+     - 12
+     - 2
+     - 940
+   * - repair buffers
+     - 6,347
+     -
+     -
+     - 6,347
+     - 52,910
+   * - tie cells
+     - 4,275
+     -
+     -
+     -
+     - 31,026
+   * - clock tree
+     - 2,331
+     -
+     -
+     -
+     - 82,862
+   * - hold buffers
+     - 587
+     -
+     -
+     -
+     - 9,778
+   * - antenna diodes
+     - 451
+     -
+     -
+     -
+     - 2,455
+   * - total
+     - 37,577
+     - 15,492
+     - 7,776
+     - 6,657
+     - 941,806
+
+The synthesized gates carry no unit in their names, so the script gives each
+gate the unit whose registers, macros or named nets feed it, or else the unit
+that it feeds. The logic of a unit is therefore close to its RTL module but
+not exact. Of the tie cells, 1,852 hold macro pins in the SRAM wrappers and
+2,419 hold the reset pin of a flip-flop that has no reset, because every
+flip-flop of the kit has one.
+
+Synthesis maps with ABC's speed script (``ABC_AREA = 0``). The area script
+that the flow used up to run 11 builds the enable multiplexers of 6,442
+flip-flops and the FIFO read multiplexers from NAND, OAI and inverter gates,
+and gave 33,664 cells after the removal of ABC's buffers, where the speed
+script gives 23,588 in 1.4% less area with the same setup slack on the
+synthesized netlist. Run 11 placed 48,739 cells with the area script. The
+locked ``cells`` figure of the limits (62,000) is the ceiling that sign-off's
+size check puts on the synthesized count, not the planned size.
+
+The sizing parameter is the encoder width ``ENC_WIDTH`` (W). Only 32 and 64
+divide both the 64-bit word and the 8,192-bit codeword. W was planned at 64, to
+change to 32 only if the first count lay nearer 31,000 at 32. The first
+synthesis (run 1 in runs/) gave 46,093 cells at W = 64 and 43,806 at W = 32,
+ABC's buffers included, both above the planned figure, so W is 32 and the two
+channels drain in turn.
 
 Every SRAM, clock gate and synchronizer sits behind a wrapper module. The SRAM
 wrappers tie the BIST pins to 0, tie A_DLY and B_DLY to 1 as the macro datasheet

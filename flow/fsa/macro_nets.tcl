@@ -64,9 +64,12 @@ foreach net [$block getNets] {
       set iterm [lindex $member 0]
       get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }]
+    # Nets and buffers take different prefixes, because a net that shares a
+    # buffer's name breaks the SPEF's node names (153 nets only partly
+    # extracted in run 12).
     set buffer [insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_4 \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name macro_row_ -net_name macro_row_]
+      -buffer_name macro_row_ -net_name macro_row_net_]
     lappend buffers $buffer
     incr count
   }

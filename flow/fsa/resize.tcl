@@ -5,7 +5,7 @@
 # repair must be free to resize and buffer them, hold repair at the macro
 # inputs included.
 set released 0
-foreach net [get_nets -quiet macro_row_*] {
+foreach net [get_nets -quiet macro_row_net_*] {
   unset_dont_touch $net
   incr released
 }
