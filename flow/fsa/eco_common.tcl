@@ -5,6 +5,10 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # Unscheduled clk_core target at the slow corner, without derates
 set ::eco_core_target 2.35
 
+# Latest read-data register, without derates
+# 2.55 ns leaves 2.68 ns with the 5% late derate, inside the 2.7 ns window.
+set ::eco_read_ceiling 2.55
+
 # Inputs, from the routing stage unless given
 set ::eco_input 5_3_fillcell.odb
 set ::eco_constraints 5_1_grt.sdc

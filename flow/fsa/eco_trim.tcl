@@ -286,11 +286,21 @@ proc retrim_clock {target macro_offset read_offset round tolerance read_toleranc
 
   # Read-data leaf groups
   # Each group is the set of read-data registers on one clock net. Only the
-  # delay cells of the read-data chains ahead of it may be taken out.
+  # delay cells of the read-data chains ahead of it may be taken out. A group
+  # whose latest register passes the ceiling aims lower by the excess, since
+  # that register would leave the insertion window with the late derate
+  # (2.701 ns in run 12).
   set read_target [expr {$core_mean + $read_offset}]
   set index 0
   dict for {driver pins} $read_groups {
     set start [mean_latency $pins]
+    set latest [tcl::mathfunc::max {*}[lmap pin $pins {
+      expr {[get_property $pin arrival_max_rise] + [dict get $::correction [get_full_name $pin]]}
+    }]]
+    set group_target $read_target
+    if {$latest > $::eco_read_ceiling} {
+      set group_target [expr {$read_target - ($latest - $::eco_read_ceiling)}]
+    }
     set chain {}
     set cell $driver
     while {[string match read_data_* $cell]} {
@@ -299,16 +309,35 @@ proc retrim_clock {target macro_offset read_offset round tolerance read_toleranc
         [get_nets -of_objects [get_pins $cell/A]] -filter "direction==output"]]]
     }
     set removed 0
-    if {[llength $chain]} {
-      set removed [take_out $chain $pins $read_target $read_tolerance]
+    if {$latest > $::eco_read_ceiling && [llength $chain]} {
+      # Take out the smallest chain cell that covers the excess, if the group
+      # then stays within 0.12 ns of its offset
+      set best ""
+      foreach cell $chain {
+        set delay [cell_delay $cell]
+        if {$delay >= $latest - $::eco_read_ceiling && ($best eq "" || $delay < [lindex $best 0])} {
+          set best [list $delay $cell]
+        }
+      }
+      if {$best ne "" && $start - [lindex $best 0] >= $read_target - 0.12} {
+        puts [format "eco: taking out %s (%.3f ns) for the latest register at %.3f ns" [lindex $best 1] \
+          [lindex $best 0] $latest]
+        bypass_cell [lindex $best 1]
+        estimate_parasitics -placement
+        set chain [lsearch -all -inline -not -exact $chain [lindex $best 1]]
+        set removed 1
+      }
+    }
+    if {!$removed && [llength $chain]} {
+      set removed [take_out $chain $pins $group_target $read_tolerance]
     }
     set added 0
-    if {[mean_latency $pins] < $read_target - $read_tolerance} {
-      set added [delay_ahead read_data_trim${round}_$index $pins $pins $read_target [location_of [lindex $pins 0]]]
+    if {!$removed && [mean_latency $pins] < $group_target - $read_tolerance} {
+      set added [delay_ahead read_data_trim${round}_$index $pins $pins $group_target [location_of [lindex $pins 0]]]
     }
     if {$removed || $added} {
-      puts [format "eco: read data under %s, %d registers, %.3f ns, %d out, %d in, now %.3f ns for %.3f" $driver \
-        [llength $pins] $start $removed $added [mean_latency $pins] $read_target]
+      puts [format "eco: read data under %s, %d registers, %.3f ns, latest %.3f ns, %d out, %d in, now %.3f ns for %.3f" \
+        $driver [llength $pins] $start $latest $removed $added [mean_latency $pins] $group_target]
     }
     incr index
   }
