@@ -6,7 +6,8 @@ Before any design work, the plan of Dalianite-FSA was reviewed from the
 requirements and the plan alone. Concrete cases were worked through it step by
 step, and only faults that could be shown with a failing case were kept. A
 second review of the plan found R10 to R14. R15 was found by the protocol
-models, and R16 and R17 by the testbench. Every finding below has been folded
+models, and R16 and R17 by the testbench. The layout review below (L1 to L6)
+read the routed block of run 11. Every finding below has been folded
 into the specification. The covering tests are runs of the top-level testbench
 (``+test=NAME``), the project's own scripts, or sign-off checks. The status
 gives the commit and run that last showed the result.
@@ -214,6 +215,91 @@ gives the commit and run that last showed the result.
        full without the bit.
      - passes (2ae8aa7, bench 8a31436)
 
+Layout review
+=============
+
+The routed block of run 11 was read again against the plan: its constraints,
+reports, layout picture and cell counts. Each finding below names the run or
+test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 26 22 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - L1
+     - The shift-mode hold exceptions named whole cells, so the scan path from
+       the previous flop of a chain into each synchronizer first stage, and
+       from each FIFO storage flop to the next flop of its chain, had no hold
+       check. A hold miss there breaks a chain and still signs off clean.
+     - serious
+     - flow/fsa/shift.sdc bounds only the paths from the other clock, with the
+       same ``-from`` and ``-to`` as func mode, each 40 ns bound paired with its
+       hold exception.
+     - tests/scan/shift_hold.tcl at the fast corner, in ``make signoff``;
+       sign-off's constrained, exceptions, sdc and crossings checks.
+     - constraints pass sign-off on run 11's block (a97f9f2); shift_hold.tcl +0.173 and +0.172 ns there, and fails on the old constraints
+   * - L2
+     - The placement estimate did not predict the routed block. Run 10 read
+       +0.15 ns on the estimate and -1.52 ns on the extraction, with the
+       worst endpoint at +1.595 ns estimated, and the clock tree came out
+       0.2 ns early. Drivers saw 1.22 times their estimated load at the
+       median and 2.13 times at the 90th percentile.
+     - serious
+     - flow/fsa/parasitics.tcl fits per-layer and per-length wire values to
+       run 11's extraction and scales them to each corner as sign-off does
+       (x1.12 at slow). repair_design keeps 20% slew and capacitance margins,
+       and the repair stage limits unbuffered wires to 600 um.
+     - flow/lib/correlate_rc.tcl, estimate against extraction before and
+       after (runs/12-clean-closure.rst).
+     - estimate +0.152 ns against -0.442 ns extracted, 1 capacitance and 3 slew pins before repair (run 12; run 11: +0.147 against -1.520, 57 and 76)
+   * - L3
+     - The fill in the west column drives all four page buffers, whose pins
+       face inward at the top and bottom edges. u_fill.write_addr[3] reached
+       427.6 fF for 300, and two macro address inputs 0.398 ns of slew for
+       0.38 at fast (run 11).
+     - moderate
+     - flow/fsa/macro_nets.tcl gives every net that feeds more than one macro
+       row a buffer per row at the middle of that row's pins, before
+       placement (164 buffers on 82 nets).
+     - sign-off electrical on the final block.
+     - no capacitance pin over in run 12; 2 slew pins at u_page_buffer.u_slot1_plane0 A_WEN and A_MEN remain
+   * - L4
+     - The repair stage had not been rebuilt from a clean checkout: run 11 was
+       run 10's build folder brought forward.
+     - serious
+     - The verdict comes from ``make signoff`` in a clean clone with an empty
+       build folder, at a pinned thread count.
+     - runs 12 and 13.
+     - run 12 built from a clean clone; its repair stage was rebuilt after the wire-limit fix; run 15 is the clean rebuild
+   * - L5
+     - The specification planned 27,000 to 29,000 placed cells while run 11
+       placed 48,739, and the flat synthesis had 33,664 cells besides buffers
+       where the hierarchical one of the same RTL had 23,438.
+     - moderate
+     - ABC's area script built the flop enable and FIFO read multiplexers
+       from NAND, OAI and inverter gates. ``ABC_AREA = 0`` maps them to the
+       kit's multiplexers: 23,588 cells after buffer removal, 1.4% less area,
+       the same setup slack on the synthesized netlist. The specification
+       states the measured size.
+     - flow/lib/cell_count.tcl on the final block; sign-off size.
+     - 37,577 placed cells (run 12)
+   * - L6
+     - The four-state check on run 11's routed netlist found ``scan_out[3]``
+       unknown for 2,705 samples after reset. Chain 3 ends on FIFO entries
+       without reset, while the RTL ties ``scan_out`` low.
+     - moderate
+     - Each scan output is gated with ``test_mode`` ahead of its port buffer
+       (flow/fsa/scan_stitch.tcl).
+     - tests/xcheck on the routed netlist, in ``make signoff``.
+     - open until the four-state check runs on run 15's netlist
+
+
 Known weaknesses
 ================
 
@@ -236,13 +322,15 @@ These were found while building and testing the design and are not fixed.
   was run, and the command did not set them aside. The fourth
   leaves the drain's read address unreset, which reaches only the pins of an
   idle macro.
-* In shift mode the false hold paths into the synchronizer first stages and
-  out of the FIFO storage (flow/fsa/shift.sdc) name whole cells, so they also
-  cover the scan paths into and out of those flops. signoff lists them as
-  exceptions inside one clock that need a proof or an assertion, and none has
-  been written. An own timing run of run 11's block at the fast corner, with
-  the two exceptions taken out, found those scan paths meeting hold (+0.13 ns
-  into the first stages, +0.10 ns out of the storage). Narrowing them to the
-  functional D pins was tried on the same block, and the ``constrained`` check
-  then found a ``clk_core`` to ``clk_cfg`` crossing into
-  ``u_config.read_data`` without a bound in shift, so the change was not kept.
+* The four-state check on the RTL is optimistic about unknowns: forcing the
+  core reset synchronizer's input to X made only ``in_tready`` unknown,
+  because ``if (!rst_n)`` with an X takes the else branch. The run on the
+  routed netlist (``make check-netlist``) catches more.
+* The clock tree still comes out about 0.3 ns early against the placement
+  estimate (taps 1.96 to 2.27 ns extracted for 2.29 to 2.44 ns estimated in
+  run 12), because the fitted clock wire resistance is too high for the long
+  trunk nets and too low for detoured ones. The repair stage trims every tap
+  back, with one delay cell each.
+* The timing models are written for func mode only, and each early model
+  (``_min.lib``) shifts the clock-to-output tables of the late one by a
+  measured difference. The LEF carries no antenna values.
