@@ -145,3 +145,14 @@ run 11, against which the ``record`` check compares every later run.
      - 48,739
      - 0.957
      - `11-routed-repair.rst <11-routed-repair.rst>`_
+   * - 12
+     - d619ac6
+     - closure flow from a clean clone at 61ea893 to 259955d, GDS and sign-off
+     - +0.122
+     - 0
+     - -0.357 (row nets without parasitics)
+     - 0
+     - 0 (drc 3 of 3, lvs 11 of 11)
+     - 37,577
+     - 0.942
+     - `12-clean-closure.rst <12-clean-closure.rst>`_
