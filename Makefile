@@ -24,7 +24,7 @@ CTS_FILES       = flow/fsa/clock_trunk.tcl flow/fsa/clock_repair.tcl flow/fsa/cl
 ECO_FILES       = flow/fsa/eco_common.tcl flow/fsa/eco_trim.tcl flow/fsa/eco_clock.tcl flow/fsa/eco.tcl \
 	flow/fsa/eco_fix.tcl
 
-.PHONY: all test synth floorplan place check-place report-place cts route eco final gds views check-views check-clock check-netlist picture signoff model scan clean
+.PHONY: all test synth floorplan place check-place report-place cts route eco final gds views check-views check-clock check-netlist schedule picture signoff model scan clean
 
 all: place signoff views model
 
@@ -183,6 +183,11 @@ check-clock: final
 	  FSA_TABLE=$(WORK)/clock_schedule.tsv openroad -exit -no_splash tests/clock/latency.tcl || status=1; \
 	FSA_ODB=$(RESULTS)/6_final.odb openroad -exit -no_splash tests/clock/hold_share.tcl || status=1; \
 	exit $$status
+
+# Copy the realized schedule into doc/ and write its table for clock_schedule.rst
+schedule:
+	cp $(WORK)/clock_schedule.tsv doc/clock_schedule.tsv
+	python3 tests/clock/schedule_rst.py doc/clock_schedule.tsv doc/clock_schedule_table.rst
 
 # Draw the routed layout
 picture: gds
