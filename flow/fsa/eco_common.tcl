@@ -125,3 +125,93 @@ proc close_edits {before tag} {
   global_connect
   check_placement -verbose
 }
+
+# Sharpen the slow macro inputs
+# The SRAM Liberty limits every input to 0.5952 ns at slow. repair_design
+# buffers a net whose pins are over the limit, but it does not see a macro
+# input that is slow because the gate ahead of it gets a slow edge: in run 16
+# u_page_buffer.u_slot1_plane0.u_macro/A_WEN read 0.711 ns behind a nor2_1
+# whose input came 1.81 ns over an 800 um net, and seven address and data
+# inputs read 0.50 to 0.58 ns behind 2x and 4x buffers on 400 to 800 um of
+# wire. Each macro input over the given share of the limit on the extraction
+# gets a 4x buffer: ahead of its driver's inputs that are slower than
+# 0.8 ns, placed at the driver, or else at the pin itself, placed outside the
+# halo at the pin's edge. Run before the session's repairs, so that they
+# time the new cells.
+set ::macro_slew_limit 0.5952
+
+proc sharpen_macro_inputs {share} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set offset [expr {round(($::env(FSA_MACRO_HALO) + 3) * $dbu)}]
+  set bound [expr {$share * $::macro_slew_limit}]
+
+  # Find the slow inputs and decide each one's buffer
+  # Buffers ahead of a driver are grouped by net. Each pin buffer serves one
+  # pin, since a row net's pins can lie 800 um apart.
+  set ahead [dict create]
+  set at_pin [dict create]
+  set count 0
+  foreach inst [get_cells -filter "is_memory==1" *] {
+    foreach pin [get_pins -of_objects $inst -filter "direction==input"] {
+      set slew [get_property $pin slew_max]
+      if {$slew eq "" || $slew <= $bound} {
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+      if {[llength $driver] != 1} {
+        error "eco: [get_full_name $pin] has [llength $driver] drivers"
+      }
+      set cell [get_cells -of_objects $driver]
+      if {[get_property $cell is_memory] || [string match sg13g2_tie* [get_property $cell ref_name]]} {
+        continue
+      }
+      incr count
+      set slow_inputs {}
+      foreach input [get_pins -of_objects $cell -filter "direction==input"] {
+        set input_slew [get_property $input slew_max]
+        if {$input_slew ne "" && $input_slew > 0.8} {
+          lappend slow_inputs $input
+        }
+      }
+      puts [format "eco: %s %.3f ns for %.3f, driven by %s (%s), %d slow inputs" [get_full_name $pin] \
+        $slew $bound [get_full_name $driver] [get_property $cell ref_name] [llength $slow_inputs]]
+      if {[llength $slow_inputs]} {
+        set location [location_of $driver]
+        foreach input $slow_inputs {
+          set input_net [get_full_name [get_nets -of_objects $input]]
+          dict set ahead $input_net location $location
+          dict lappend ahead $input_net pins $input
+        }
+        continue
+      }
+      set db_inst [sta::sta_to_db_inst $inst]
+      set iterm [$db_inst findITerm [get_property $pin lib_pin_name]]
+      set box [$db_inst getBBox]
+      set pin_box [$iterm getBBox]
+      set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+      set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+      if {abs($pin_y - [$box yMin]) < abs($pin_y - [$box yMax])} {
+        set y [expr {[$box yMin] - $offset}]
+      } else {
+        set y [expr {[$box yMax] + $offset}]
+      }
+      dict set at_pin [get_full_name $pin] location [list [expr {double($pin_x) / $dbu}] [expr {double($y) / $dbu}]]
+      dict set at_pin [get_full_name $pin] pins [list $pin]
+    }
+  }
+
+  # Insert the buffers
+  # Nets and buffers take different prefixes, so that no net shares a
+  # buffer's name.
+  set buffers 0
+  foreach groups [list $ahead $at_pin] {
+    dict for {key group} $groups {
+      insert_buffer -load_pins [lsort -unique [dict get $group pins]] -buffer_cell sg13g2_buf_4 \
+        -location [dict get $group location] -buffer_name macro_sharp_ -net_name macro_sharp_net_
+      incr buffers
+    }
+  }
+  puts [format "eco: %d macro inputs over %.3f ns, %d buffers" $count $bound $buffers]
+}

@@ -17,6 +17,9 @@ retrim_clock $::eco_core_target -0.12 0.10 2 0.04 0.08
 end_trim $stem.before
 report_state "clock trimmed"
 
+# Sharpen the macro inputs that the extraction reads near their limit
+sharpen_macro_inputs 0.8
+
 # Repair what routing again left over
 # Each round routes every net again, which moved slack by up to 0.1 ns and
 # wire capacitance by up to a third on the longest nets (run 11), so the
