@@ -14,6 +14,7 @@ PASS_CELL = re.compile(r"sg13g2_(buf|dlygate4sd\d|inv)_\d+$")
 GATE_CELL = re.compile(r"sg13g2_s?lgcp_\d+$")
 SCAN_CELL = re.compile(r"sg13g2_sdf\w+$")
 FLOP_CELL = re.compile(r"sg13g2_(s?df\w+|dl[hl]\w+)$")
+AND_CELL = re.compile(r"sg13g2_and2_\d+$")
 
 
 def fail(message):
@@ -76,17 +77,37 @@ def trace(args):
                 return "logic at " + name
         return "a loop"
 
+    # Find the port that drives a net through buffers
+    def source_port(bit):
+        for _ in range(200):
+            if bit in port_in:
+                return port_in[bit]
+            if bit not in driver:
+                return None
+            name, _ = driver[bit]
+            if not PASS_CELL.match(cells[name]["type"]) or "_inv_" in cells[name]["type"]:
+                return None
+            bit = cells[name]["connections"]["A"][0]
+        return None
+
     # Follow a net through buffers and inverters to scan inputs and ports
+    # An AND gate whose other input is test_mode passes the chain in shift,
+    # which holds test_mode at 1: it gates each scan_out.
     def reach(bit, invert, found):
         if port_out.get(bit, "").startswith("scan_out"):
             found.append((port_out[bit], invert))
         for name, pin in loads.get(bit, []):
             kind = cells[name]["type"]
+            connections = cells[name]["connections"]
             if SCAN_CELL.match(kind) and pin == "SCD":
                 found.append((name, invert))
             elif PASS_CELL.match(kind) and pin == "A":
                 output = "Y" if "_inv_" in kind else "X"
-                reach(cells[name]["connections"][output][0], invert ^ (output == "Y"), found)
+                reach(connections[output][0], invert ^ (output == "Y"), found)
+            elif AND_CELL.match(kind) and pin in ("A", "B"):
+                other = connections["B" if pin == "A" else "A"][0]
+                if source_port(other) == "test_mode":
+                    reach(connections["X"][0], invert, found)
         return found
 
     # Walk a chain from flop to flop until it leaves on a port
