@@ -129,31 +129,29 @@ proc close_edits {before tag} {
   check_placement -verbose
 }
 
-# Sharpen the slow macro inputs
+# Find the slow macro inputs
 # The SRAM Liberty limits every input to 0.5952 ns at slow. repair_design
 # buffers a net whose pins are over the limit, but it does not see a macro
-# input that is slow because the gate ahead of it gets a slow edge: in run 16
-# u_page_buffer.u_slot1_plane0.u_macro/A_WEN read 0.711 ns behind a nor2_1
-# whose input came 1.81 ns over an 800 um net, and seven address and data
-# inputs read 0.50 to 0.58 ns behind 2x and 4x buffers on 400 to 800 um of
-# wire. Each macro input over the given share of the limit on the extraction
-# gets a 4x buffer: ahead of its driver's inputs that are slower than
-# 0.8 ns, placed at the driver, or else at the pin itself, placed outside the
-# halo at the pin's edge. Run before the session's repairs, so that they
-# time the new cells.
+# input that is slow because the gate ahead of it gets a slow edge: on run 13's
+# block u_page_buffer.u_slot1_plane0.u_macro/A_WEN read 0.711 ns behind a
+# nor2_1 whose input came 1.81 ns over an 800 um net, and seven address and
+# data inputs read 0.50 to 0.58 ns behind 2x and 4x buffers on long wires.
+# Each macro input over the given share of the limit gets a 4x buffer: ahead
+# of its driver's inputs that are slower than 0.8 ns, placed at the driver, or
+# else at the pin itself, placed outside the halo at the pin's edge. Buffers
+# ahead of a driver are grouped by net. Each pin buffer serves one pin, since
+# a row net's pins can lie 800 um apart. Returns the buffers to insert, each
+# as its load pins and location, so that they can be found on the extraction
+# and inserted once the clock trim has estimated the block again.
 set ::macro_slew_limit 0.5952
 
-proc sharpen_macro_inputs {share} {
+proc find_slow_macro_inputs {share} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set offset [expr {round(($::env(FSA_MACRO_HALO) + 3) * $dbu)}]
   set bound [expr {$share * $::macro_slew_limit}]
-
-  # Find the slow inputs and decide each one's buffer
-  # Buffers ahead of a driver are grouped by net. Each pin buffer serves one
-  # pin, since a row net's pins can lie 800 um apart.
   set ahead [dict create]
-  set at_pin [dict create]
+  set at_pin {}
   set count 0
   foreach inst [get_cells -filter "is_memory==1" *] {
     foreach pin [get_pins -of_objects $inst -filter "direction==input"] {
@@ -185,7 +183,7 @@ proc sharpen_macro_inputs {share} {
         foreach input $slow_inputs {
           set input_net [get_full_name [get_nets -of_objects $input]]
           dict set ahead $input_net location $location
-          dict lappend ahead $input_net pins $input
+          dict lappend ahead $input_net pins [get_full_name $input]
         }
         continue
       }
@@ -200,21 +198,103 @@ proc sharpen_macro_inputs {share} {
       } else {
         set y [expr {[$box yMax] + $offset}]
       }
-      dict set at_pin [get_full_name $pin] location [list [expr {double($pin_x) / $dbu}] [expr {double($y) / $dbu}]]
-      dict set at_pin [get_full_name $pin] pins [list $pin]
+      lappend at_pin [list [list [get_full_name $pin]] [list [expr {double($pin_x) / $dbu}] [expr {double($y) / $dbu}]]]
     }
   }
+  set plan $at_pin
+  dict for {net group} $ahead {
+    lappend plan [list [lsort -unique [dict get $group pins]] [dict get $group location]]
+  }
+  puts [format "eco: %d macro inputs over %.3f ns, %d buffers planned" $count $bound [llength $plan]]
+  return $plan
+}
 
-  # Insert the buffers
-  # Nets and buffers take different prefixes, so that no net shares a
-  # buffer's name.
-  set buffers 0
-  foreach groups [list $ahead $at_pin] {
-    dict for {key group} $groups {
-      insert_buffer -load_pins [lsort -unique [dict get $group pins]] -buffer_cell sg13g2_buf_4 \
-        -location [dict get $group location] -buffer_name macro_sharp_ -net_name macro_sharp_net_
-      incr buffers
+# Find the drivers near their capacitance limit
+# repair_design judges each net on its estimate, which misses a net that
+# routing detoured: on run 13's block an and3_1 drove 296.9 fF over 750 um to
+# u_channel0.page_cut for its limit of 300 fF, where the repair's 30% margin
+# asks for 210 fF, and eight more drivers were over 85% of their limit. Each
+# standard-cell driver over the given share of its Liberty limit at slow gets
+# a 4x buffer beside it, which takes over the whole net. Clock nets are left
+# to the clock trim. Returns the nets to buffer, each with its location.
+proc liberty_max_capacitance {files} {
+  set limits [dict create]
+  foreach file $files {
+    set channel [open $file]
+    set default ""
+    set cell ""
+    set pin ""
+    while {[gets $channel line] >= 0} {
+      if {[regexp {default_max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} {
+        set default $value
+      } elseif {[regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> cell]} {
+        set pin ""
+      } elseif {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} {
+      } elseif {$cell ne "" && $pin ne "" && [regexp {^\s*direction\s*:\s*"?output} $line]} {
+        if {$default ne ""} {
+          dict set limits $cell/$pin $default
+        }
+      } elseif {$cell ne "" && $pin ne "" && [regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} {
+        dict set limits $cell/$pin $value
+      }
+    }
+    close $channel
+  }
+  if {![dict size $limits]} {
+    error "eco: no max_capacitance read from $files"
+  }
+  return $limits
+}
+
+proc find_loaded_drivers {share} {
+  # LIB_FILES is the slow corner's list (flow/fsa/config.mk)
+  set files [lsearch -all -inline $::env(LIB_FILES) *sg13g2_stdcell_slow*]
+  if {[llength $files] != 1} {
+    error "eco: no single slow standard-cell Liberty in LIB_FILES: $::env(LIB_FILES)"
+  }
+  set limits [liberty_max_capacitance $files]
+  set scene [sta::find_scene slow]
+  set plan {}
+  foreach net [get_nets *] {
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set cell [get_cells -of_objects $driver]
+    set key "[get_property $cell ref_name]/[get_property $driver lib_pin_name]"
+    if {![dict exists $limits $key] || [string match sg13g2_tie* $key]} {
+      continue
+    }
+    set load [expr {[$net capacitance $scene max] * 1e12}]
+    set limit [dict get $limits $key]
+    if {$load <= $share * $limit} {
+      continue
+    }
+    if {[llength [get_property $driver clocks]] || [[sta::sta_to_db_net $net] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    puts [format "eco: %s (%s) drives %.1f fF for %.1f" [get_full_name $driver] $key [expr {$load * 1e3}] \
+      [expr {$limit * 1e3}]]
+    lappend plan [list [get_full_name $net] [location_of $driver]]
+  }
+  puts [format "eco: %d drivers over %.0f%% of their capacitance limit" [llength $plan] [expr {$share * 100}]]
+  return $plan
+}
+
+# Insert the planned 4x buffers
+# Each item is load pins and a location, or with -net a net and a location.
+# Nets and buffers take different prefixes, so that no net shares a buffer's
+# name.
+proc insert_planned_buffers {plan prefix {kind pins}} {
+  foreach item $plan {
+    lassign $item target location
+    if {$kind eq "net"} {
+      insert_buffer -net $target -buffer_cell sg13g2_buf_4 -location $location \
+        -buffer_name ${prefix}_ -net_name ${prefix}_net_
+    } else {
+      insert_buffer -load_pins [get_pins $target] -buffer_cell sg13g2_buf_4 -location $location \
+        -buffer_name ${prefix}_ -net_name ${prefix}_net_
     }
   }
-  puts [format "eco: %d macro inputs over %.3f ns, %d buffers" $count $bound $buffers]
+  puts "eco: [llength $plan] ${prefix} buffers"
 }

@@ -8,6 +8,10 @@ set before [cell_snapshot]
 extract_corners $stem.before
 report_state "routed block"
 
+# Find the macro inputs and the drivers near their limits on the extraction
+set slow_inputs [find_slow_macro_inputs 0.8]
+set loaded_drivers [find_loaded_drivers 0.85]
+
 # Trim the clock both ways against the routed tree
 # Read-data groups move only when they are 0.08 ns off, since each of their
 # chains drives a few registers and its first cell can overshoot.
@@ -17,8 +21,9 @@ retrim_clock $::eco_core_target -0.12 0.10 2 0.04 0.08
 end_trim $stem.before
 report_state "clock trimmed"
 
-# Sharpen the macro inputs that the extraction reads near their limit
-sharpen_macro_inputs 0.8
+# Buffer them, ahead of the repairs, so that these time the new cells
+insert_planned_buffers $slow_inputs macro_sharp
+insert_planned_buffers $loaded_drivers load_relief net
 
 # Repair what routing again left over
 # Each round routes every net again, which moved slack by up to 0.1 ns and
