@@ -8,7 +8,8 @@ the worst hold slack at that stage, before the clock tree when the stage is
 placement. Area is standard-cell area without the macros (1.203 mm2).
 
 runs/signoff.csv holds the main figures that ``signoff run --record`` wrote for
-run 11, against which the ``record`` check compares every later run.
+run 13b (run 13's block with the last repair session of 235bcae), against
+which the ``record`` check compares every later run.
 
 .. list-table::
    :header-rows: 1
@@ -156,3 +157,14 @@ run 11, against which the ``record`` check compares every later run.
      - 37,577
      - 0.942
      - `12-clean-closure.rst <12-clean-closure.rst>`_
+   * - 13
+     - d619ac6
+     - full build from a clean clone of 7e1dbad, GDS and sign-off (SIGNOFF FAIL: 2 slew pins, record)
+     - +0.194
+     - 0
+     - +0.005
+     - 0
+     - 0 (drc 3 of 3, lvs 11 of 11)
+     - 37,567
+     - 0.942
+     - `13-clean-rebuild.rst <13-clean-rebuild.rst>`_
