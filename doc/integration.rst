@@ -11,10 +11,9 @@ contains eight SRAM macros and has full scan in eight chains. The function and
 the port protocols are given in the Dalianite-FSA specification and the
 Dalianite-FSA interface specification.
 
-The block is not signed off. Its last sign-off (run 11) ends SIGNOFF OPEN.
-Setup misses by 0.028 ns at the slow corner, hold misses by 0.028 ns at the
-fast corner at one macro data input, and a few pins miss their slew and
-capacitance limits. Every figure below names its run. Figures of run 11 come
+The block is signed off. Run 14, a full build from a clean checkout of
+release 1.0 (commit f986d49), ends SIGNOFF PASS, and the project's own checks
+pass on the same database. Every figure below names its run. Figures of run 14 come
 from its routed database, timed on sign-off's extraction at the slow corner
 (1.08 V, 125 C) and at the fast corner (1.32 V, -40 C).
 
@@ -30,28 +29,28 @@ Outline and pins
      - Interface
      - Pins
      - Layer
-     - Span in run 11 (um)
+     - Span in run 14 (um)
    * - North
      - die commands and status
      - ``clk_core``, ``rst_core_n``, ``seq_*`` (45)
      - Metal2
-     - x 1995.3 to 2037.7
+     - x 1995.4 to 2037.6
    * - South
      - configuration and test
      - ``clk_cfg``, ``rst_cfg_n``, ``cfg_*``, ``scan_en``, ``scan_in``,
-       ``scan_out``, ``test_mode`` (126)
+       ``scan_out``, ``test_mode`` (127)
      - Metal2
-     - x 2.3 to 366.3
+     - x 2.4 to 366.2
    * - West
      - ingest
      - ``clk_in``, ``rst_in_n``, ``in_*`` (85)
      - Metal3
-     - y 769.8 to 840.5
+     - y 769.9 to 840.4
    * - East
      - channel streams
      - ``clk_nand``, ``rst_nand_n``, ``ch0_*``, ``ch1_*`` (74)
      - Metal3
-     - y 774.0 to 835.5
+     - y 774.1 to 835.4
 
 Spans count from the lower-left corner of the die. The sides are fixed, and the
 pin placer orders the pins within each span again on every run, so take the
@@ -114,48 +113,47 @@ delay from the same edge.
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Sinks (run 11)
+   * - Sinks (run 14)
      - Slow, nominal mean (ns)
      - Slow, derated (ns)
      - Fast, nominal mean (ns)
    * - clk_core, unscheduled registers (4,964)
-     - 2.436
-     - 2.094 to 2.672
-     - 1.147
+     - 2.370
+     - 2.093 to 2.576
+     - 1.086
    * - clk_core, macro clock pins (12)
-     - 2.362
-     - 2.126 to 2.595
-     - 1.149
+     - 2.278
+     - 2.110 to 2.462
+     - 1.051
    * - clk_core, read-data registers (384)
-     - 2.529
-     - 2.217 to 2.811
-     - 1.204
+     - 2.436
+     - 2.236 to 2.671
+     - 1.148
    * - clk_cfg registers (937)
-     - 2.403
-     - 1.920 to 2.594
-     - 1.046
+     - 2.336
+     - 1.890 to 2.524
+     - 1.010
    * - clk_in registers (1,325)
-     - 0.951
-     - 0.830 to 1.028
-     - 0.399
+     - 0.876
+     - 0.812 to 0.941
+     - 0.361
    * - clk_nand registers (166)
-     - 0.714
-     - 0.637 to 0.767
-     - 0.311
+     - 0.683
+     - 0.630 to 0.763
+     - 0.292
 
-Run 11 does not yet meet the window. Its unscheduled mean is 0.086 ns above
-2.35 ns, and 117 read-data registers reach up to 2.811 ns with the late
-derate. The figures of every macro clock pin and scheduled group are given in
+Every sink of run 14 lies in the window, from 2.093 ns to 2.671 ns with the
+derates. The unscheduled mean is 0.020 ns above 2.35 ns. The figures of every macro clock pin and scheduled group are given in
 the clock schedule and in the plain table ``fsa_clock_schedule.tsv`` that comes
 with the views.
 
 The North budgets below count from the mean arrival at the block's ``clk_core``
-registers, which sign-off puts at 2.415 ns at the slow corner, midway between
-the early and late arrivals (run 11), while the sequencer's registers sit at
+registers, which sign-off puts at 2.374 ns at the slow corner, midway between
+the early and late arrivals (run 14), while the sequencer's registers sit at
 2.35 ns. When the block's registers are the later ones, a block output reaches
 the sequencer that much later against the sequencer's clock, and a sequencer
-output reaches the block that much earlier. Count the difference (0.065 ns in
-run 11) against the 4.0 ns output budget and the hold of the North inputs when
+output reaches the block that much earlier. Count the difference (0.024 ns in
+run 14) against the 4.0 ns output budget and the hold of the North inputs when
 you time these paths in the chip.
 
 Phase of clk_cfg
@@ -166,12 +164,12 @@ rising edge of ``clk_core``. Paths between the two clocks are timed as
 synchronous paths of one core period, with the two pins' edges taken as
 aligned. You must therefore bring both clocks to the block's pins in phase.
 Inside the block, the ``clk_cfg`` tree is balanced to the ``clk_core`` mean within
-0.3 ns (-0.034 ns at slow in run 11). Skew between the two pins comes off the
+0.3 ns (-0.033 ns at slow in run 14). Skew between the two pins comes off the
 hold slack of the paths between the clocks, which at the fast corner is
-0.157 ns from ``clk_cfg`` to ``clk_core`` and 0.172 ns the other way (run 11,
+0.225 ns from ``clk_cfg`` to ``clk_core`` and 0.233 ns the other way (run 14,
 worst path each way, measured in OpenSTA on sign-off's extraction). Keep the
 rising edges at the two pins within 0.15 ns of each other at every corner. The
-setup slack of these paths is 2.654 ns or more at slow.
+setup slack of these paths is 2.851 ns or more at slow.
 
 Clock pins
 ----------
@@ -185,26 +183,26 @@ which is listed below.
    :header-rows: 1
    :widths: 16 30 18 36
 
-   * - Pin (run 11)
+   * - Pin (run 14)
      - First cell
      - Load at slow (fF)
      - Transition, slow and fast (ns)
    * - clk_core
-     - ``sg13g2_buf_4``
-     - 5.5
-     - 0.035 and 0.015
+     - ``sg13g2_buf_16``
+     - 19.6
+     - 0.077 and 0.035
    * - clk_cfg
-     - ``sg13g2_dlygate4sd3_1``
-     - 3.5
-     - 0.030 and 0.012
+     - ``sg13g2_buf_1``
+     - 3.8
+     - 0.031 and 0.013
    * - clk_in
      - ``sg13g2_buf_16``
-     - 82.6
-     - 0.269 and 0.094
+     - 67.2
+     - 0.222 and 0.083
    * - clk_nand
      - ``sg13g2_buf_16``
-     - 61.5
-     - 0.204 and 0.073
+     - 56.0
+     - 0.187 and 0.071
 
 The load is the first cell's input and the wire to it from sign-off's
 extraction. The transitions are those that OpenSTA gives at the pins with the
@@ -271,27 +269,27 @@ without a hold check. You can release them from any clock domain.
    :header-rows: 1
    :widths: 46 27 27
 
-   * - Result (run 11, sign-off)
+   * - Result (run 14, sign-off)
      - Slow
      - Fast
    * - output setup slack, worst port
-     - 2.324 ns (``seq_cmd_row[20]``)
-     - 3.665 ns (``seq_cmd_valid``)
+     - 2.552 ns (``seq_cmd_die[0]``)
+     - 3.746 ns (``seq_cmd_die[0]``)
    * - output hold slack, worst port
-     - 0.456 ns (``cfg_irq``)
-     - 0.168 ns (``cfg_irq``)
+     - 0.510 ns (``cfg_rvalid``)
+     - 0.157 ns (``seq_sts_ready``)
    * - skew of the clk_core port registers (46)
-     - 0.093 ns
-     - 0.036 ns
+     - 0.064 ns
+     - 0.107 ns
    * - skew of the clk_cfg port registers (78)
-     - 0.334 ns
-     - 0.152 ns
+     - 0.347 ns
+     - 0.161 ns
    * - skew of the clk_in port registers (1,310)
-     - 0.048 ns
-     - 0.045 ns
+     - 0.021 ns
+     - 0.028 ns
    * - skew of the clk_nand port registers (124)
-     - 0.019 ns
-     - 0.027 ns
+     - 0.044 ns
+     - 0.028 ns
 
 
 Scan ports and test_mode
@@ -419,7 +417,7 @@ The block has one supply, VDD at 1.2 V nominal, and its ground VSS. Their pins
 are TopMetal1 straps 2.2 um wide that run north to south over the full core
 height (y 10.7 to 1599.6 um). Each net repeats every 75.6 um, VSS from
 x = 29.78 um and VDD from x = 67.58 um, so the straps alternate every 37.8 um,
-with 31 of VDD and 32 of VSS (run 11). Inside, Metal5 straps run east to west
+with 31 of VDD and 32 of VSS (run 14). Inside, Metal5 straps run east to west
 over the Metal1 rails and the macros' Metal4 supply pins.
 
 You must cross every TopMetal1 strap of both nets with your TopMetal2 straps
@@ -433,20 +431,20 @@ come on top of it.
    :widths: 14 30 56
 
    * - Rail
-     - Static IR drop (run 11)
+     - Static IR drop (run 14)
      - Worst point
    * - VDD
-     - 0.171% (2.05 mV)
-     - ``u_bch_encoder.context0[187]`` at (2388.9, 968.2) um
+     - 0.169% (2.03 mV)
+     - clock buffer ``clk_core_macro_root_split1`` at (1176.2, 808.4) um
    * - VSS
-     - 0.117% (1.4 mV)
-     - clock buffer ``clkbuf_0_clk_core_tap3_out_split0`` at (1127.3, 911.4) um
+     - 0.113% (1.36 mV)
+     - clock buffer ``clk_core_macro_root_split1`` at (1176.2, 805.5) um
 
 The drop is static, at the typical corner (1.2 V, 25 C) with the power of the
 workload below. The chip must hold every rail within 3%, and the block's own
 sign-off holds it to 3% too. In the chip the drops of the levels add, so the
 drop from your pads to the block's TopMetal1 pins plus the block's own must stay
-within 3%. With the figures of run 11 that leaves 2.83% on VDD and 2.88% on VSS
+within 3%. With the figures of run 14 that leaves 2.83% on VDD and 2.89% on VSS
 for the chip's grid. If you share the 3% out between the levels, the block
 needs 0.2% of it.
 
@@ -454,22 +452,22 @@ needs 0.2% of it.
    :header-rows: 1
    :widths: 60 40
 
-   * - Power at the workload (run 11)
+   * - Power at the workload (run 14)
      - mW
    * - clock tree
-     - 37.5
+     - 36.8
    * - registers
-     - 28.2
+     - 28.4
    * - combinational logic
-     - 7.5
+     - 6.8
    * - SRAM macros
      - 3.2
    * - total (leakage 0.016)
-     - 76.3
+     - 75.2
 
 The figure is sign-off's, at the typical corner, for the testbench's sustained
 workload run (360 us), with activity from a simulation without cell delays, so
-glitch power is left out. It is an average VDD current of about 64 mA.
+glitch power is left out. It is an average VDD current of about 63 mA.
 
 
 Test
@@ -487,7 +485,7 @@ first stage of a synchronizer.
 
    * - Chain
      - Clock
-     - Scan flops (run 11)
+     - Scan flops (run 14)
      - Ports
    * - 0
      - clk_core
@@ -524,9 +522,12 @@ first stage of a synchronizer.
 
 The 7,776 flops load in 1,325 shift cycles of the longest chain, 53 us at
 25 MHz. The flow lists every chain flop by flop in ``scan_chains.txt``. The scan
-shift simulation (``make scan``) is recorded as passing on run 4's placed
-netlist, where it shifted a pattern through every chain. It has not been run on
-run 11's routed netlist.
+shift simulation (``make scan``, and in ``make signoff`` on the routed netlist)
+traces every chain from ``scan_in`` to ``scan_out`` and shifts a pattern
+through it with ``scan_en`` and ``test_mode`` at 1. On run 14's ``6_final.v``
+all eight chains shift the pattern clean. With ``rst_core_n`` low every
+``clk_core`` chain misses, as it must, and so does the ``clk_cfg`` chain,
+whose link registers to ``clk_core`` take both resets.
 
 The eight SRAM macros are in no chain, and their outputs are captured by scan
 flops (the P2 and D2 read-data registers). Their BIST pins are tied off in the
@@ -563,7 +564,7 @@ Views
 ``make views`` after ``make signoff``, because the views include the schedule
 table that sign-off's clock check writes. It stops when that table is missing
 or older than the final database. The views are never committed. Each figure
-below is from run 11.
+below is from run 14.
 
 .. list-table::
    :header-rows: 1
@@ -572,7 +573,7 @@ below is from run 11.
    * - View
      - File
      - Corner and mode
-     - Checked by (run 11)
+     - Checked by (run 14)
    * - layout with metal fill
      - ``fsa.gds``
      - all
@@ -629,9 +630,9 @@ below is from run 11.
      - not read back
 
 The SPEF files hold the same extraction as sign-off's, with the capacitance
-unit scaled for the corner. Both netlists keep the 349 antenna diodes, because
+unit scaled for the corner. Both netlists keep the 449 antenna diodes, because
 some extracted nets run through their pins. The flow's own ``6_final.v``
-leaves them out, and 37 nets are then only partly annotated.
+leaves them out, and in run 11 37 nets were then only partly annotated.
 
 The keep-outs cover Metal1 to Metal5 over the whole outline, less a notch that
 clears each signal pin by the layer's spacing, because the margin around the
@@ -673,38 +674,39 @@ each input delay and subtract it from each output delay.
    :header-rows: 1
    :widths: 28 24 24 24
 
-   * - Mean register clock arrival from an ideal edge at the pin (run 11)
+   * - Mean register clock arrival from an ideal edge at the pin (run 14)
      - Slow (ns)
      - Fast (ns)
      - Typical (ns)
    * - clk_core
-     - 2.381
-     - 1.122
-     - 1.582
+     - 2.285
+     - 1.058
+     - 1.510
    * - clk_cfg
-     - 2.352
-     - 1.023
-     - 1.497
+     - 2.311
+     - 1.002
+     - 1.471
    * - clk_in
-     - 0.636
-     - 0.292
-     - 0.417
+     - 0.621
+     - 0.278
+     - 0.402
    * - clk_nand
-     - 0.467
-     - 0.226
-     - 0.313
+     - 0.462
+     - 0.220
+     - 0.307
 
 ``tests/views/liberty.tcl`` puts each model in a wrapper and applies the
 specification's port budgets with these offsets. It then compares the worst
 port slack of each interface, for input and output, setup and hold, with flat
 timing of the delivered netlist and SPEF under the same budgets. With ideal
-input edges, as the models are written, all agree within 0.007 ns at every
-corner. With the specification's ``sg13g2_buf_2`` on the inputs, the model's
-input setup slack reads up to 0.106 ns better and its input hold slack up to
-0.115 ns worse than flat timing at slow (0.025 and 0.013 ns at fast). The
-model's setup and hold margins are scalars taken with an ideal edge, and the
-long port wires of ``chN_ready`` and ``seq_rb`` see slow edges from that
-driver. Outputs agree within 0.007 ns in both cases.
+input edges, as the models are written, all agree within 0.006 ns at every
+corner (run 14). With the specification's ``sg13g2_buf_2`` on the inputs, the
+model's input setup slack reads up to 0.132 ns better (the sequencer inputs)
+and its input hold slack up to 0.032 ns worse than flat timing at slow (0.014
+and 0.007 ns at fast, 0.042 and 0.015 ns at typical). The model's setup and
+hold margins are scalars taken with an ideal edge, and the long port wires of
+inputs such as ``seq_rb`` see slow edges from that driver. Outputs agree
+within 0.006 ns in both cases.
 
 Constraints
 -----------
@@ -720,7 +722,7 @@ Liberty and SPEF, sources the mode's SDC as sign-off does, and writes the
 constraints that the timer then holds with ``write_sdc``. Each view therefore
 names its reference pins and propagates its clocks, and needs only the netlist
 and the Liberty of its corner. Its ``set_units`` line gives ns and pF. The
-reference register of a clock moves with the corner (in run 11 all four clocks
+reference register of a clock moves with the corner (in run 14 all four clocks
 take another register at fast than at slow), so read the view of the corner
 that you time.
 
@@ -728,35 +730,35 @@ that you time.
 corner's SPEF, and fails on any warning from the reader. It then compares the
 worst setup and hold slack, the setup and hold TNS and the slack of every
 endpoint with a session that sources the original SDC on the routed database,
-and fails on any difference above 0.001 ns. All four views of run 11 agree with
+and fails on any difference above 0.001 ns. All four views of run 14 agree with
 the original within 0.0001 ns at every endpoint:
 
 .. list-table::
    :header-rows: 1
    :widths: 28 18 18 18 18
 
-   * - View (run 11)
+   * - View (run 14)
      - Worst setup (ns)
      - Worst hold (ns)
      - Setup TNS (ns)
      - Endpoints, setup and hold
    * - ``fsa_func_slow.sdc``
-     - -0.028
-     - 0.021
-     - -0.114
-     - 21,583 and 21,507
-   * - ``fsa_func_fast.sdc``
-     - 3.484
-     - -0.028
+     - 0.245
+     - 0.033
      - 0.000
-     - 21,583 and 21,507
+     - 21,573 and 21,507
+   * - ``fsa_func_fast.sdc``
+     - 3.420
+     - 0.004
+     - 0.000
+     - 21,573 and 21,507
    * - ``fsa_shift_slow.sdc``
-     - 21.655
-     - 0.021
+     - 22.105
+     - 0.033
      - 0.000
      - 21,583 and 21,535
    * - ``fsa_shift_fast.sdc``
-     - 26.214
-     - -0.028
+     - 26.291
+     - 0.004
      - 0.000
      - 21,583 and 21,535

@@ -102,7 +102,8 @@ It lies above the 31,000 placed cells of the requirements, mainly because the
 estimate took the flip-flop FIFOs and the channel outputs too small and left
 the tie cells of the flip-flops without reset out. The table gives the count
 of run 12 by unit and class, as flow/lib/cell_count.tcl prints it for any
-database of the flow.
+database of the flow. The signed-off block of release 1.0 (run 14) holds
+37,550 standard cells in 0.941 mm2, by sign-off's count.
 
 .. list-table::
    :header-rows: 1
