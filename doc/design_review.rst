@@ -219,8 +219,9 @@ Layout review
 =============
 
 The routed block of run 11 was read again against the plan: its constraints,
-reports, layout picture and cell counts. Each finding below names the run or
-test that covers it.
+reports, layout picture and cell counts. Findings L7 to L10 come from the
+sign-off and the project's checks on run 13, the first full build of the
+closure flow. Each finding below names the run or test that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -268,7 +269,7 @@ test that covers it.
        row a buffer per row at the middle of that row's pins, before
        placement (164 buffers on 82 nets).
      - sign-off electrical on the final block.
-     - no capacitance pin over in run 12; 2 slew pins at u_page_buffer.u_slot1_plane0 A_WEN and A_MEN remain
+     - no capacitance pin over in runs 12 and 14; the last 2 slew pins (run 13) closed by L7 in run 14
    * - L4
      - The repair stage had not been rebuilt from a clean checkout: run 11 was
        run 10's build folder brought forward.
@@ -276,7 +277,7 @@ test that covers it.
      - The verdict comes from ``make signoff`` in a clean clone with an empty
        build folder, at a pinned thread count.
      - runs 12 and 13.
-     - run 12 built from a clean clone; its repair stage was rebuilt after the wire-limit fix; run 15 is the clean rebuild
+     - run 13 and run 14 built in full from clean clones; run 14's ``make signoff`` ends SIGNOFF PASS, with the project's checks passing on the same database
    * - L5
      - The specification planned 27,000 to 29,000 placed cells while run 11
        placed 48,739, and the flat synthesis had 33,664 cells besides buffers
@@ -297,7 +298,50 @@ test that covers it.
      - Each scan output is gated with ``test_mode`` ahead of its port buffer
        (flow/fsa/scan_stitch.tcl).
      - tests/xcheck on the routed netlist, in ``make signoff``.
-     - open until the four-state check runs on run 15's netlist
+     - no unknown control output in 6,984 samples on run 13's and run 14's routed netlists
+   * - L7
+     - Two macro inputs were slow behind a gate that gets a slow edge:
+       ``u_page_buffer.u_slot1_plane0.u_macro/A_WEN`` at 0.711 ns and
+       ``A_MEN`` at 0.677 ns for the SRAM's 0.5952 ns (run 13). Their nor2_1
+       and o21ai_1 drivers sit 30 um from the pins, but a buf_2 feeds them a
+       1.81 ns edge over 800 um, inside a standard cell's 2.51 ns limit, so
+       repair_design never touched it. Seven more inputs read 0.50 to
+       0.58 ns behind weak buffers on long wires.
+     - serious
+     - The last repair session finds every macro input over 80% of the limit
+       on the extraction and buffers it: ahead of the driver's slow inputs,
+       or at the pin outside the halo (9f38d3d, 235bcae).
+     - sign-off electrical on the final block.
+     - no slew pin over at any corner in run 14; worst 0.589 ns for 0.5952 at ``u_parity1.u_low.u_macro/B_ADDR[8]``
+   * - L8
+     - Nine drivers loaded 85 to 99% of their Liberty capacitance limit on
+       sign-off's extraction, the worst an and3_1 at 296.9 fF for 300 over
+       750 um (run 13), because repair_design judges each net on its
+       estimate.
+     - moderate
+     - The last repair session gives each standard-cell driver over 85% of
+       its limit on the extraction a 4x buffer beside it (235bcae).
+     - sign-off electrical on the final block.
+     - no capacitance pin over in run 14; worst a macro output, 52.3 fF for 64
+   * - L9
+     - 50 read-data registers left the 2.0 to 2.7 ns window with the late
+       derate, up to 2.723 ns (run 13): the last trim kept them under its
+       2.55 ns ceiling on its own figure, and sign-off's extraction read up
+       to 0.043 ns later.
+     - serious
+     - The ceiling is 2.50 ns (cb62900).
+     - tests/clock/latency.tcl on the final block, in ``make signoff``.
+     - every sink from 2.093 to 2.671 ns with the derates in run 14
+   * - L10
+     - The scan shift simulation traced no chain on run 13's routed netlist:
+       each chain reaches ``scan_out`` through the ``test_mode`` gate, which
+       the tracer did not pass, so no routed netlist had been shifted since
+       the gate went in.
+     - moderate
+     - The tracer passes an and2 whose other input comes from ``test_mode``
+       (cd0ee2d). A copy with the gate fed from ``scan_en`` fails.
+     - tests/scan/run.sh on the final netlist, in ``make signoff``.
+     - all eight chains shift on run 13's and run 14's routed netlists
 
 
 Known weaknesses
@@ -331,6 +375,15 @@ These were found while building and testing the design and are not fixed.
   run 12), because the fitted clock wire resistance is too high for the long
   trunk nets and too low for detoured ones. The repair stage trims every tap
   back, with one delay cell each.
+* Hold at the fast corner has 0.0035 ns to spare, at the page-buffer data
+  input ``A_DIN[62]`` of ``u_slot1_plane0`` (run 14), and 0.033 ns at slow.
+  The repair stage keeps a 0.1 ns hold margin on its own extraction, which
+  the last routing pass eats at the page-buffer inputs.
+* The worst macro input slew is 0.589 ns for 0.5952 at slow, at
+  ``u_parity1.u_low.u_macro/B_ADDR[8]`` (run 14). The last repair session
+  buffers macro inputs over 80% of the limit on the extraction it starts
+  from, then routes every net again, and no session follows to catch what
+  that routing moves.
 * The timing models are written for func mode only, and each early model
   (``_min.lib``) shifts the clock-to-output tables of the late one by a
   measured difference. The LEF carries no antenna values.
