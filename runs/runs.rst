@@ -168,3 +168,25 @@ which the ``record`` check compares every later run.
      - 37,567
      - 0.942
      - `13-clean-rebuild.rst <13-clean-rebuild.rst>`_
+   * - 13b
+     - d619ac6
+     - run 13's block, last repair session again at 235bcae, GDS and sign-off (every check but the record); --record gave SIGNOFF PASS
+     - +0.245
+     - 0
+     - +0.0035
+     - 0
+     - 0 (drc 3 of 3, lvs 11 of 11)
+     - 37,550
+     - 0.941
+     - `13-clean-rebuild.rst <13-clean-rebuild.rst>`_
+   * - 14
+     - d619ac6
+     - full build from a clean clone of 235bcae (f986d49 at sign-off), GDS, SIGNOFF PASS, release 1.0
+     - +0.245
+     - 0
+     - +0.0035
+     - 0
+     - 0 (drc 3 of 3, lvs 11 of 11)
+     - 37,550
+     - 0.941
+     - `14-release.rst <14-release.rst>`_
