@@ -90,7 +90,7 @@ the same database (runs/14-release.rst).
 | Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals on Metal2 to Metal5, 0 router violations | run 14 |
 | DRC and LVS | clean, no waiver | drc 3 of 3, lvs 11 of 11 (main rules) | run 14 |
 | Static IR drop | 3% per rail | 0.169% VDD, 0.113% VSS | run 14 |
-| Placed cells | about 31,000 | 37,550 (planned size, doc/spec.rst) | run 14 |
+| Placed cells | about 31,000 | 37,550 (the planned size is 37,577, from run 12, doc/spec.rst) | run 14 |
 | Line and branch coverage | 90% | 98.4% lines, 97.4% branches | sign-off coverage, run 14 |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 18 of 20 | sign-off mutants, run 14 |
 | Power at the workload | none | 75.2 mW at the typical corner | run 14 |
