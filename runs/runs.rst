@@ -8,7 +8,7 @@ the worst hold slack at that stage, before the clock tree when the stage is
 placement. Area is standard-cell area without the macros (1.203 mm2).
 
 runs/signoff.csv holds the main figures that ``signoff run --record`` wrote for
-run 15c (release 1.1), against which the ``record`` check compares every later
+run 21 (release 1.1), against which the ``record`` check compares every later
 run.
 
 .. list-table::
@@ -256,3 +256,14 @@ run.
      - 38,656
      - 0.959
      - `18-incremental-stage.rst <18-incremental-stage.rst>`_
+   * - 21
+     - d619ac6
+     - clean clone of ef5a828, empty build folder, ``make signoff`` at 8 threads: SIGNOFF PASS, every project check passed (release 1.1)
+     - +0.820
+     - 0
+     - +0.062 (0.07 ns uncertainty)
+     - 0
+     - 0 (drc 3 of 3, lvs 11 of 11)
+     - 38,656
+     - 0.959
+     - `21-clean-release.rst <21-clean-release.rst>`_
