@@ -397,7 +397,8 @@ closure flow. Each finding below names the run or test that covers it.
      - The repair stage lifts the case on ``test_mode`` around repair_design
        (70a90c5), so the net is buffered.
      - sign-off electrical on the final block.
-     - 0 pins over 0.87 ns at every corner in run 15c (47 in run 15)
+     - 0 pins over 0.87 ns at every corner in runs 15c and 21 (47 in run
+       15), worst 0.792 ns at slow in run 21
    * - L14
      - The 90% margin on macro input transitions failed on three page-buffer
        data inputs in run 15 and four in run 15c (up to 0.571 ns for 0.536 ns
@@ -405,13 +406,13 @@ closure flow. Each finding below names the run or test that covers it.
        last repair session starts from. That session then routes every net
        again, which moved one of them by 0.15 ns or more.
      - moderate
-     - Open. The last session sizes up buf_1 to buf_4 drivers of inputs over
-       70% (c559dc8), which did not reach these pins. The repair stage that
-       routes only the touched nets (after release 1.1) removes the reroute.
-     - tests/margins/macro_slew.tcl in ``make signoff``; run 18 for the
-       incremental repair stage.
-     - missed in run 15c, listed in signoff/pending; met in run 18 (worst
-       81.9% at slow), whose repair stage routed only the touched nets
+     - Each repair session routes only the nets that it touched and keeps
+       every other wire (4a14833), so the inputs that the last session checks
+       no longer move after the check. The last session also sizes up buf_1
+       to buf_4 drivers of inputs over 70% (c559dc8).
+     - tests/margins/macro_slew.tcl in ``make signoff``.
+     - met in run 21, the clean-checkout build of release 1.1 (worst 0.488 ns,
+       81.9% at slow, 62.8% at typical, 50.4% at fast); missed in run 15c
 
 Known weaknesses
 ================
@@ -454,15 +455,14 @@ These were found while building and testing the design and are not fixed.
   of 16 taps within 0.05 ns, but the macro root net was routed again after
   antenna repair and four macro branches came out up to 0.75 ns late (run
   16), so that change was not kept.
-* Four of 2,384 macro inputs are over the block's 90% transition margin at
-  slow in run 15c, the worst at 0.571 ns for 0.5952 (L14). Hold at the fast
-  corner keeps 0.027 ns beyond the 0.07 ns uncertainty, at the shift-mode
-  removal check of ``rst_cfg_n`` at ``u_reset_link_core.stage2``.
+* Hold at the fast corner keeps 0.062 ns beyond the 0.07 ns uncertainty in
+  run 21, at the shift-mode removal check of ``rst_cfg_n`` at
+  ``u_reset_link_core.stage2``.
 * The read-data registers sit +0.032 ns after the unscheduled mean on average
-  in run 15c, against +0.10 ns planned, because a delay cell is taken back
+  in run 21, against +0.10 ns planned, because a delay cell is taken back
   where it would take its group's latest register past 2.47 ns. Each group is
   within 0.15 ns of its offset, and the worst setup path is now the parity
-  read at +0.815 ns.
+  read at +0.820 ns.
 * The block has no spare cells, so a metal-only change would first need
   spares placed at global placement.
 * The timing models are written for func and shift mode, and each early model
