@@ -11,18 +11,18 @@ contains eight SRAM macros and has full scan in eight chains. The function and
 the port protocols are given in the Dalianite-FSA specification and the
 Dalianite-FSA interface specification.
 
-Release 1.1 (commit bb812ee) is signed off by the sign-off command. Its
-database is run 15c, a clean checkout built to the routed block, with the
-repair stage, the GDS and sign-off run again at c559dc8. ``signoff run`` on
-that database failed only the record check, which still held the figures of
-release 1.0. With run 15c's figures recorded it ends SIGNOFF PASS, and so does
-the release run (``signoff run --release``, 29 checks passed). The project's
-own checks pass on the same database except one margin. Four of the
-2,384 macro inputs reach over 90% of their transition limit at the slow
-corner, the worst 0.571 ns against the macro's 0.5952 ns, all inside the limit
-itself. Every figure below names its run. Figures of run 15c come from its
-routed database, timed on sign-off's extraction at the slow corner (1.08 V,
-125 C) and at the fast corner (1.32 V, -40 C).
+Release 1.1 is signed off by the sign-off command, and its database is
+run 21. Run 21 was built in a clean clone of ef5a828 from an empty build
+folder by ``make signoff`` at 8 threads, which runs the whole flow, the
+sign-off command and the project's own checks. Sign-off ended SIGNOFF PASS fsa
+with 29 checks passed. Among them, the record check passed 17 of 17 figures
+against the record then in ``runs/signoff.csv``, which held the figures of
+run 15c. The project's own checks all passed on the same database. No macro
+input reaches 90% of its transition limit, and the worst of the 2,384 at the
+slow corner takes 0.488 ns against the macro's 0.5952 ns (81.9%). Every
+figure below names its run. Figures of run 21 come from its routed database,
+timed on sign-off's extraction at the slow corner (1.08 V, 125 C) and at the
+fast corner (1.32 V, -40 C).
 
 
 Outline and pins
@@ -36,7 +36,7 @@ Outline and pins
      - Interface
      - Pins
      - Layer
-     - Span in run 15c (um)
+     - Span in run 21 (um)
    * - North
      - die commands and status
      - ``clk_core``, ``rst_core_n``, ``seq_*`` (45)
@@ -125,50 +125,51 @@ delay from the same edge.
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Sinks (run 15c)
+   * - Sinks (run 21)
      - Slow, nominal mean (ns)
      - Slow, derated (ns)
      - Fast, nominal mean (ns)
    * - clk_core, unscheduled registers (4,964)
-     - 2.374
-     - 2.116 to 2.551
-     - 1.093
+     - 2.345
+     - 2.089 to 2.526
+     - 1.075
    * - clk_core, macro clock pins (12)
-     - 2.248
-     - 2.083 to 2.413
-     - 1.043
+     - 2.253
+     - 2.090 to 2.404
+     - 1.046
    * - clk_core, read-data registers (384)
-     - 2.406
-     - 2.218 to 2.634
-     - 1.131
+     - 2.377
+     - 2.201 to 2.620
+     - 1.114
    * - clk_cfg registers (937)
-     - 2.259
-     - 1.812 to 2.427
-     - 0.977
+     - 2.270
+     - 1.825 to 2.444
+     - 0.979
    * - clk_in registers (1,325)
      - 0.860
-     - 0.691 to 0.934
-     - 0.358
+     - 0.692 to 0.934
+     - 0.357
    * - clk_nand registers (166)
-     - 0.680
-     - 0.631 to 0.783
-     - 0.293
+     - 0.682
+     - 0.631 to 0.793
+     - 0.294
 
-Every ``clk_core`` sink of run 15c lies from 2.083 ns to 2.634 ns with the
-derates, which keeps 0.033 ns of the 2.05 to 2.65 ns window free at the early
-end and 0.016 ns at the late end. The unscheduled mean is 0.024 ns above
+Every ``clk_core`` sink of run 21 lies from 2.089 ns to 2.620 ns with the
+derates, which keeps 0.039 ns of the 2.05 to 2.65 ns window free at the early
+end and 0.030 ns at the late end. The unscheduled mean is 0.005 ns below
 2.35 ns. The figures of every macro clock pin and scheduled group are given in
 the clock schedule and in the plain table ``fsa_clock_schedule.tsv`` that comes
 with the views.
 
 The North budgets below count from the mean arrival at the block's ``clk_core``
-registers, which sign-off puts at 2.376 ns at the slow corner, midway between
-the early and late arrivals (run 15c), while the sequencer's registers sit at
+registers, which sign-off puts at 2.347 ns at the slow corner, midway between
+the early and late arrivals (run 21), while the sequencer's registers sit at
 2.35 ns. When the block's registers are the later ones, a block output reaches
 the sequencer that much later against the sequencer's clock, and a sequencer
-output reaches the block that much earlier. Count the difference (0.026 ns in
-run 15c) against the 4.0 ns output budget and the hold of the North inputs when
-you time these paths in the chip.
+output reaches the block that much earlier. When they are the earlier ones,
+as in run 21 by 0.003 ns, both shifts reverse. Count the difference against
+the 4.0 ns output budget and the hold of the North inputs when you time these
+paths in the chip.
 
 Phase of clk_cfg
 ----------------
@@ -178,12 +179,12 @@ rising edge of ``clk_core``. Paths between the two clocks are timed as
 synchronous paths of one core period, with the two pins' edges taken as
 aligned. You must therefore bring both clocks to the block's pins in phase.
 Inside the block, the ``clk_cfg`` tree is balanced to the ``clk_core`` mean within
-0.3 ns (-0.115 ns at slow in run 15c). Skew between the two pins comes off the
+0.3 ns (-0.075 ns at slow in run 21). Skew between the two pins comes off the
 hold slack of the paths between the clocks, which at the fast corner is
-0.177 ns from ``clk_cfg`` to ``clk_core`` and 0.271 ns the other way (run 15c,
+0.166 ns from ``clk_cfg`` to ``clk_core`` and 0.244 ns the other way (run 21,
 worst path each way, measured in OpenSTA on sign-off's extraction). Keep the
 rising edges at the two pins within 0.15 ns of each other at every corner. The
-setup slack of these paths is 2.846 ns or more at slow.
+setup slack of these paths is 2.834 ns or more at slow (run 21).
 
 Clock pins
 ----------
@@ -197,7 +198,7 @@ which is listed below.
    :header-rows: 1
    :widths: 16 30 18 36
 
-   * - Pin (run 15c)
+   * - Pin (run 21)
      - First cell
      - Load at slow (fF)
      - Transition, slow and fast (ns)
@@ -207,15 +208,15 @@ which is listed below.
      - 0.034 and 0.014
    * - clk_cfg
      - ``sg13g2_buf_4``
-     - 6.0
-     - 0.037 and 0.015
+     - 6.4
+     - 0.038 and 0.016
    * - clk_in
      - ``sg13g2_buf_16``
-     - 62.3
-     - 0.206 and 0.077
+     - 61.9
+     - 0.205 and 0.076
    * - clk_nand
      - ``sg13g2_buf_16``
-     - 54.0
+     - 54.1
      - 0.180 and 0.068
 
 The load is the first cell's input and the wire to it from sign-off's
@@ -283,27 +284,27 @@ without a hold check. You can release them from any clock domain.
    :header-rows: 1
    :widths: 46 27 27
 
-   * - Result (run 15c, sign-off)
+   * - Result (run 21, sign-off)
      - Slow
      - Fast
    * - output setup slack, worst port
-     - 2.729 ns (``seq_cmd_die[0]``)
-     - 3.669 ns (``seq_cmd_die[0]``)
+     - 2.707 ns (``seq_cmd_die[0]``)
+     - 3.658 ns (``seq_cmd_die[0]``)
    * - output hold slack, worst port
-     - 0.463 ns (``cfg_rdata[16]``)
+     - 0.468 ns (``cfg_rdata[16]``)
      - 0.140 ns (``ch1_data[20]``)
    * - skew of the clk_core port registers (46)
-     - 0.043 ns
-     - 0.063 ns
-   * - skew of the clk_cfg port registers (78)
-     - 0.351 ns
-     - 0.159 ns
-   * - skew of the clk_in port registers (1,310)
-     - 0.133 ns
-     - 0.061 ns
-   * - skew of the clk_nand port registers (124)
+     - 0.049 ns
      - 0.066 ns
-     - 0.025 ns
+   * - skew of the clk_cfg port registers (78)
+     - 0.349 ns
+     - 0.158 ns
+   * - skew of the clk_in port registers (1,310)
+     - 0.131 ns
+     - 0.059 ns
+   * - skew of the clk_nand port registers (124)
+     - 0.074 ns
+     - 0.030 ns
 
 
 Scan ports and test_mode
@@ -440,7 +441,7 @@ The block has one supply, VDD at 1.2 V nominal, and its ground VSS. Their pins
 are TopMetal1 straps 2.2 um wide that run north to south over the full core
 height (y 10.7 to 1599.6 um). Each net repeats every 75.6 um, VSS from
 x = 29.78 um and VDD from x = 67.58 um, so the straps alternate every 37.8 um,
-with 31 of VDD and 32 of VSS (run 15c). Inside, Metal5 straps run east to west
+with 31 of VDD and 32 of VSS (run 21). Inside, Metal5 straps run east to west
 over the Metal1 rails and the macros' Metal4 supply pins.
 
 You must cross every TopMetal1 strap of both nets with your TopMetal2 straps
@@ -454,20 +455,20 @@ come on top of it.
    :widths: 14 30 56
 
    * - Rail
-     - Static IR drop (run 15c)
+     - Static IR drop (run 21)
      - Worst point
    * - VDD
-     - 0.120% (1.44 mV)
+     - 0.122% (1.47 mV)
      - clock buffer ``clk_core_macro_root_split1`` at (1190.2, 816.0) um
    * - VSS
-     - 0.097% (1.16 mV)
+     - 0.100% (1.20 mV)
      - clock buffer ``clk_core_macro_root_split0`` at (1193.0, 819.9) um
 
 The drop is static, at the typical corner (1.2 V, 25 C) with the power of the
 workload below. The chip must hold every rail within 3%, and the block's own
 sign-off holds it to 3% too. In the chip the drops of the levels add, so the
 drop from your pads to the block's TopMetal1 pins plus the block's own must stay
-within 3%. With the figures of run 15c that leaves 2.88% on VDD and 2.90% on VSS
+within 3%. With the figures of run 21 that leaves 2.88% on VDD and 2.90% on VSS
 for the chip's grid. If you share the 3% out between the levels, the block
 needs 0.2% of it.
 
@@ -475,14 +476,14 @@ needs 0.2% of it.
    :header-rows: 1
    :widths: 60 40
 
-   * - Power at the workload (run 15c)
+   * - Power at the workload (run 21)
      - mW
    * - clock tree
      - 37.6
    * - registers
      - 28.0
    * - combinational logic
-     - 7.2
+     - 7.1
    * - SRAM macros
      - 3.2
    * - total (leakage 0.016)
@@ -508,7 +509,7 @@ first stage of a synchronizer.
 
    * - Chain
      - Clock
-     - Scan flops (run 15c)
+     - Scan flops (run 21)
      - Ports
    * - 0
      - clk_core
@@ -547,7 +548,7 @@ The 7,776 flops load in 1,325 shift cycles of the longest chain, 53 us at
 25 MHz. The flow lists every chain flop by flop in ``scan_chains.txt``. The scan
 shift simulation (``make scan``, and in ``make signoff`` on the routed netlist)
 traces every chain from ``scan_in`` to ``scan_out`` and shifts a pattern
-through it with ``scan_en`` and ``test_mode`` at 1. On run 15c's ``6_final.v``
+through it with ``scan_en`` and ``test_mode`` at 1. On run 21's ``6_final.v``
 all eight chains shift the pattern clean. With ``rst_core_n`` low every
 ``clk_core`` chain misses, as it must, and so does the ``clk_cfg`` chain,
 whose link registers to ``clk_core`` take both resets.
@@ -587,7 +588,7 @@ Views
 ``make views`` after ``make signoff``, because the views include the schedule
 table that sign-off's clock check writes. It stops when that table is missing
 or older than the final database. The views are never committed. Each figure
-below is from run 15c.
+below is from run 21.
 
 .. list-table::
    :header-rows: 1
@@ -596,7 +597,7 @@ below is from run 15c.
    * - View
      - File
      - Corner and mode
-     - Checked by (run 15c)
+     - Checked by (run 21)
    * - layout with metal fill
      - ``fsa.gds``
      - all
@@ -663,8 +664,8 @@ below is from run 15c.
      - not read back
 
 The SPEF files hold the same extraction as sign-off's, with the capacitance
-unit scaled for the corner. Both netlists keep the antenna diodes (296 in
-run 15c), because some extracted nets run through their pins. The flow's own
+unit scaled for the corner. Both netlists keep the antenna diodes (274 in
+run 21), because some extracted nets run through their pins. The flow's own
 ``6_final.v`` leaves them out, and in run 11 37 nets were then only partly
 annotated.
 
@@ -702,7 +703,7 @@ block is made, so its diffusion is declared on that layer. OpenROAD's
 ``check_antennas`` takes each area on any layer, so it counts that diffusion on
 the lower layers as well. The wire area is summed shape by shape, so it is an
 upper bound. The antenna diodes on port nets inside the block are not declared,
-so protect your own wire into each input as if the block had none. In run 15c,
+so protect your own wire into each input as if the block had none. In run 21,
 168 inputs carry a gate area of up to 1.451 um2 (``clk_nand``) and 150 outputs
 a diffusion area of up to 2.827 um2 (``seq_cmd_die[2]``), and the 13 unread
 inputs carry none.
@@ -728,7 +729,7 @@ early view:
 The model keeps only the latest clock-to-output of each output. The early view
 moves each clock-to-output table down to the earliest arrival, so that hold at
 the outputs is timed right. Without it, the hold slack of ``in_tready`` reads
-0.332 ns too good at slow (run 15c). The SRAMs have slow, typical and fast
+0.334 ns too good at slow (run 21). The SRAMs have slow, typical and fast
 views, so no figure rests on a typical-only view. Their fast view is at
 -55 C, against -40 C for the cells.
 
@@ -743,42 +744,42 @@ each input delay and subtract it from each output delay.
    :header-rows: 1
    :widths: 28 24 24 24
 
-   * - Mean register clock arrival from an ideal edge at the pin (run 15c)
+   * - Mean register clock arrival from an ideal edge at the pin (run 21)
      - Slow (ns)
      - Fast (ns)
      - Typical (ns)
    * - clk_core
-     - 2.346
-     - 1.086
-     - 1.557
+     - 2.318
+     - 1.069
+     - 1.532
    * - clk_cfg
-     - 2.222
-     - 0.964
-     - 1.414
+     - 2.231
+     - 0.966
+     - 1.418
    * - clk_in
-     - 0.620
+     - 0.621
      - 0.279
-     - 0.402
+     - 0.403
    * - clk_nand
-     - 0.465
-     - 0.222
-     - 0.309
+     - 0.466
+     - 0.223
+     - 0.310
 
 ``tests/views/liberty.tcl`` puts each model in a wrapper and applies the
 specification's port budgets with these offsets. It then compares the worst
 port slack of each interface, for input and output, setup and hold, with flat
 timing of the delivered netlist and SPEF under the same budgets. With ideal
 input edges, as the models are written, all agree within 0.006 ns at every
-corner (run 15c). With the specification's ``sg13g2_buf_2`` on the inputs, the
-model's input setup slack reads up to 0.079 ns better (the ingest inputs)
-and its input hold slack up to 0.036 ns worse (the sequencer inputs) than flat
-timing at slow (0.018 and 0.008 ns at fast, 0.041 and 0.018 ns at typical).
+corner (run 21). With the specification's ``sg13g2_buf_2`` on the inputs, the
+model's input setup slack reads up to 0.080 ns better (the ingest inputs)
+and its input hold slack up to 0.031 ns worse (the sequencer inputs) than flat
+timing at slow (0.018 and 0.008 ns at fast, 0.042 and 0.018 ns at typical).
 The model's setup and hold margins are scalars taken with an ideal edge, and
 the long port wires of inputs such as ``seq_cmd_ready`` see slow edges from
 that driver. Outputs agree within 0.005 ns in both cases. The check also
 compares each port, so that an arc off an interface's worst path is checked
 too. Port by port, the largest difference with the driver is the setup slack
-of ``seq_cmd_ready`` at slow, 0.136 ns better in the model (run 15c).
+of ``seq_cmd_ready`` at slow, 0.131 ns better in the model (run 21).
 
 ``fsa_shift_slow.lib`` and ``fsa_shift_fast.lib`` are written in the same way
 from ``shift.sdc``, each in a session of its own, with ``scan_en`` and
@@ -789,10 +790,10 @@ side, and each scan port against its chain's clock. Chains 0 to 3 and 7 run on
 setup and hold arcs, which stand for the registers' recovery and removal
 checks. ``scan_en`` and ``test_mode`` have no arcs, so hold both at 1 when you
 time shift with these models. With ideal input edges every port agrees with
-flat timing in shift mode within 0.006 ns at both corners (run 15c). With
+flat timing in shift mode within 0.006 ns at both corners (run 21). With
 ``sg13g2_buf_2`` on the inputs, the recovery margin of ``rst_core_n`` reads
-0.136 ns better and its removal margin 0.137 ns worse than flat timing at
-slow, because the driver gives that pin's 0.11 pF wire a 0.38 ns edge. The
+0.134 ns better and its removal margin 0.135 ns worse than flat timing at
+slow, because the driver gives that pin's 0.10 pF wire a 0.36 ns edge. The
 check allows 0.25 ns there, against 0.15 ns in functional mode. Drive the reset
 pins with a sharper edge, or keep that much margin at the top.
 
@@ -810,7 +811,7 @@ Liberty and SPEF, sources the mode's SDC as sign-off does, and writes the
 constraints that the timer then holds with ``write_sdc``. Each view therefore
 names its reference pins and propagates its clocks, and needs only the netlist
 and the Liberty of its corner. Its ``set_units`` line gives ns and pF. The
-reference register of a clock moves with the corner (in run 15c all four clocks
+reference register of a clock moves with the corner (in run 21 all four clocks
 take another register at fast than at slow), so read the view of the corner
 that you time.
 
@@ -818,35 +819,35 @@ that you time.
 corner's SPEF, and fails on any warning from the reader. It then compares the
 worst setup and hold slack, the setup and hold TNS and the slack of every
 endpoint with a session that sources the original SDC on the routed database,
-and fails on any difference above 0.001 ns. All four views of run 15c agree with
+and fails on any difference above 0.001 ns. All four views of run 21 agree with
 the original within 0.0001 ns at every endpoint:
 
 .. list-table::
    :header-rows: 1
    :widths: 28 18 18 18 18
 
-   * - View (run 15c)
+   * - View (run 21)
      - Worst setup (ns)
      - Worst hold (ns)
      - Setup TNS (ns)
      - Endpoints, setup and hold
    * - ``fsa_func_slow.sdc``
-     - 0.815
-     - 0.322
+     - 0.820
+     - 0.184
      - 0.000
      - 21,573 and 21,507
    * - ``fsa_func_fast.sdc``
-     - 3.442
-     - 0.096
+     - 3.422
+     - 0.075
      - 0.000
      - 21,573 and 21,507
    * - ``fsa_shift_slow.sdc``
-     - 22.527
-     - 0.322
+     - 22.491
+     - 0.184
      - 0.000
      - 21,583 and 21,535
    * - ``fsa_shift_fast.sdc``
-     - 26.456
-     - 0.027
+     - 26.444
+     - 0.062
      - 0.000
      - 21,583 and 21,535
