@@ -64,6 +64,24 @@ The project's checks on the same database::
    macro_slew: 2384 macro inputs at typ, worst u_page_buffer.u_slot1_plane1.u_macro/A_DIN[8] 0.299 ns, 62.8% of 0.4760, 0 over 90%
    macro_slew: 2384 macro inputs at fast, worst u_page_buffer.u_slot1_plane1.u_macro/A_DIN[8] 0.192 ns, 50.4% of 0.3800, 0 over 90%
 
+On the same database, ``signoff run signoff/fsa.toml --record`` wrote run
+21's figures to ``runs/signoff.csv`` (4eb0a51, which also empties
+``signoff/pending``), and ``signoff run signoff/fsa.toml --release`` in a
+checkout of 4eb0a51 ended::
+
+   PASS  lvs          11 of 11 items passed, 852 s
+   PASS  drc          3 of 3 items passed, 900 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS fsa: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+``make views`` and ``make check-views`` in the clean clone then passed: the
+LEF's 333 pins with antenna areas on 318, both netlists at each corner, the
+func models at three corners and the shift models at slow and fast within
+0.006 ns of flat timing with ideal edges (up to 0.135 ns with the
+``sg13g2_buf_2`` driver, ``rst_core_n`` hold in shift), and the four SDC
+views.
+
 Worst paths in sign-off's reports:
 
 .. list-table::

@@ -13,7 +13,7 @@ The block is built flat in IHP SG13G2 for 115 MHz, with four clocks (clk_core,
 clk_cfg, clk_in, clk_nand), full scan in eight chains and a scheduled clock skew on
 clk_core. The encoder is 32 bits wide, so the two channels drain in turn.
 
-![Routed block, run 15c (release 1.1)](runs/15c-routed.png)
+![Routed block, run 21 (release 1.1)](runs/21-routed.png)
 
 The page buffers sit along the top and bottom edges, the parity macros back to back
 across the middle, ingest and fill in the west column, and the encoder and channel
@@ -22,35 +22,28 @@ outputs in the east column.
 ## Status
 
 Release 1.1 is signed off by the sign-off command and holds the block to
-stated margins beyond the specification's limits, with one margin missed.
-Run 15 built the block with the margins in a clean clone with an empty build
-folder up to the routed block, and runs 15b and 15c rebuilt the repair stage
-at c559dc8 (runs/15-margins.rst). On run 15c's database `signoff run
-signoff/fsa.toml` gave SIGNOFF PASS fsa with the figures recorded
-(`--record`, 28 passed), and every check of `make signoff` passed except the
-stale record, which the recorded figures then replaced. The project's own
-checks passed on the same database (floorplan, clock window and schedule,
-hold-buffer share, four-state check, scan shift, `in_tready` at a core reset,
-shift-mode hold), except one margin: four of 2,384 macro inputs read over 90%
-of their transition limit at the slow corner, the worst at 95.9% (0.571 ns
-for 0.5952 ns), all under the limit itself. That item stands in
-`signoff/pending` with its cause. The RTL is frozen at commit d619ac6.
-
-The commits after release 1.1 make each repair session route only the nets
-that it touched (flow/fsa/eco_common.tcl, runs/17-incremental-repair.rst).
-Run 18 ran the whole repair stage that way on run 15's routed block
-(runs/18-incremental-stage.rst). `signoff run signoff/fsa.toml --release` on
-its database, in a checkout of 6359cf6 with release 1.1's record, gave
-SIGNOFF PASS fsa (29 passed), and every project check passed on it, the
-macro-input margin included (worst 81.9% at slow). No `make signoff` from a
-clean checkout has been run at those commits, so release 1.1 stays run 15c.
+stated margins beyond the specification's limits. Run 21 built it in a clean
+clone of ef5a828 with an empty build folder: `make signoff NUM_CORES=8`, from
+synthesis to the project's own checks in one command, ended with SIGNOFF PASS
+fsa (29 passed) and every project check passing (floorplan, clock window and
+schedule, hold-buffer share, four-state check, scan shift, `in_tready` at a
+core reset, shift-mode hold, macro inputs at 90% of their limit)
+(runs/21-clean-release.rst). `signoff/pending` has no row. The RTL is frozen
+at commit d619ac6.
 
 ## Release 1.1
 
-Release 1.1 is commit bb812ee: the flow of c559dc8, which built run 15c's
-database, the sign-off record of that database in `runs/signoff.csv`, and its
-open item in `signoff/pending`.
-The repository carries no tag for it.
+Release 1.1 is commit 4eb0a51: the flow of ef5a828, which built run 21's
+database, and the sign-off record of that database in `runs/signoff.csv`.
+The repository carries no tag for it. To rebuild it, clone the repository,
+run `git checkout 4eb0a51`, link `build/` to an empty folder and run `make
+signoff NUM_CORES=8`. Run 21 repeats run 15's stages up to the routed block,
+and its repair stage gave the same netlist and extraction as run 18 at 4
+threads.
+
+Release 1.1's first database, run 15c at bb812ee, signed off too, but its
+repair stage was rebuilt by hand and it missed the 90% macro-input margin at
+four pins (runs/15-margins.rst). Run 21 replaces it.
 
 What changed from release 1.0:
 
@@ -60,10 +53,12 @@ What changed from release 1.0:
   specification's 0.05 ns and 0.02 ns for the chip's flat timing. The project's
   scripts hold every `clk_core` sink 0.05 ns inside the insertion window and
   every macro input at 90% of its limit (`make check-margins`).
-- The repair stage buffers the `test_mode` net, sizes up weak drivers of
-  macro inputs, may swap a clock delay cell for a smaller one, and keeps the
-  read-data registers under 2.47 ns on its estimate. The late page-buffer
-  clock pin of release 1.0 now sits at its offset (-0.114 ns for -0.12 ns).
+- Each repair session routes only the nets that it touched, keeps every other
+  wire and lists the nets it routed (runs/17-incremental-repair.rst). It also
+  buffers the `test_mode` net, sizes up weak drivers of macro inputs, may swap
+  a clock delay cell for a smaller one, and keeps the read-data registers
+  under 2.47 ns on its estimate. The late page-buffer clock pin of release
+  1.0 now sits at its offset (-0.103 ns for -0.12 ns).
 - The specification gives the exact `in_tready` bound at a core reset (three
   `clk_in` edges), and the testbench fails at a fourth (doc/design_review.rst,
   L11).
@@ -72,9 +67,13 @@ What changed from release 1.0:
 - Timing models for scan shift at slow and fast, and antenna areas on the
   LEF's signal pins, each read back by `make check-views`.
 
-On run 15c's database:
+On run 21's database:
 
-- `signoff run signoff/fsa.toml --release` in a checkout of bb812ee:
+- `make signoff NUM_CORES=8` in the clean clone: **SIGNOFF PASS fsa**, 29
+  passed, record 17 of 17 against release 1.1's first record, and every
+  project check passed. `signoff run signoff/fsa.toml --record` on the same
+  database wrote `runs/signoff.csv`.
+- `signoff run signoff/fsa.toml --release` in a checkout of 4eb0a51:
   **SIGNOFF PASS fsa**, 29 passed (lock, frozen, rebuilt, levels and faults
   not applicable), electrical 19 of 19 with the 0.87 ns limit, slack 42 of
   42 with the 0.07 ns hold uncertainty, drc 3 of 3 and lvs 11 of 11 with the
@@ -85,7 +84,7 @@ On run 15c's database:
   areas on 318 signal pins against their nets), both netlists with each
   corner's SPEF, the func models at slow, fast and typical and the shift
   models at slow and fast against flat timing (within 0.006 ns with ideal
-  edges, up to 0.137 ns with the `sg13g2_buf_2` driver at `rst_core_n` in
+  edges, up to 0.135 ns with the `sg13g2_buf_2` driver at `rst_core_n` in
   shift), and the four SDC views against the original constraints
 - the skew schedule with its realized offsets is `doc/clock_schedule.tsv`
   and `doc/clock_schedule.rst`; the integration notes are
@@ -93,14 +92,10 @@ On run 15c's database:
 
 Open in release 1.1:
 
-- The 90% macro-input transition margin, above, in `signoff/pending`. The
-  last repair session of release 1.1 still routes every net again, which
-  moved one of these pins by 0.15 ns or more after it was checked. The repair
-  stage after release 1.1 meets the margin in run 18.
 - The clock tree is still built about 0.2 ns early against its target and
-  trimmed after routing (run 16 tried the global-route estimate and was not
-  kept), and the block has no spare cells, which a metal-only change would
-  need.
+  trimmed after routing: the first repair session puts a delay cell ahead of
+  14 of 16 taps (run 21). Run 16 tried the global-route estimate and was not
+  kept. The block has no spare cells, which a metal-only change would need.
 - The SRAMs' fast views are characterized at -55 C against -40 C for the
   cells, the timing models' arcs are scalars with an ideal edge, and the LEF's
   antenna areas are sums over each net (doc/design_review.rst, known
@@ -121,36 +116,36 @@ database fails: 1,869 pins over 0.87 ns and hold -0.016 ns at fast
 
 ## Targets and results
 
-Figures of release 1.1 come from `signoff run signoff/fsa.toml` on run 15c's
+Figures of release 1.1 come from `signoff run signoff/fsa.toml` on run 21's
 routed database, in its `make signoff`, and from the project's own scripts
-on the same database (runs/15-margins.rst); those of release 1.0 from run 14
-(runs/14-release.rst). A margin is the block's own target inside the
+on the same database (runs/21-clean-release.rst); those of release 1.0 from
+run 14 (runs/14-release.rst). A margin is the block's own target inside the
 specification's limit (doc/spec.rst, Margins). Moved marks a figure that
 changed from release 1.0 by more than its last digit.
 
-| Target | Limit | Margin | Release 1.1, run 15c (bb812ee) | Release 1.0, run 14 (f986d49) | Moved |
+| Target | Limit | Margin | Release 1.1, run 21 (4eb0a51) | Release 1.0, run 14 (f986d49) | Moved |
 |---|---|---|---|---|---|
-| clk_core setup at the slow corner | slack 0 or more | none | +0.815 ns (parity read into `u_parity0.prd_data[34]`) | +0.245 ns | yes |
-| Hold, func and shift, every corner | slack 0 or more with 0.05 ns uncertainty | 0.02 ns, in 0.07 ns uncertainty | +0.027 ns with 0.07 ns at fast in shift (`rst_cfg_n` removal at `u_reset_link_core.stage2`), +0.096 ns in func at fast | +0.0035 ns with 0.05 ns at fast (page-buffer `A_DIN[62]`) | yes |
-| Transition, every pin | Liberty (2.51 ns for the cells at slow) | 0.87 ns, in both SDCs and `max_slew_ns` | 0 pins over 0.87 ns at every corner, none over 0.8 ns at slow | 1,869 pins over 0.87 ns at slow, worst 1.94 ns | yes |
-| Macro input transition | 0.5952 ns at slow (Liberty) | 90%, tests/margins/macro_slew.tcl | **missed**: 4 of 2,384 inputs over 90% at slow, worst 0.571 ns (95.9%) at `u_page_buffer.u_slot1_plane1.u_macro/A_DIN[11]`; 77% at typical, 67% at fast | worst 0.589 ns (99.0%) | yes |
-| clk_core insertion delay | 2.0 to 2.7 ns at every sink | 2.05 to 2.65 ns | 2.083 to 2.634 ns, every one of 5,360 sinks | 2.093 to 2.671 ns | yes |
-| Skew, unscheduled clk_core | 0.6 ns | none | 0.202 ns | 0.249 ns | yes |
-| Skew, other clocks | 0.5 ns | none | clk_cfg 0.404, clk_in 0.162, clk_nand 0.082 ns | 0.415, 0.041, 0.064 ns | yes |
-| clk_cfg against clk_core mean | within 0.3 ns | none | 2.259 against 2.374 ns | 2.336 against 2.370 ns | yes |
-| Skew schedule realized | within 0.15 ns | none | macro pins -0.125 for -0.12 ns (-0.182 to -0.076), read data +0.032 for +0.10 ns (-0.039 to +0.135) | -0.092 (-0.148 to -0.025), +0.067 (-0.015 to +0.174) | yes |
-| Hold buffers | under 10% of standard-cell area | none | 1.15% (675 buffers) | 0.94% (541) | yes |
+| clk_core setup at the slow corner | slack 0 or more | none | +0.820 ns (parity read into `u_parity0.prd_data[38]`) | +0.245 ns | yes |
+| Hold, func and shift, every corner | slack 0 or more with 0.05 ns uncertainty | 0.02 ns, in 0.07 ns uncertainty | +0.062 ns with 0.07 ns at fast in shift (`rst_cfg_n` removal at `u_reset_link_core.stage2`), +0.075 ns in func at fast | +0.0035 ns with 0.05 ns at fast (page-buffer `A_DIN[62]`) | yes |
+| Transition, every pin | Liberty (2.51 ns for the cells at slow) | 0.87 ns, in both SDCs and `max_slew_ns` | 0 pins over 0.87 ns at every corner, worst 0.792 ns at slow | 1,869 pins over 0.87 ns at slow, worst 1.94 ns | yes |
+| Macro input transition | 0.5952 ns at slow (Liberty) | 90%, tests/margins/macro_slew.tcl | 0.488 ns (81.9%) at `u_page_buffer.u_slot1_plane1.u_macro/A_DIN[8]`, none of 2,384 inputs over 90%; 62.8% at typical, 50.4% at fast | worst 0.589 ns (99.0%) | yes |
+| clk_core insertion delay | 2.0 to 2.7 ns at every sink | 2.05 to 2.65 ns | 2.089 to 2.620 ns, every one of 5,360 sinks | 2.093 to 2.671 ns | yes |
+| Skew, unscheduled clk_core | 0.6 ns | none | 0.207 ns | 0.249 ns | yes |
+| Skew, other clocks | 0.5 ns | none | clk_cfg 0.407, clk_in 0.161, clk_nand 0.091 ns | 0.415, 0.041, 0.064 ns | yes |
+| clk_cfg against clk_core mean | within 0.3 ns | none | 2.270 against 2.345 ns | 2.336 against 2.370 ns | yes |
+| Skew schedule realized | within 0.15 ns | none | macro pins -0.091 for -0.12 ns (-0.145 to -0.055), read data +0.032 for +0.10 ns (-0.028 to +0.150) | -0.092 (-0.148 to -0.025), +0.067 (-0.015 to +0.174) | yes |
+| Hold buffers | under 10% of standard-cell area | none | 1.17% (685 buffers) | 0.94% (541) | yes |
 | Slew, capacitance, fanout | Liberty and SDC limits | as above | 0 pins over at every corner | 0 pins over the Liberty limits | no |
 | Plane-page fill and drain | 512 core and 1,052 channel cycles at most | none | 512 and 1,052 | 512 and 1,052 | no |
 | Outline | 3:2 at 53% starting utilization, die_area_um2 3,890,000 to 3,890,400 | none | die 2415.84 x 1610.28 um (3,890,179 um2), core 2381.28 x 1587.60 um | the same | no |
 | Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | none | signals on Metal2 to Metal5, 0 router violations | the same | no |
 | DRC and LVS | clean, no waiver | none | drc 3 of 3, lvs 11 of 11 (main rules) | the same | no |
 | Static IR drop | 3% per rail | none | 0.12% VDD, 0.10% VSS | 0.169%, 0.113% | yes |
-| Placed cells | about 31,000 | none | 38,680 (the planned size is 37,577, from run 12, doc/spec.rst) | 37,550 | yes |
+| Placed cells | about 31,000 | none | 38,656 (the planned size is 37,577, from run 12, doc/spec.rst) | 37,550 | yes |
 | Line and branch coverage | 90% | none | 98.4% lines, 97.4% branches | the same | no |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | none | 28 of 30, and 18 of 20; the four survivors proved equivalent (tests/formal/run.sh) | 28 of 30, 18 of 20, no proof | yes |
 | Power at the workload | none | none | 75.9 mW at the typical corner | 75.2 mW | yes |
-| Hand-off views | read back | none | all pass: LEF with antenna areas, netlists, SPEF, Liberty for func (3 corners) and shift (slow, fast) within 0.006 ns of flat timing with ideal edges, SDC views within 0.0001 ns | func models only, no antenna values | yes |
+| Hand-off views | read back | none | all pass: LEF with antenna areas, netlists, SPEF, Liberty for func (3 corners) and shift (slow, fast) within 0.006 ns of flat timing with ideal edges, SDC views equal to 0.001 ns | func models only, no antenna values | yes |
 
 ## Tools
 
@@ -197,6 +192,6 @@ lock,design,bench,coverage,mutants`, the flow through placement with its checks,
 | `model/` | reference model, BCH model and Murphi protocol models |
 | `tests/` | vectors, the four-state check, FIFO reset runs, scan shift simulation, the `in_tready` reset run, mutant proofs, clock, margin, view and floorplan checks |
 | `flow/` | the block's flow scripts and constraints by mode |
-| `signoff/` | sign-off configuration, locked limits and open items |
+| `signoff/` | sign-off configuration and locked limits; open items go in `signoff/pending`, which release 1.1 does not need |
 | `doc/` | specification, interface, clock schedule, integration notes, design review |
 | `runs/` | run table and run records |
