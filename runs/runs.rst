@@ -267,3 +267,25 @@ run.
      - 38,656
      - 0.959
      - `21-clean-release.rst <21-clean-release.rst>`_
+   * - 22
+     - d619ac6
+     - run 15's placement, CTS and route stages with the clock chains sized on global routes, trunk nets ending at buf_16, two macro roots (22a to 22d, 4 threads); taps 7 of 16 within 0.05 ns before the trim in 22d
+     - +0.935 (22d, global route)
+     - 0
+     - +0.053 (22d, global route)
+     - 0
+     - not run
+     - not counted
+     - not counted
+     - `22-clock-target.rst <22-clock-target.rst>`_
+   * - 23
+     - d619ac6
+     - run 22d's routed block, repair stage, GDS and ``make signoff`` at 8 threads: every check passed but the record (antenna diodes on excepted nets)
+     - +0.897
+     - 0
+     - +0.068 (0.07 ns uncertainty)
+     - 0
+     - 0 (drc 3 of 3, lvs 11 of 11)
+     - 38,656
+     - 0.959
+     - `22-clock-target.rst <22-clock-target.rst>`_

@@ -6,6 +6,12 @@ foreach clock {clk_core clk_cfg clk_in clk_nand} {
   report_clock $clock [sink_pins $clock]
 }
 
+# Correct the clock estimate by the global routes
+measure_corrections {clk_core clk_cfg clk_in clk_nand}
+foreach clock {clk_core clk_cfg clk_in clk_nand} {
+  report_clock $clock [sink_pins $clock]
+}
+
 # Group the unscheduled clk_core registers by their tap
 set tap_pins [dict create]
 foreach pin [group_pins $core_pins unscheduled] {
@@ -21,8 +27,11 @@ foreach pin [group_pins $core_pins unscheduled] {
 }
 
 # Bring the latest tap to the insertion delay at the port, then the others
-# A chain at the port delays every tap alike. Each tap's own chain, placed
-# beside it, brings its registers to the same mean.
+# A chain at the port delays every tap alike. Each tap's own chain stands
+# behind it and drives its tree, so that every trunk net ends at a buf_16
+# input. A trunk net that ends at a small delay cell broke the antenna rule in
+# runs 15 and 16, and the net was routed again after antenna repair, round
+# the west macros in run 16.
 set latest ""
 dict for {tap pins} $tap_pins {
   if {$latest eq "" || [mean_latency $pins] > [mean_latency [dict get $tap_pins $latest]]} {
@@ -35,8 +44,9 @@ puts [format "clock: clk_core %d cells at the port, latest tap %s at %.3f ns" $c
   [mean_latency [dict get $tap_pins $latest]]]
 dict for {tap pins} $tap_pins {
   set before [mean_latency $pins]
-  set count [delay_ahead ${tap}_delay [get_pins $tap/A] $pins $::core_target [location_of [get_pins $tap/A]]]
-  puts [format "clock: %s %.3f ns, %d cells ahead, now %.3f ns" $tap $before $count [mean_latency $pins]]
+  set loads [get_pins -of_objects [get_nets -of_objects [get_pins $tap/X]] -filter "direction==input"]
+  set count [delay_ahead ${tap}_delay $loads $pins $::core_target [location_of [get_pins $tap/X]]]
+  puts [format "clock: %s %.3f ns, %d cells behind, now %.3f ns" $tap $before $count [mean_latency $pins]]
 }
 set unscheduled [group_pins $core_pins unscheduled]
 set core_mean [mean_latency $unscheduled]
@@ -59,10 +69,14 @@ dict for {net loads} $leaves {
 puts "clock: read-data registers delayed on $index of [dict size $leaves] leaf nets"
 
 # Launch macro reads early, each macro branch on its own chain
+# The chain stands between a buf_16 at the end of the macro root net and the
+# branch buffer, which keeps driving the macro clock pins.
 set target [expr {$core_mean + [dict get $::offsets macro_pins]}]
 foreach buffer [get_cells -regexp {clk_core_macro[0-9]+}] {
   set name [get_full_name $buffer]
   set pins [get_pins -of_objects [get_nets -of_objects [get_pins $name/X]] -filter "direction==input"]
+  insert_buffer -load_pins [get_pins $name/A] -buffer_cell sg13g2_buf_16 -location [location_of [get_pins $name/A]] \
+    -buffer_name ${name}_entry_ -net_name ${name}_entry_
   set count [delay_ahead ${name}_delay [get_pins $name/A] $pins $target [location_of [get_pins $name/A]]]
   puts [format "clock: %s %d cells ahead, %.3f ns for %.3f" $name $count [mean_latency $pins] $target]
 }
@@ -79,4 +93,56 @@ puts [format "clock: clk_cfg %d cells at the port, mean %.3f ns" $count [mean_la
 
 foreach clock {clk_core clk_cfg clk_in clk_nand} {
   report_clock $clock [sink_pins $clock]
+}
+
+# Route globally again with the chains in place and trim each branch once more
+# A chain cell's delay depends on what it drives, and the chains' own nets
+# have only the placement estimate, so run 22a's global route of the
+# built block found taps up to 0.11 ns off the latencies planned here.
+measure_corrections {clk_core clk_cfg clk_in clk_nand}
+dict for {tap pins} $tap_pins {
+  set before [mean_latency $pins]
+  set loads [get_pins -of_objects [get_nets -of_objects [get_pins $tap/X]] -filter "direction==input"]
+  set cells [lmap cell [get_cells -quiet ${tap}_delay_*] {get_full_name $cell}]
+  lassign [retrim ${tap}_delay2 $cells $loads $pins $::core_target [location_of [get_pins $tap/X]]] removed added
+  puts [format "clock: %s %.3f ns, %d out, %d in, now %.3f ns" $tap $before $removed $added [mean_latency $pins]]
+}
+set core_mean [mean_latency [group_pins $core_pins unscheduled]]
+set target [expr {$core_mean + [dict get $::offsets macro_pins]}]
+foreach buffer [get_cells -regexp {clk_core_macro[0-9]+}] {
+  set name [get_full_name $buffer]
+  set pins [get_pins -of_objects [get_nets -of_objects [get_pins $name/X]] -filter "direction==input"]
+  set before [mean_latency $pins]
+  set cells [lmap cell [get_cells -quiet ${name}_delay_*] {get_full_name $cell}]
+  lassign [retrim ${name}_delay2 $cells [get_pins $name/A] $pins $target [location_of [get_pins $name/A]]] removed added
+  puts [format "clock: %s %.3f ns, %d out, %d in, now %.3f ns for %.3f" $name $before $removed $added \
+    [mean_latency $pins] $target]
+}
+set before [mean_latency $cfg_registers]
+set cells [lmap cell [get_cells -quiet clk_cfg_delay_*] {get_full_name $cell}]
+lassign [retrim clk_cfg_delay2 $cells [get_pins $drive/A] $cfg_registers $core_mean $location] removed added
+puts [format "clock: clk_cfg %.3f ns, %d out, %d in, now %.3f ns for %.3f" $before $removed $added \
+  [mean_latency $cfg_registers] $core_mean]
+foreach clock {clk_core clk_cfg clk_in clk_nand} {
+  report_clock $clock [sink_pins $clock]
+}
+
+# Keep each branch head's corrected delay for the timing repair
+# The repair times the placement estimate, on which the corrected taps stand
+# up to 0.55 ns apart (run 16), so hold repair there added buffers for a skew
+# that the routed block does not have. Each tap, macro branch and the clk_cfg
+# drive buffer gets its estimated delay plus the mean correction of its sinks,
+# which clock_repair.tcl assigns once the constraints are read again.
+set ::corrected_heads {}
+dict for {tap pins} $tap_pins {
+  lappend ::corrected_heads [corrected_head $tap $pins]
+}
+foreach buffer [get_cells -regexp {clk_core_macro[0-9]+}] {
+  set name [get_full_name $buffer]
+  set pins [get_pins -of_objects [get_nets -of_objects [get_pins $name/X]] -filter "direction==input"]
+  lappend ::corrected_heads [corrected_head $name $pins]
+}
+lappend ::corrected_heads [corrected_head $drive $cfg_registers]
+foreach head $::corrected_heads {
+  puts [format "clock: %-26s corrected delay %.3f ns slow, %.3f ns fast" {*}$head]
 }

@@ -18,6 +18,18 @@ source $::env(FSA_FUNC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Time the clock as corrected by the global routes
+# The assigned delays stay in this session only, and write_sdc leaves them out.
+foreach head $::corrected_heads {
+  lassign $head cell slow fast
+  foreach {scene delay} [list slow $slow fast $fast] {
+    foreach check {-min -max} {
+      set_assigned_delay -cell -scene $scene $check -rise -fall -from [get_pins $cell/A] -to [get_pins $cell/X] $delay
+    }
+  }
+}
+puts "clock: [llength $::corrected_heads] branch heads timed with their corrected delays"
+
 # Repair setup and hold at both corners, then legalize and connect the new cells
 repair_timing_helper
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \

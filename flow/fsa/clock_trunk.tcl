@@ -120,7 +120,7 @@ set port_location [list \
   [expr {min(max(([$port_box yMin] + [$port_box yMax]) / 2, [$core yMin]), [$core yMax] - 10 * $dbu)}]]
 set port_net [trunk_buffer clk_core_port $port_location $port_net]
 
-# Build root, four nodes of four taps, and move the registers to the taps
+# Build root, four nodes and sixteen taps, and move the registers to the taps
 set root_net [trunk_buffer clk_core_root [anchor $registers] $port_net]
 set tap_items {}
 set index 0
@@ -128,18 +128,95 @@ foreach region $regions {
   lappend tap_items [list $index {*}[anchor $region]]
   incr index
 }
+
+# Estimate the wire from a node to a tap round the macros
+# A macro that lies wholly between the two points, across the whole span
+# of the other axis, adds the detour round its nearer end. Quarters of the
+# taps by position hung tap 6, south of the east macro pair, on a node north
+# of it, and its net ran 1.9 mm round the pair's east end (runs 15, 16, 22a
+# and 22b).
+set ::obstacles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend ::obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+proc tree_distance {from to} {
+  lassign $from x1 y1
+  lassign $to x2 y2
+  set low_x [expr {min($x1, $x2)}]
+  set high_x [expr {max($x1, $x2)}]
+  set low_y [expr {min($y1, $y2)}]
+  set high_y [expr {max($y1, $y2)}]
+  set detour 0
+  foreach box $::obstacles {
+    lassign $box x_min y_min x_max y_max
+    if {$y_min > $low_y && $y_max < $high_y && $x_min <= $low_x && $x_max >= $high_x} {
+      set detour [expr {max($detour, 2 * min($low_x - $x_min, $x_max - $high_x))}]
+    }
+    if {$x_min > $low_x && $x_max < $high_x && $y_min <= $low_y && $y_max >= $high_y} {
+      set detour [expr {max($detour, 2 * min($low_y - $y_min, $y_max - $high_y))}]
+    }
+  }
+  return [expr {$high_x - $low_x + $high_y - $low_y + $detour}]
+}
+
+# Move a point out of a macro and its halo, across the nearest edge
+proc outside_macros {point} {
+  lassign $point x y
+  set halo [expr {round(($::env(FSA_MACRO_HALO) + 2) * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  foreach box $::obstacles {
+    lassign $box x_min y_min x_max y_max
+    set x_min [expr {$x_min - $halo}]
+    set y_min [expr {$y_min - $halo}]
+    set x_max [expr {$x_max + $halo}]
+    set y_max [expr {$y_max + $halo}]
+    if {$x > $x_min && $x < $x_max && $y > $y_min && $y < $y_max} {
+      set moves [list [list [expr {$x - $x_min}] $x_min $y] [list [expr {$x_max - $x}] $x_max $y] \
+        [list [expr {$y - $y_min}] $x $y_min] [list [expr {$y_max - $y}] $x $y_max]]
+      lassign [lindex [lsort -integer -index 0 $moves] 0] - x y
+    }
+  }
+  return [list $x $y]
+}
+
+# Place a node at the centre of each quarter of the taps, then hang each tap
+# on the node that it reaches with the shortest wire
+# A centre inside a macro moves to its nearest edge, where the placer would
+# put the buffer (run 15's node 1 stood at the north edge of the east pair).
+set node_locations {}
+set tap_numbers [dict create]
+foreach group [quarters $tap_items] {
+  lappend node_locations [outside_macros [list \
+    [expr {round([tcl::mathop::+ {*}[lmap tap $group {lindex $tap 1}]] / double([llength $group]))}] \
+    [expr {round([tcl::mathop::+ {*}[lmap tap $group {lindex $tap 2}]] / double([llength $group]))}]]]
+  foreach tap $group {
+    dict set tap_numbers [lindex $tap 0] [dict size $tap_numbers]
+  }
+}
+set node_taps [dict create]
+foreach tap $tap_items {
+  set best ""
+  set node 0
+  foreach location $node_locations {
+    set distance [tree_distance [lrange $tap 1 2] $location]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $node]
+    }
+    incr node
+  }
+  dict lappend node_taps [lindex $best 1] $tap
+}
 set node_nets {}
 set tap_nets {}
 set node 0
-foreach group [quarters $tap_items] {
-  set node_location [list \
-    [expr {round([tcl::mathop::+ {*}[lmap tap $group {lindex $tap 1}]] / double([llength $group]))}] \
-    [expr {round([tcl::mathop::+ {*}[lmap tap $group {lindex $tap 2}]] / double([llength $group]))}]]
+foreach node_location $node_locations {
   set node_net [trunk_buffer clk_core_node$node $node_location $root_net]
   lappend node_nets $node_net $node_location
-  foreach tap $group {
+  foreach tap [expr {[dict exists $node_taps $node] ? [dict get $node_taps $node] : {}}] {
     set region [lindex $regions [lindex $tap 0]]
-    set tap_number [llength $tap_nets]
+    set tap_number [dict get $tap_numbers [lindex $tap 0]]
     set tap_net [trunk_buffer clk_core_tap$tap_number [lrange $tap 1 2] $node_net]
     lappend tap_nets $tap_net
     foreach item $region {
@@ -153,24 +230,16 @@ foreach group [quarters $tap_items] {
   incr node
 }
 
-# Feed the macros from a root of their own at the port buffer
-# Their branches are delayed to their offset after the tree is built, and the
-# nodes keep only their taps as loads.
-set macro_points {}
-dict for {name iterms} $macros {
-  foreach iterm $iterms {
-    set pin_box [$iterm getBBox]
-    lappend macro_points [list {} [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
-  }
-}
-set centre [list [expr {round([tcl::mathop::+ {*}[lmap point $macro_points {lindex $point 1}]] / double([llength $macro_points]))}] \
-  [expr {round([tcl::mathop::+ {*}[lmap point $macro_points {lindex $point 2}]] / double([llength $macro_points]))}]]
-set macro_root_net [trunk_buffer clk_core_macro_root [anchor [lmap item $registers {
-  if {abs([lindex $item 1] - [lindex $centre 0]) + abs([lindex $item 2] - [lindex $centre 1]) > 200 * $dbu} continue
-  set item
-}]] $port_net]
-set macro 0
+# Feed the macros from two roots of their own, north and south of the middle
+# One root in the channel between the central macro pairs was routed round an
+# end of the pairs when the channel had filled (after antenna repair in run
+# 16, in the first global route of run 22c), and the branches beyond came out
+# 0.3 to 0.9 ns late. The north root hangs on the port buffer, and the south
+# root on the node that reaches it with the shortest wire. The branches are
+# delayed to their offset after the tree is built.
 set halo [expr {round(($::env(FSA_MACRO_HALO) + 2) * $dbu)}]
+set branches {}
+set index 0
 dict for {name iterms} $macros {
   set box [[$block findInst $name] getBBox]
   set x 0
@@ -182,12 +251,42 @@ dict for {name iterms} $macros {
   }
   # Stand the buffer just off the macro's pin edge, outside its halo
   set y [expr {$y < ([$box yMin] + [$box yMax]) / 2 ? [$box yMin] - $halo : [$box yMax] + $halo}]
-  set macro_net [trunk_buffer clk_core_macro$macro [list $x $y] $macro_root_net]
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $macro_net
+  lappend branches [list $index $name $x $y]
+  incr index
+}
+set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set macro 0
+foreach side {north south} {
+  set members [lmap branch $branches {
+    if {([lindex $branch 3] > $middle) != ($side eq "north")} continue
+    set branch
+  }]
+  set location [outside_macros [list \
+    [expr {round([tcl::mathop::+ {*}[lmap branch $members {lindex $branch 2}]] / double([llength $members]))}] \
+    [expr {round([tcl::mathop::+ {*}[lmap branch $members {lindex $branch 3}]] / double([llength $members]))}]]]
+  set driver $port_net
+  if {$side eq "south"} {
+    set best ""
+    foreach {node_net node_location} $node_nets {
+      set distance [tree_distance $location $node_location]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $node_net]
+      }
+    }
+    set driver [lindex $best 1]
   }
-  incr macro
+  set macro_root_net [trunk_buffer clk_core_macro_root_$side $location $driver]
+  foreach branch $members {
+    lassign $branch index name x y
+    set macro_net [trunk_buffer clk_core_macro$index [list $x $y] $macro_root_net]
+    foreach iterm [dict get $macros $name] {
+      $iterm disconnect
+      $iterm connect $macro_net
+    }
+    incr macro
+  }
+  puts [format "clock trunk: %s macro root at (%.0f, %.0f) on %s, %d branches" $side \
+    {*}[lmap value $location {expr {double($value) / $dbu}}] [$driver getName] [llength $members]]
 }
 puts "clock trunk: root, [llength [dict keys $node_nets]] nodes, [llength $tap_nets] taps, $macro macro branches"
 
