@@ -447,14 +447,15 @@ These were found while building and testing the design and are not fixed.
   core reset synchronizer's input to X made only ``in_tready`` unknown,
   because ``if (!rst_n)`` with an X takes the else branch. The run on the
   routed netlist (``make check-netlist``) catches more.
-* The clock tree still comes out about 0.2 ns early against the placement
-  estimate (taps 2.038 to 2.408 ns extracted for 2.35 ns in run 15), because
-  one pair of clock wire values cannot fit the long trunk nets on Metal4 and
-  Metal5 and the short leaf nets. The repair stage trims every tap back, with
-  one delay cell each. Sizing the chains on the global-route estimate put 13
-  of 16 taps within 0.05 ns, but the macro root net was routed again after
-  antenna repair and four macro branches came out up to 0.75 ns late (run
-  16), so that change was not kept.
+* The clock tree still comes out early against the placement estimate,
+  because one pair of clock wire values cannot fit the long trunk nets on
+  Metal4 and Metal5 and the short leaf nets. In release 1.1 the taps came out
+  2.038 to 2.408 ns extracted for 2.35 ns (run 15, the same block as run 21
+  up to routing), and the repair stage trimmed 14 of 16 taps with one delay
+  cell each. Since 731ba18 the chains are sized on a global-route correction,
+  and 7 of 16 taps lie within 0.05 ns before the trim (run 22d), but the
+  detailed route of the shared trunk nets still leaves them 0.07 ns early on
+  average, and the first repair session adds 23 cells (run 23).
 * Hold at the fast corner keeps 0.062 ns beyond the 0.07 ns uncertainty in
   run 21, at the shift-mode removal check of ``rst_cfg_n`` at
   ``u_reset_link_core.stage2``.

@@ -31,6 +31,14 @@ core reset, shift-mode hold, macro inputs at 90% of their limit)
 (runs/21-clean-release.rst). `signoff/pending` has no row. The RTL is frozen
 at commit d619ac6.
 
+The commits after release 1.1 build the `clk_core` tree nearer its target
+before routing (731ba18, runs/22-clock-target.rst). Run 23 ran the repair
+stage and `make signoff` on such a block (run 22d, built in a clone at 4
+threads): every check passed except the record, whose count of excepted
+endpoints moved by four antenna diodes in each mode, and every project check
+passed. No clean-checkout `make signoff` has been run at those commits, so
+release 1.1 stays 4eb0a51.
+
 ## Release 1.1
 
 Release 1.1 is commit 4eb0a51: the flow of ef5a828, which built run 21's
@@ -92,10 +100,12 @@ On run 21's database:
 
 Open in release 1.1:
 
-- The clock tree is still built about 0.2 ns early against its target and
-  trimmed after routing: the first repair session puts a delay cell ahead of
-  14 of 16 taps (run 21). Run 16 tried the global-route estimate and was not
-  kept. The block has no spare cells, which a metal-only change would need.
+- The clock tree of release 1.1 is built about 0.2 ns early against its
+  target and trimmed after routing: the first repair session puts a delay
+  cell ahead of 14 of 16 taps (run 21). The flow after release 1.1 puts 7 of
+  16 taps within 0.05 ns before the trim and needs 23 trim cells against 42
+  (runs 22d and 23), with the taps still 0.07 ns early on average. The block
+  has no spare cells, which a metal-only change would need.
 - The SRAMs' fast views are characterized at -55 C against -40 C for the
   cells, the timing models' arcs are scalars with an ideal edge, and the LEF's
   antenna areas are sums over each net (doc/design_review.rst, known
