@@ -307,6 +307,27 @@ its stages up to placement are run 15's, the CTS and route stages ran at 4
 threads as run 22d, and the repair stage at 8. The taps are still 0.07 ns
 early on average before the trim.
 
+Run 24: the clock flow from a clean checkout
+============================================
+
+Run 24 is ``make signoff NUM_CORES=8`` in a clean clone of 980b54d with an
+empty build folder. The metrics of every stage up to the routed block equal
+run 22d's, which ran at 4 threads, the repair stage routed 41, 274 and 681
+touched nets as in run 23, and ``6_final.v`` and ``6_final.spef`` (past its
+date line) are byte for byte run 23's. The sign-off ended as in run 23,
+every check passing but the record::
+
+   FAIL  record       16 of 17 items passed, 0 s
+         fail excepted_endpoints: 948, recorded as 940 (within 0.02)
+   SIGNOFF FAIL fsa (not signed off): 28 passed; failed: record; not applicable: lock, frozen, rebuilt, levels, faults
+
+and every project check passed on the same database (check_floorplan 96
+passed, latency.tcl, hold_share, the four-state check, the scan shift,
+shift-mode hold, the ``in_tready`` run, and macro_slew.tcl at three corners,
+76.0% at slow). The record holds release 1.1's figures, so the flow after
+release 1.1 signs off once ``signoff run --record`` takes run 24's figures;
+that was not run.
+
 Not checked
 ===========
 

@@ -289,3 +289,14 @@ run.
      - 38,656
      - 0.959
      - `22-clock-target.rst <22-clock-target.rst>`_
+   * - 24
+     - d619ac6
+     - clean clone of 980b54d (clock flow after release 1.1), empty build folder, ``make signoff`` at 8 threads: run 23's netlist and extraction byte for byte, every check passed but the record
+     - +0.897
+     - 0
+     - +0.068 (0.07 ns uncertainty)
+     - 0
+     - 0 (drc 3 of 3, lvs 11 of 11)
+     - 38,656
+     - 0.959
+     - `22-clock-target.rst <22-clock-target.rst>`_

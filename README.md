@@ -36,8 +36,10 @@ before routing (731ba18, runs/22-clock-target.rst). Run 23 ran the repair
 stage and `make signoff` on such a block (run 22d, built in a clone at 4
 threads): every check passed except the record, whose count of excepted
 endpoints moved by four antenna diodes in each mode, and every project check
-passed. No clean-checkout `make signoff` has been run at those commits, so
-release 1.1 stays 4eb0a51.
+passed. Run 24, a clean clone of 980b54d built by `make signoff
+NUM_CORES=8`, gave run 23's netlist and extraction byte for byte and the
+same verdict. The record still holds release 1.1's figures, so release 1.1
+stays 4eb0a51.
 
 ## Release 1.1
 
