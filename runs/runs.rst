@@ -8,8 +8,9 @@ the worst hold slack at that stage, before the clock tree when the stage is
 placement. Area is standard-cell area without the macros (1.203 mm2).
 
 runs/signoff.csv holds the main figures that ``signoff run --record`` wrote for
-run 21 (release 1.1), against which the ``record`` check compares every later
-run.
+run 24's database (run 25), against which the ``record`` check compares every
+later run. Release 1.1 (run 21) was judged against the record of its own
+commit.
 
 .. list-table::
    :header-rows: 1
@@ -300,3 +301,14 @@ run.
      - 38,656
      - 0.959
      - `22-clock-target.rst <22-clock-target.rst>`_
+   * - 25
+     - d619ac6
+     - sign-off with ``--record`` on run 24
+     - +0.897
+     - 0
+     - +0.068 (0.07 ns uncertainty)
+     - 0
+     - 0 (drc 3 of 3, lvs 11 of 11)
+     - 38,656
+     - 0.959
+     - `25-start-record.rst <25-start-record.rst>`_

@@ -38,8 +38,13 @@ threads): every check passed except the record, whose count of excepted
 endpoints moved by four antenna diodes in each mode, and every project check
 passed. Run 24, a clean clone of 980b54d built by `make signoff
 NUM_CORES=8`, gave run 23's netlist and extraction byte for byte and the
-same verdict. The record still holds release 1.1's figures, so release 1.1
-stays 4eb0a51.
+same verdict. The eight endpoints are antenna diodes on the buffered
+`rst_core_n` net, covered by the reset ports' exceptions, and no exception
+changed (runs/25-start-record.rst). `signoff run --record` on run 24's
+database then passed (SIGNOFF PASS fsa, 29 passed), and `runs/signoff.csv`
+now holds run 24's figures. Run 24's database is the start database of the
+functional change in `eco/`. Release 1.1 stays 4eb0a51, whose own record
+holds run 21's figures.
 
 ## Release 1.1
 
