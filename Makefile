@@ -184,15 +184,47 @@ check-views:
 # Check insertion delay, skew, the offsets and the hold-buffer share
 # The clock is timed on sign-off's extraction at both corners, so the sign-off
 # must have run on this database first. The schedule with its realized offsets
-# goes to clock_schedule.tsv.
-check-clock: final
+# goes to clock_schedule.tsv. Each check takes the results folder, the
+# sign-off folder and the work folder, so that it serves the start database
+# and the functional change alike.
+define check_clock
 	status=0; \
-	FLOW_HOME=$(FLOW_HOME) FSA_ODB=$(RESULTS)/6_final.odb \
-	  FSA_SPEF=$(CURDIR)/build/signoff/fsa/parasitics/slow_1p08V_125C.spef \
-	  FSA_SPEF_FAST=$(CURDIR)/build/signoff/fsa/parasitics/fast_1p32V_m40C.spef \
-	  FSA_TABLE=$(WORK)/clock_schedule.tsv openroad -exit -no_splash tests/clock/latency.tcl || status=1; \
-	FSA_ODB=$(RESULTS)/6_final.odb openroad -exit -no_splash tests/clock/hold_share.tcl || status=1; \
+	FLOW_HOME=$(FLOW_HOME) FSA_ODB=$(1)/6_final.odb \
+	  FSA_SPEF=$(2)/parasitics/slow_1p08V_125C.spef \
+	  FSA_SPEF_FAST=$(2)/parasitics/fast_1p32V_m40C.spef \
+	  FSA_TABLE=$(3)/clock_schedule.tsv openroad -exit -no_splash tests/clock/latency.tcl || status=1; \
+	FSA_ODB=$(1)/6_final.odb openroad -exit -no_splash tests/clock/hold_share.tcl || status=1; \
 	exit $$status
+endef
+
+# Check every macro input at 90% of its transition limit at each corner, on
+# sign-off's extraction
+define check_margins
+	status=0; \
+	for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
+	  FSA_ODB=$(1)/6_final.odb FSA_CORNER=$${corner%%_*} \
+	    FSA_SPEF=$(2)/parasitics/$$corner.spef \
+	    openroad -exit -no_splash tests/margins/macro_slew.tcl || status=1; \
+	done; \
+	exit $$status
+endef
+
+# Check the routed netlist: four-state reset, scan shift, shift-mode hold
+# on the crossing flops' chains at the fast corner, and in_tready at a core
+# reset. The fourth argument is the folder that holds the tests.
+define check_netlist
+	status=0; \
+	XCHECK_RTL=$(1)/6_final.v XCHECK_WORK=$(3)/xcheck bash $(4)/xcheck/run.sh || status=1; \
+	RESULTS=$(1) SCAN_WORK=$(3)/scan_sim bash tests/scan/run.sh $(1)/6_final.v || status=1; \
+	FSA_ODB=$(1)/6_final.odb \
+	  FSA_SPEF_FAST=$(2)/parasitics/fast_1p32V_m40C.spef \
+	  openroad -exit -no_splash tests/scan/shift_hold.tcl || status=1; \
+	TREADY_WORK=$(3)/tready bash $(4)/tready/run.sh $(1)/6_final.v || status=1; \
+	exit $$status
+endef
+
+check-clock: final
+	$(call check_clock,$(RESULTS),$(CURDIR)/build/signoff/fsa,$(WORK))
 
 # Copy the realized schedule into doc/ and write its table for clock_schedule.rst
 schedule:
@@ -203,38 +235,106 @@ schedule:
 picture: gds
 	FSA_GDS=$(RESULTS)/6_final.gds FSA_PNG=$(WORK)/routed.png klayout -zz -r flow/lib/routed_picture.py
 
-# Run every check, and fail at the end if any failed
-signoff: gds
+# Run every check on the start database and on the functional change, and
+# fail at the end if any failed
+signoff: gds eco1-gds
 	status=0; \
 	$(SIGNOFF) run signoff/fsa.toml || status=1; \
 	openroad -exit -no_splash tests/check_floorplan.tcl || status=1; \
 	$(MAKE) --no-print-directory check-clock || status=1; \
 	$(MAKE) --no-print-directory check-netlist || status=1; \
 	$(MAKE) --no-print-directory check-margins || status=1; \
+	$(SIGNOFF) run signoff/fsa_eco1.toml || status=1; \
+	FSA_RESULTS=$(ECO1_RESULTS) openroad -exit -no_splash tests/check_floorplan.tcl || status=1; \
+	$(MAKE) --no-print-directory eco1-checks || status=1; \
 	exit $$status
 
-# Check every macro input at 90% of its transition limit at each corner, on
-# sign-off's extraction
 check-margins: final
+	$(call check_margins,$(RESULTS),$(CURDIR)/build/signoff/fsa)
+
+check-netlist: final
+	$(call check_netlist,$(RESULTS),$(CURDIR)/build/signoff/fsa,$(WORK),tests)
+
+# Functional change 1
+# The change is a patch in eco/ that is applied to a copy of the sources. The
+# start database is the routed block above, and the change is made on it by
+# a scripted stage, so that no start cell moves.
+ECO1_SRC      := build/eco1/src
+ECO1_RESULTS  := $(WORK)/results/ihp-sg13g2/fsa/eco1
+ECO1_LOGS     := $(WORK)/logs/ihp-sg13g2/fsa/eco1
+ECO1_WORK     := $(WORK)/eco1
+ECO1_PATCHES  := $(wildcard eco/*.patch)
+ECO1_FILES    := flow/fsa/eco_common.tcl flow/fsa/eco1_edit.tcl flow/fsa/eco1.tcl flow/fsa/eco1_fix.tcl
+ECO1 = $(ORFS) FLOW_VARIANT=eco1 VERILOG_FILES="$(sort $(wildcard $(CURDIR)/$(ECO1_SRC)/rtl/*.v))"
+
+.PHONY: eco-sources eco1-synth eco1 eco1-final eco1-gds eco1-checks eco1-picture
+
+eco-sources: $(ECO1_SRC)/applied
+
+# Copy the sources and apply the patches
+$(ECO1_SRC)/applied: $(ECO1_PATCHES) $(wildcard rtl/*.v tb/*) $(shell find tests -type f)
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)
+	cp -r rtl tb tests $(ECO1_SRC)/
+	for patch in $(ECO1_PATCHES); do \
+	  echo "eco-sources: $$patch"; \
+	  patch -p1 -s -d $(ECO1_SRC) < $$patch || exit 1; \
+	done
+	touch $@
+
+eco1-synth: $(ECO1_RESULTS)/1_2_yosys.v
+
+# Synthesize the patched RTL, for the cones of the change and for equivalence
+$(ECO1_RESULTS)/1_2_yosys.v: $(ECO1_SRC)/applied $(SETUP)
+	$(MAKE) --no-print-directory eco-sources
+	$(ECO1) clean_synth
+	$(ECO1) synth
+	test -f $@
+
+eco1: $(ECO1_RESULTS)/5_route.odb
+
+# Make the change on the routed block, then repair what it left over, each
+# session routing only the nets that it touched
+$(ECO1_RESULTS)/5_route.odb: $(RESULTS)/6_final.odb $(ECO1_RESULTS)/1_2_yosys.v $(ECO1_FILES)
+	rm -f $(ECO1_RESULTS)/5_7_eco1.odb $(ECO1_RESULTS)/5_8_fix.odb
+	cp $(RESULTS)/6_final.odb $(ECO1_RESULTS)/5_7_start.odb
+	cp $(RESULTS)/6_final.sdc $(ECO1_RESULTS)/5_7_start.sdc
+	cp $(RESULTS)/scan_chains.txt $(ECO1_RESULTS)/5_7_start_scan_chains.txt
+	$(ECO1) run RUN_SCRIPT=$(CURDIR)/flow/fsa/eco1.tcl RUN_LOG_NAME_STEM=5_7_eco1
+	test -f $(ECO1_RESULTS)/5_7_eco1.odb
+	$(ECO1) run RUN_SCRIPT=$(CURDIR)/flow/fsa/eco1_fix.tcl RUN_LOG_NAME_STEM=5_8_fix
+	test -f $(ECO1_RESULTS)/5_8_fix.odb
+	cp $(ECO1_RESULTS)/5_8_fix.odb $(ECO1_RESULTS)/5_route.odb
+	cp $(ECO1_RESULTS)/5_8_fix.sdc $(ECO1_RESULTS)/5_route.sdc
+
+eco1-final: $(ECO1_RESULTS)/6_final.odb
+
+$(ECO1_RESULTS)/6_final.odb: $(ECO1_RESULTS)/5_route.odb
+	$(ECO1) clean_finish
+	$(ECO1) do-finish
+
+eco1-gds: $(ECO1_RESULTS)/6_final.gds
+
+$(ECO1_RESULTS)/6_final.gds: $(ECO1_RESULTS)/6_final.odb
+	$(ECO1) do-gds
+
+# Run the project's checks on the changed database, after its sign-off
+# The netlist checks take the patched tests, which know the new reset order.
+eco1-checks: eco1-final
 	status=0; \
-	for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
-	  FSA_ODB=$(RESULTS)/6_final.odb FSA_CORNER=$${corner%%_*} \
-	    FSA_SPEF=$(CURDIR)/build/signoff/fsa/parasitics/$$corner.spef \
-	    openroad -exit -no_splash tests/margins/macro_slew.tcl || status=1; \
+	( $(call check_clock,$(ECO1_RESULTS),$(CURDIR)/build/signoff/fsa_eco1,$(ECO1_WORK)) ) || status=1; \
+	( $(call check_netlist,$(ECO1_RESULTS),$(CURDIR)/build/signoff/fsa_eco1,$(ECO1_WORK),$(ECO1_SRC)/tests) ) || status=1; \
+	( $(call check_margins,$(ECO1_RESULTS),$(CURDIR)/build/signoff/fsa_eco1) ) || status=1; \
+	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  FSA_ODB=$(ECO1_RESULTS)/6_final.odb FSA_CORNER=$${corner%%_*} \
+	    FSA_SPEF=$(CURDIR)/build/signoff/fsa_eco1/parasitics/$$corner.spef \
+	    openroad -exit -no_splash tests/eco/clear_arcs.tcl || status=1; \
 	done; \
+	bash eco/formal/run.sh $(ECO1_SRC)/rtl || status=1; \
 	exit $$status
 
-# Check the routed netlist: four-state reset, scan shift, shift-mode hold
-# on the crossing flops' chains at the fast corner, and in_tready at a core reset
-check-netlist: final
-	status=0; \
-	XCHECK_RTL=$(RESULTS)/6_final.v XCHECK_WORK=$(WORK)/xcheck bash tests/xcheck/run.sh || status=1; \
-	RESULTS=$(RESULTS) SCAN_WORK=$(WORK)/scan_sim bash tests/scan/run.sh $(RESULTS)/6_final.v || status=1; \
-	FSA_ODB=$(RESULTS)/6_final.odb \
-	  FSA_SPEF_FAST=$(CURDIR)/build/signoff/fsa/parasitics/fast_1p32V_m40C.spef \
-	  openroad -exit -no_splash tests/scan/shift_hold.tcl || status=1; \
-	TREADY_WORK=$(WORK)/tready bash tests/tready/run.sh $(RESULTS)/6_final.v || status=1; \
-	exit $$status
+eco1-picture: eco1-gds
+	FSA_GDS=$(ECO1_RESULTS)/6_final.gds FSA_PNG=$(ECO1_WORK)/routed.png klayout -zz -r flow/lib/routed_picture.py
 
 # Run the testbench and the four-state reset check
 test:

@@ -1,0 +1,115 @@
+# Functional change 1 on the routed block
+
+source $::env(FSA_FLOW_DIR)/eco_common.tcl
+source $::env(FSA_FLOW_DIR)/eco1_edit.tcl
+eco_load 5_7_start.odb 5_7_start.sdc
+set stem $::env(RESULTS_DIR)/5_7_eco1
+set ::block [ord::get_db_block]
+set before [cell_snapshot]
+extract_corners $stem.before
+report_state "start database"
+
+# Read the patched netlist and the start database's chains
+read_patched $::env(RESULTS_DIR)/1_2_yosys.v
+read_chains $::env(RESULTS_DIR)/5_7_start_scan_chains.txt
+set ::eco1_idle [unloaded_cells]
+open_edits
+
+# Give the clk_cfg synchronizer its third stage
+set cfg_stage2 [register u_reset_cfg.stage2]
+tie_high $cfg_stage2 RESET_B
+set cfg_stage3 [add_register u_reset_cfg.stage3 $cfg_stage2 clk_cfg]
+copy_cone [patched_register u_reset_cfg.stage3] D $cfg_stage3 D
+insert_after $cfg_stage2 $cfg_stage3
+
+# Build the clk_core reset synchronizer again in clk_cfg, beside the other
+# The old flops stand about 1.5 mm from the nearest clk_cfg leaf, so they are
+# removed and their registers built anew at the clk_cfg synchronizer. Only
+# the first stage keeps the asynchronous clear from rst_core_n, so that a
+# pulse of any width is caught and the core reset falls only after a clk_cfg
+# edge.
+set reset_port_net [pin_net [register u_reset_core.stage1] RESET_B]
+foreach stage {stage1 stage2} {
+  set flop [register u_reset_core.$stage]
+  remove_from_chain $flop
+  remove_cell $flop
+}
+set previous $cfg_stage3
+foreach stage {stage1 stage2 stage3} {
+  set flop [add_register u_reset_core.$stage $cfg_stage3 clk_cfg]
+  copy_cone [patched_register u_reset_core.$stage] D $flop D
+  insert_after $previous $flop
+  set previous $flop
+}
+set core_stage1 [register u_reset_core.stage1]
+set core_stage3 [register u_reset_core.stage3]
+connect $core_stage1 RESET_B $reset_port_net
+
+# Drive the test-mode bypass from the third stages
+move_load [driven_pin core_rst_n A0] [pin_net $core_stage3 Q]
+move_load [driven_pin cfg_rst_n A0] [pin_net $cfg_stage3 Q]
+
+# Derive the link reset from the two domain resets
+# Both link nets keep their trees and take the same function, so the link
+# is never released before either domain and asserted no later.
+foreach name {u_reset_link_core.stage1 u_reset_link_core.stage2 u_reset_link_cfg.stage1 u_reset_link_cfg.stage2} {
+  set flop [register $name]
+  remove_from_chain $flop
+  remove_cell $flop
+}
+foreach link {core_link_rst_n cfg_link_rst_n} {
+  set net [$::block findNet $link]
+  set gate [add_cell eco1_${link}_and sg13g2_and2_1 [driver_inst $net]]
+  free_driver $net
+  connect $gate A [$::block findNet core_rst_n]
+  connect $gate B [$::block findNet cfg_rst_n]
+  connect $gate X $net
+}
+
+# Clear the North and South output registers through their D inputs
+# Each flop keeps its place. Its D input takes its old value gated by the
+# domain reset from the flop's own reset net, and its clear is tied off, so
+# the port changes only at a clock edge.
+set cleared 0
+foreach pattern {u_stripe_seq.seq_sts_ready u_stripe_seq.seq_cmd_valid {u_stripe_seq.seq_cmd_die\[*\]}
+                 {u_stripe_seq.seq_cmd_row\[*\]} u_config.write_ready u_config.write_response u_config.read_ready
+                 u_config.read_response {u_config.read_data\[*\]} u_config.irq} {
+  foreach flop [registers $pattern] {
+    clear_through_d $flop
+    incr cleared
+  }
+}
+puts "eco1: $cleared output registers cleared through D"
+
+# Add the write response error and copy the changed enables from the patched netlist
+set error [add_register u_config.write_error [register u_config.write_response] clk_cfg]
+insert_after [register u_config.write_response] $error
+copy_cone [patched_register u_config.write_error] D $error D
+foreach byte {0 1 2} {
+  set gate [$::block findInst [escaped "u_config.g_start_row\[$byte\].u_gate.u_cell"]]
+  copy_cone "u_config.g_start_row\[$byte\].u_gate.u_cell" GATE $gate GATE
+}
+
+# Drive cfg_bresp[1] from the error flop through an output buffer
+set port [$::block findBTerm "cfg_bresp\[1\]"]
+set port_net [$port getNet]
+free_driver $port_net
+set buffer [add_cell eco1_output_bresp1 sg13g2_buf_1 $error]
+connect $buffer A [pin_net $error Q]
+connect $buffer X $port_net
+
+# Remove the cells that lost their task
+sweep_dead_cells
+report_edits
+write_chains $::env(RESULTS_DIR)/scan_chains.txt
+
+# Repair the new paths on the start extraction
+# New nets have no parasitics yet, so only hold and the electrical limits are
+# repaired here, and the next session repairs on a fresh extraction.
+set_max_fanout 8 [current_design]
+repair_timing -hold -hold_margin 0.05 -verbose
+# Treat a register rebuilt under a removed cell's name as new, so that it is
+# placed and routed like the other new cells
+close_edits [dict remove $before {*}$::eco1_removed] 5_7_eco1
+write_db $stem.odb
+write_sdc -no_timestamp $stem.sdc

@@ -1,0 +1,104 @@
+include = "signoff/fsa.limits.toml"
+design = "eco/design.json"
+patience = 4
+
+# clk_cfg comes from the same divider as clk_core, 1:2 with rising edges aligned
+related_clocks = [["clk_cfg", "clk_core"]]
+
+# the functional change on the routed start database; -D stage=5_8_fix judges an earlier stage
+[vars]
+stage = "6_final"
+start = "build/flow/results/ihp-sg13g2/fsa/base"
+results = "build/flow/results/ihp-sg13g2/fsa/eco1"
+
+[files]
+synth = "$results/1_2_yosys.v"
+odb = "$results/$stage.odb"
+gds = "$results/6_final.gds"
+
+# As for the start database, drc runs without the kit's extra rules
+[decks]
+extra_rules = false
+
+[timing]
+max_slew_ns = 0.87
+
+[[mode]]
+name = "func"
+sdc = ["flow/fsa/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/fsa/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement"
+
+[[allow]]
+what = "constant_output"
+names = ["cfg_bresp[0]", "cfg_rresp"]
+reason = "every read response and the low bit of every write response are OKAY by the interface specification, and only a START_ROW write during a link reset sets cfg_bresp[1] (SLVERR)"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_araddr[0]", "cfg_araddr[1]", "cfg_awaddr[0]", "cfg_awaddr[1]"]
+reason = "registers are 32-bit words at word-aligned addresses, so the byte address bits select nothing"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]", "cfg_wstrb[3]"]
+reason = "no writable register has bits above 23 (START_ROW is 24 bits, CTRL one), so the top byte and its strobe are ignored"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingest.u_fifo.wr_gray", "u_ingest.u_fifo.rd_gray", "u_ingest.u_fifo.wr_idle", "u_ingest.u_fifo.rd_idle", "u_ingest.u_fifo.wr_ack", "u_fill.in_reset_seen", "u_channel*.u_fifo.wr_gray", "u_channel*.u_fifo.rd_gray", "u_channel*.u_fifo.wr_binary[4]", "u_channel*.u_fifo.rd_binary[4]", "u_channel*.u_fifo.wr_idle", "u_channel*.u_fifo.rd_idle", "u_channel*.u_fifo.wr_ack", "u_channel*.u_fifo.rd_ack", "u_channel*.open_toggle", "u_channel*.open_ack", "u_channel*.sent_toggle"]
+reason = "Gray-coded FIFO pointers (the top binary bit equals the top Gray bit and is merged with it), the FIFO flush handshake levels (the fill's copy of the ingest reset level is merged with the read side's acknowledge), and the channel page-open and page-sent toggles, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingest.u_fifo.storage", "u_channel*.u_fifo.storage"]
+reason = "FIFO words are read from the storage flops only at entries that the synchronized write pointer shows as written, at least two edges after the write"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_reset_core.stage1", "u_reset_core.stage2", "u_reset_core.stage3"]
+modes = ["func"]
+reason = "captured asynchronously by the first stage and taken into clk_cfg through two further stages, from which the clk_core domain and link resets are asserted and released at clk_cfg edges"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_cfg_n"]
+to = ["u_reset_cfg.stage1", "u_reset_cfg.stage2", "u_reset_cfg.stage3"]
+modes = ["func"]
+reason = "captured asynchronously by the first stage and taken into clk_cfg through two further stages, from which the clk_cfg domain and link resets are asserted and released at clk_cfg edges"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_in_n"]
+to = ["u_reset_in.stage1", "u_reset_in.stage2"]
+modes = ["func"]
+reason = "asserted asynchronously, released through the clk_in reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_nand_n"]
+to = ["u_reset_nand.stage1", "u_reset_nand.stage2"]
+modes = ["func"]
+reason = "asserted asynchronously, released through the clk_nand reset synchronizer"
+
+# Start database and what the change may alter in it
+[frozen]
+start = "$start/6_final.odb"
+keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
+except = []
+reason = "the listed cells lose their task in the functional change and the listed sinks are added, removed or re-clocked by it"
