@@ -25,6 +25,46 @@ timed on sign-off's extraction at the slow corner (1.08 V, 125 C) and at the
 fast corner (1.32 V, -40 C).
 
 
+Changes in release 1.2
+======================
+
+Release 1.2 is an ECO on the routed block of release 1.1. Its outline, pins,
+clocks and port budgets are those of release 1.1. It changes the following
+for the chip:
+
+* Reset latency. ``rst_core_n`` and ``rst_cfg_n`` are taken into ``clk_cfg``.
+  Each is asserted inside the block at the second ``clk_cfg`` edge after its
+  fall, or the third when the fall lies in the setup window of the first, and
+  released at the third edge after its rise, or the fourth when the rise lies
+  in the recovery window of the first. Release 1.1 asserted them at once.
+* Pulse width. A pulse is never lost, but only a pulse of at least three
+  ``clk_cfg`` periods (52.17 ns) always contains its assertion. A shorter pulse
+  can reset the domain after the port has risen.
+* ``clk_cfg`` for a core reset. A core reset takes effect only while
+  ``clk_cfg`` runs, as well as ``clk_core``.
+* Power-up order. The clocks must run for at least four ``clk_cfg`` cycles
+  with ``rst_core_n`` and ``rst_cfg_n`` low before the flash command sequencer
+  and the AXI4-Lite master leave their own reset. The North and South ports
+  are unknown until then.
+* SLVERR. A START_ROW write while the link between ``clk_cfg`` and
+  ``clk_core`` is held in reset is answered SLVERR (``cfg_bresp`` = 2) and
+  leaves START_ROW unchanged. ``cfg_bresp[1]`` is therefore no longer
+  constant. ``cfg_bresp[0]`` and ``cfg_rresp`` stay 0.
+* ``in_tready`` at a core reset. ``in_tready`` can stay 1 at up to six
+  ``clk_in`` edges after ``rst_core_n`` falls, against three in release 1.1.
+  This bound is derived from the RTL and not yet confirmed by the testbench
+  or on the routed database, so it may still be corrected.
+* Outputs at a reset. The North and South outputs are cleared through their
+  D inputs at the clock edge after the assertion edge, so sign-off times
+  their fall against their output budget. A handshake on that edge reaches
+  logic already in reset. Release 1.1 cleared them at any phase.
+
+Section Resets gives the procedures. The figures in the rest of these notes
+are those of release 1.1's database (run 21), from which the ECO starts. The
+sign-off of release 1.2 (signoff/fsa_eco1.toml) and the project's own checks
+on its database have not yet run, so its figures are pending.
+
+
 Outline and pins
 ================
 
@@ -274,11 +314,13 @@ next edge. Every input is timed as driven by ``sg13g2_buf_2`` and every output
 as loaded with 20 fF, so a weaker driver or a heavier load needs a buffer next
 to the pin.
 
-The reset ports have no budget. Each is asserted asynchronously and released
-through a synchronizer, and the constraints bound the path from the pin to its
-synchronizers by one period of the fastest clock that it resets (8.695 ns for
+The reset ports have no budget. ``rst_in_n`` and ``rst_nand_n`` are asserted
+asynchronously and released through a synchronizer. ``rst_core_n`` and
+``rst_cfg_n`` are taken into ``clk_cfg`` and act after the ``clk_cfg`` edges
+given in section Resets. The constraints bound the path from each pin to its
+first stage by one period of the fastest clock that it resets (8.695 ns for
 ``rst_core_n`` and ``rst_cfg_n``, 10.0 ns for ``rst_in_n`` and ``rst_nand_n``)
-without a hold check. You can release them from any clock domain.
+without a hold check. You can assert and release them from any clock domain.
 
 .. list-table::
    :header-rows: 1
@@ -346,10 +388,60 @@ Resets
 ======
 
 Each clock has its own active-low reset port (``rst_core_n``, ``rst_cfg_n``,
-``rst_in_n``, ``rst_nand_n``), asserted asynchronously and released through a
-two-flop synchronizer in its own domain. No port accepts a transfer while the
-logic behind it is in reset, apart from ``in_tready`` at the start of a core
-reset (below).
+``rst_in_n``, ``rst_nand_n``). ``rst_in_n`` and ``rst_nand_n`` are asserted
+asynchronously and released through a two-flop synchronizer in their own
+domain. No port accepts a transfer while the logic behind it is in reset,
+apart from ``in_tready`` at the start of a core reset and a handshake on the
+edge that clears a North or South output (below).
+
+Resets of clk_core and clk_cfg
+------------------------------
+
+``rst_core_n`` and ``rst_cfg_n`` are each taken into ``clk_cfg`` by three
+stages, of which only the first is cleared by the port. The resets of the two
+domains, and of the link between them, are asserted and released at
+``clk_cfg`` edges. Counted in ``clk_cfg`` rising edges after the port's edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Event
+     - ``clk_cfg`` edge
+   * - reset asserted inside the block (the assertion edge)
+     - second after the fall, or third when the fall lies in the setup
+       window of the first, 17.39 to 34.78 ns after the fall
+   * - ``seq_cmd_valid``, ``seq_cmd_die``, ``seq_cmd_row`` and
+       ``seq_sts_ready`` at 0 (core reset)
+     - from the ``clk_core`` edge after the assertion edge
+   * - AXI4-Lite ready, valid, response and read data outputs and ``cfg_irq``
+       at 0 (``clk_cfg`` reset)
+     - from the ``clk_cfg`` edge after the assertion edge
+   * - reset released inside the block (the release edge)
+     - third after the rise, or fourth when the rise lies in the recovery
+       window of the first, 34.78 to 52.17 ns after the rise
+
+Hold ``rst_core_n`` or ``rst_cfg_n`` low for at least three ``clk_cfg`` periods
+(52.17 ns) where the reset must take effect before the port rises. A shorter
+pulse is never lost, but its reset can come after the port has risen, and a
+START_ROW write, a status or words that you offer then can still meet it. A
+core reset needs ``clk_cfg`` running as well as ``clk_core``. While
+``clk_cfg`` is stopped, a fall is held and takes effect at the second
+``clk_cfg`` edge after the clock starts.
+
+A North or South output keeps the value that it had after the assertion edge
+until the next edge of its clock, and a handshake on that edge reaches logic
+already in reset. A write or read that the configuration port takes on that
+edge during a ``clk_cfg`` reset gets no response, so reset the AXI4-Lite
+master's interface together with ``rst_cfg_n``, or start no transfer on the
+port from the fall of ``rst_cfg_n`` until the reset has ended.
+
+A START_ROW write while the link is held in reset, from the assertion edge of
+the first of the two resets to the release edge of the last, is answered
+SLVERR (``cfg_bresp`` = 2), and START_ROW keeps its value. A write at the next
+``clk_cfg`` edge is answered OKAY and arms the row. Every other response is
+OKAY. The Dalianite-FSA interface specification gives the exact edges
+(sections Reset latency and START_ROW write during a reset).
 
 Power-up
 --------
@@ -359,11 +451,18 @@ Bring the block up in this order:
 1. Start all four clocks and keep them running while the resets are asserted.
    The asynchronous FIFOs clear their pointers through a flush handshake in
    both of their clocks, so a FIFO with a stopped clock stays blocked.
-2. Assert all four resets.
-3. Release them in any order.
+2. Assert all four resets. Keep the clocks running for at least four
+   ``clk_cfg`` cycles (69.56 ns) with ``rst_core_n`` and ``rst_cfg_n`` low
+   before the flash command sequencer and the AXI4-Lite master leave their own
+   reset. The North and South ports are unknown until then, because the
+   domains of the two resets are cleared only at the second ``clk_cfg`` edge
+   with the resets low, and the South outputs at the third. A four-state
+   simulation in which the ports start low without a falling edge needs the
+   fourth.
+3. Release the resets in any order.
 4. Once ``rst_cfg_n`` and ``rst_core_n`` are both released, write CTRL and
    START_ROW, and read STATUS until ``row_armed`` is 1. A START_ROW write
-   during a core reset is answered but does not arm the row.
+   answered SLVERR did not arm the row, so write it again.
 5. Start the ingest traffic. Until a row is armed, words wait in the ingest
    FIFO and ``in_tready`` falls once it is full.
 
@@ -391,8 +490,10 @@ Each domain alone
      - Clears the stripes, slots, outstanding commands and the records not yet
        queued, and disarms the row. Each channel with an open die page
        completes it to 2,104 beats.
-     - ``seq_cmd_valid`` and ``seq_sts_ready`` are 0, and ``in_tready`` is 0
-       from the fourth ``clk_in`` edge after the fall. A channel
+     - ``seq_cmd_valid`` and ``seq_sts_ready`` are 0 from the ``clk_core``
+       edge after the assertion edge, and ``in_tready`` is 0 from the
+       seventh ``clk_in`` edge after the fall. A START_ROW write while the
+       link is held in reset is answered SLVERR. A channel
        sends the zero beats that complete an open die page, with ``chN_abort``
        on beat 2,104, and otherwise shows ``chN_valid`` at 0. The AXI4-Lite port
        and ``cfg_irq`` run, and the record queue is kept.
@@ -402,7 +503,8 @@ Each domain alone
    * - rst_cfg_n
      - Returns the registers and the record queue to their reset values and
        disarms the row. The running stripe finishes with its row.
-     - The AXI4-Lite ready and valid outputs and ``cfg_irq`` are 0.
+     - The AXI4-Lite ready and valid outputs and ``cfg_irq`` are 0 from the
+       ``clk_cfg`` edge after the assertion edge.
        ``seq_cmd_valid`` runs, but no new stripe starts. ``in_tready`` runs and
        falls when the FIFO is full.
      - Write CTRL and START_ROW again. A record that the core had not yet
@@ -416,22 +518,30 @@ Each domain alone
        opened before the reset only, and no page is opened.
      - Later pages drain normally once the FIFO flush has completed.
 
-A core reset reaches the ingest FIFO through a two-flop synchronizer in
-``clk_in``, so ``in_tready`` can stay 1 at up to three ``clk_in`` edges after
-``rst_core_n`` falls. The words taken at those edges are dropped with the
-running stripe. Where no word may be lost this way, hold ``in_tvalid`` at 0
-from three ``clk_in`` cycles before you assert ``rst_core_n`` until the third
-``clk_in`` edge after it.
+A core reset is taken into ``clk_cfg`` and then reaches the ingest FIFO
+through a two-flop synchronizer in ``clk_in``, so ``in_tready`` can stay 1 at up
+to six ``clk_in`` edges after ``rst_core_n`` falls (three in release 1.1). The
+words taken at those edges are dropped with the running stripe. Where no word
+may be lost this way, hold ``in_tvalid`` at 0 from three ``clk_in`` cycles
+before you assert ``rst_core_n`` through the sixth ``clk_in`` edge after it.
+The bound of six is derived from the RTL's synchronizer chain. It holds while
+the flush request reaches the synchronizer within 5.2 ns of the assertion
+edge, which has not yet been measured on the routed database, and a slower
+request can add a seventh edge. The Dalianite-FSA interface specification
+gives the derivation (section Ingest).
 
-Each ready or valid that a reset holds at 0 stays at 0 in the first cycle after
-the reset port rises, and for at least the two cycles of the domain's
-synchronizer. A port behind an asynchronous FIFO (``in_tready``, ``chN_valid``)
-also waits for the flush, which takes a few cycles of both clocks. A transfer
-offered in the first cycle after a reset is therefore held by its sender and
-taken later. The exact number of cycles is not part of the interface. The
-Dalianite-FSA interface specification gives every port during each reset
-(section Ports during reset) and the outcome where a reset meets a request
-(section Where requests meet).
+After ``rst_core_n`` or ``rst_cfg_n`` rises, each ready or valid that the reset
+holds at 0 is still 0 at the release edge. ``seq_sts_ready`` rises one
+``clk_core`` period after it, and after a ``clk_cfg`` reset the AXI4-Lite port
+takes its first write or read at the second ``clk_cfg`` edge after it. After
+``rst_in_n`` or ``rst_nand_n`` rises, each stays at 0 in the first cycle and
+for at least the two cycles of the domain's synchronizer. A port behind an asynchronous FIFO (``in_tready``,
+``chN_valid``) also waits for the flush, which takes a few cycles of both
+clocks. A transfer offered in the first cycle after a reset is therefore held
+by its sender and taken later. The exact number of cycles of the flush is not
+part of the interface. The Dalianite-FSA interface specification gives every
+port during each reset (section Ports during reset) and the outcome where a
+reset meets a request (section Where requests meet).
 
 
 Power

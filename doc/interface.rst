@@ -11,6 +11,11 @@ port and register, and the outcome wherever two requests can meet on one
 address or resource. The function behind the ports is described in the
 Dalianite-FSA specification.
 
+This document describes release 1.2. It asserts the resets of ``clk_core`` and
+``clk_cfg`` at ``clk_cfg`` edges with a stated latency, and it refuses a
+START_ROW write while the link between the two clocks is in reset. Where it
+helps, the text says what release 1.1 did.
+
 
 Ports
 =====
@@ -48,7 +53,14 @@ Clocks and resets
      - 1
      -
      - Channel clock, 100 MHz, asynchronous, from the channel controllers.
-   * - rst_core_n, rst_cfg_n, rst_in_n, rst_nand_n
+   * - rst_core_n, rst_cfg_n
+     - in
+     - 1 each
+     - asynchronous
+     - Active-low reset of the domain of the same name. Both are taken into
+       clk_cfg, and assertion and release take effect at the clk_cfg edges
+       given in section Reset latency.
+   * - rst_in_n, rst_nand_n
      - in
      - 1 each
      - asynchronous
@@ -231,7 +243,10 @@ Configuration (South)
      - out
      - 2
      - clk_cfg
-     - Always 0 (OKAY).
+     - Write response, valid with cfg_bvalid. 0 (OKAY), or 2 (SLVERR) for a
+       START_ROW write while the link between clk_cfg and clk_core is held
+       in reset. The value stays until the next write's handshake. Bit 0 is
+       always 0.
    * - cfg_arvalid, cfg_arready
      - in, out
      - 1, 1
@@ -360,28 +375,34 @@ Ingest
 order. The block takes one word per ``clk_in`` cycle until the FIFO is full,
 which happens when the fill has no free slot or no armed row.
 
-A core reset reaches the ingest side only as the FIFO's flush request. The
-request crosses into ``clk_in`` through a two-flop synchronizer, and
+A core reset reaches the ingest side only as the FIFO's flush request.
+``rst_core_n`` is first taken into ``clk_cfg``, and the core reset is asserted
+at the second ``clk_cfg`` edge after the fall, or at the third when the fall
+lies in the setup window of the first (section Reset latency). From that edge
+the request crosses into ``clk_in`` through a two-flop synchronizer, and
 ``in_tready`` falls after the edge at which the second flop takes it.
-``in_tready`` can therefore stay 1 at up to three ``clk_in`` rising edges after
-``rst_core_n`` falls, and it is 0 from the fourth edge until the reset ends. A
+``in_tready`` can therefore stay 1 at up to six ``clk_in`` rising edges after
+``rst_core_n`` falls, and it is 0 from the seventh edge until the reset ends. A
 word offered at one of these edges is taken and dropped with the rest of the
-FIFO's contents, so it never reaches a channel. There are three such edges when
-``rst_core_n`` falls so shortly before a ``clk_in`` edge that the first flop
-misses the request at that edge, and two at any other phase. On run 14's
-routed block (release 1.0) the request reaches the first flop 4.23 ns after the
-fall at the slow corner and 1.77 ns after it at the fast corner, so three edges
-follow a fall within about 3.7 ns (slow) or 1.5 ns (fast) before a ``clk_in``
-edge (tests/tready/window.tcl).
+FIFO's contents, so it never reaches a channel.
 
-The phase of ``clk_core`` does not matter, because the core reset is asserted
-without waiting for a ``clk_core`` edge. The testbench's ``reset_core`` run
-drops ``rst_core_n`` in mid-traffic at each eighth of the ``clk_in`` period,
-each time in a different eighth of the ``clk_core`` period, and fails if
-``in_tready`` is 1 at a fourth edge. On the RTL and on run 14's routed netlist
-(simulated without cell delays by tests/tready/run.sh), a fall at the instant
-of a ``clk_in`` edge, which the synchronizer takes as too late for that
-edge, gives three edges, and the seven other phases give two.
+The bound of six edges is derived from the synchronizer chain of the RTL and
+is not yet confirmed by the testbench, so it may still be corrected. It is
+counted as follows. ``in_tready`` is 1 at every ``clk_in`` edge from the fall
+until the request reaches the first flop, at the next edge, at which the first
+flop takes it, and at the edge after that, at which the second flop takes it.
+The assertion edge comes at most 2 x 17.39 = 34.78 ns after the fall, plus the
+setup window of the capture's second stage. With *d* the delay from the
+assertion edge to the first flop, including that flop's setup time, the edges
+at which ``in_tready`` is 1 lie within 34.78 ns + *d* + 20 ns of the fall. At
+10 ns between edges a span of up to 60 ns holds at most six edges, so the
+bound holds while *d* and the setup window together stay under 5.2 ns. A
+larger *d* can add a seventh edge, which stays the limit up to 15.2 ns. In a
+simulation without delays *d* is 0, and ``in_tready`` stays 1 at three to six
+edges, by the phases of ``clk_cfg`` and ``clk_in``. *d* has not yet been
+measured on the routed database of release 1.2.
+
+Release 1.1 asserted the core reset at once, and its bound was three edges.
 
 Channel streams
 ---------------
@@ -449,13 +470,18 @@ and then raises ``cfg_awready`` and ``cfg_wready`` together for one cycle. It
 holds one write and one read at a time. ``cfg_bvalid`` follows the write
 handshake and stays 1 until ``cfg_bready``, and no new write is taken before
 then. ``cfg_arready`` rises for one cycle after ``cfg_arvalid``, and
-``cfg_rvalid`` stays 1 until ``cfg_rready``. Both responses are always OKAY. A
-read returns the register's value at the edge of its address handshake.
+``cfg_rvalid`` stays 1 until ``cfg_rready``. A read returns the register's
+value at the edge of its address handshake.
 
-On CTRL and START_ROW only the bytes whose strobe is 1 are written. A write to
-START_ROW arms the row and a write to RECORD_POP pops a record whatever the
-strobes. Writes to read-only or unmapped addresses are ignored, and unmapped
-addresses read 0.
+Every read is answered OKAY. Every write is answered OKAY except a START_ROW
+write while the link between ``clk_cfg`` and ``clk_core`` is held in reset,
+which is answered SLVERR (``cfg_bresp`` = 2) and changes nothing (section
+START_ROW write during a reset). Release 1.1 answered every write OKAY.
+
+On CTRL and START_ROW only the bytes whose strobe is 1 are written. A START_ROW
+write that is answered OKAY arms the row, and a write to RECORD_POP pops a
+record, whatever the strobes. Writes to read-only or unmapped addresses are
+ignored, and unmapped addresses read 0.
 
 
 Registers
@@ -480,7 +506,8 @@ Registers
    * - 0x008
      - START_ROW
      - RW
-     - Bits 23:0 start row, reset 0. A write arms the row for the next stripe.
+     - Bits 23:0 start row, reset 0. A write answered OKAY arms the row for
+       the next stripe.
    * - 0x00C
      - STATUS
      - RO
@@ -500,11 +527,11 @@ Registers
      - Any write removes the oldest record. A write to an empty queue is
        ignored.
 
-Bits not listed read 0. ``row_armed`` is 1 from a START_ROW write until the next
-reset of ``clk_core`` or ``clk_cfg``, except after a write made during a core
-reset, which does not arm. It stays 1 across stripes because each stripe after
-the first takes the previous row plus one. A new stripe starts only
-while the row is armed.
+Bits not listed read 0. ``row_armed`` is 1 from a START_ROW write answered OKAY
+until the next reset of ``clk_core`` or ``clk_cfg``. A write answered SLVERR
+does not arm. It stays 1 across stripes because each stripe after the first
+takes the previous row plus one. A new stripe starts only while the row is
+armed.
 
 Stripe-close record
 -------------------
@@ -568,8 +595,84 @@ Ports during reset
 ==================
 
 No port accepts a transfer while the logic behind it is in reset, apart from
-``in_tready`` in the first ``clk_in`` edges of a core reset. The table
-gives what each port shows while one reset is asserted and the others are not.
+``in_tready`` in the first ``clk_in`` edges of a core reset and a handshake
+on the edge that clears a North or South output (below).
+
+Reset latency
+-------------
+
+``rst_in_n`` and ``rst_nand_n`` are asserted at once and released through a
+two-flop synchronizer in their own clock. ``rst_core_n`` and ``rst_cfg_n`` are
+each taken into ``clk_cfg`` by three stages. The first stage is cleared by the
+port at once, so no pulse is lost, and the two further stages have no clear.
+Every reset of the pair (the ``clk_core`` reset, the ``clk_cfg`` reset and the
+reset of the link between the two clocks) is therefore asserted and released
+at a ``clk_cfg`` edge. The table counts ``clk_cfg`` rising edges e1, e2, and so
+on, after the port's edge, at 17.39 ns apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 32 28
+
+   * - Event
+     - ``clk_cfg`` edge
+     - Time after the port's edge
+   * - The reset is asserted inside the block (the assertion edge). Flops
+       with a clear pin are cleared shortly after this edge.
+     - e2 after the fall, or e3 when the fall lies in the setup window of e1
+     - 17.39 to 34.78 ns, or up to 34.78 ns plus the setup window
+   * - ``seq_cmd_valid``, ``seq_cmd_die``, ``seq_cmd_row`` and
+       ``seq_sts_ready`` show 0, at a core reset
+     - from the ``clk_core`` edge after the assertion edge
+     - one core period (8.695 ns) after the assertion edge
+   * - ``cfg_awready``, ``cfg_wready``, ``cfg_bvalid``, ``cfg_bresp``,
+       ``cfg_arready``, ``cfg_rvalid``, ``cfg_rdata`` and ``cfg_irq`` show 0,
+       at a ``clk_cfg`` reset
+     - from the ``clk_cfg`` edge after the assertion edge (e3, or e4)
+     - 17.39 ns after the assertion edge
+   * - The reset is released inside the block (the release edge)
+     - e3 after the rise, or e4 when the rise lies in the recovery window of
+       e1
+     - 34.78 to 52.17 ns, or up to 52.17 ns plus the recovery window
+   * - The link reset is asserted
+     - the assertion edge of whichever of the two resets is asserted first
+     -
+   * - The link reset is released
+     - the release edge of whichever of the two resets is released last
+     -
+
+The reset is held from its assertion edge to its release edge, which is at
+least one ``clk_cfg`` cycle for a pulse of any width. A pulse of three
+``clk_cfg`` periods (52.17 ns) or longer always contains its assertion edge. A
+pulse of two periods does not when its fall lies in the setup window of e1.
+The South outputs are cleared one ``clk_cfg`` edge after the assertion edge,
+so for a ``rst_cfg_n`` pulse of exactly three periods they can fall at the
+first edge after the port rises.
+
+A shorter pulse is never lost, as long as it is wider than the first stage's
+clear-to-output delay plus the second stage's setup time, but its assertion
+can come after the port has risen. A pulse on ``rst_core_n`` from 1.0 ns
+before one ``clk_cfg`` edge to 0.4 ns before the next, for example, asserts
+the core reset at that next edge and releases it two edges later, so a
+START_ROW write, a status or words that you offer after the pulse can still
+meet the reset.
+
+A core reset needs ``clk_cfg`` running as well as ``clk_core``. While
+``clk_cfg`` is stopped, a fall of either port is held in its first stage and
+takes effect at the second ``clk_cfg`` edge after the clock starts. In
+``test_mode`` each capture passes its raw port, and the link reset is
+``rst_core_n`` and ``rst_cfg_n`` combined, so shifting never resets a register.
+
+Release 1.1 asserted ``rst_core_n`` and ``rst_cfg_n`` at once, and released
+each through a two-flop synchronizer in its own clock.
+
+Ports in each reset
+-------------------
+
+The table gives what each port shows while one reset is asserted and the
+others are not. For ``rst_core_n`` and ``rst_cfg_n`` the column holds from the
+assertion edge to the release edge, with the outputs cleared at the edges
+given in section Reset latency.
 
 .. list-table::
    :header-rows: 1
@@ -582,7 +685,7 @@ gives what each port shows while one reset is asserted and the others are not.
      - rst_nand_n low
    * - in_tready
      - 0
-     - 1 at up to three ``clk_in`` edges after the fall, then 0. The words
+     - 1 at up to six ``clk_in`` edges after the fall, then 0. The words
        taken at those edges are dropped (section Ingest).
      - runs, falls when the FIFO is full
      - runs
@@ -598,36 +701,78 @@ gives what each port shows while one reset is asserted and the others are not.
      - 0
    * - seq_cmd_valid
      - runs
-     - 0
+     - 0 from the ``clk_core`` edge after the assertion edge
      - runs, no new stripe starts
      - runs, a command is offered only for a page opened before the reset
    * - seq_sts_ready
      - 1
-     - 0
+     - 0 from the ``clk_core`` edge after the assertion edge
      - 1
      - 1
    * - cfg_awready, cfg_wready, cfg_arready, cfg_bvalid, cfg_rvalid
      - runs
      - runs
-     - 0
+     - 0 from the ``clk_cfg`` edge after the assertion edge
+     - runs
+   * - cfg_bresp
+     - runs
+     - 2 with the response to a START_ROW write, 0 with the response to
+       every other write
+     - 0 from the ``clk_cfg`` edge after the assertion edge
      - runs
    * - cfg_irq
      - runs
      - runs, the queue is kept
-     - 0
+     - 0 from the ``clk_cfg`` edge after the assertion edge
      - runs
 
-Each ready or valid that a reset holds at 0 stays at 0 in the first cycle after
-the reset port rises, and for at least the two cycles of the domain's reset
-synchronizer. A port behind an asynchronous FIFO (``in_tready``, ``chN_valid``)
-also waits for the FIFO's flush handshake, which takes a few cycles of both
-clocks. A transfer offered in the first cycle after a reset ends is therefore
-held by its sender and taken later, and is neither lost nor taken twice. The
-exact number of cycles is not part of this interface.
+Each North and South output that a reset clears is cleared through its D
+input, so it keeps the value that it took at the assertion edge until the next
+edge of its clock. A handshake on that edge is still made at the port, but the
+logic behind it is already in reset. A status taken then is ignored, and a
+command taken then is forgotten by the block like every command outstanding
+at a core reset. A write or read that the configuration port takes on that
+edge during a ``clk_cfg`` reset gets no response, so reset the AXI4-Lite
+master's interface together with ``rst_cfg_n``, or start no transfer on the
+port from the fall of ``rst_cfg_n`` until the reset has ended. Release 1.1
+cleared these outputs through clear pins at any phase of their clock.
+
+Each ready or valid that a reset of ``rst_core_n`` or ``rst_cfg_n`` holds at 0
+is still 0 at the release edge. After a core reset, ``seq_sts_ready`` rises at
+the ``clk_core`` edge one core period after the release edge. After a
+``clk_cfg`` reset, the AXI4-Lite port takes its first write or read at the
+second ``clk_cfg`` edge after the release edge at the earliest, because
+``cfg_awready``, ``cfg_wready`` and ``cfg_arready`` rise one cycle after the
+valid that they answer. After ``rst_in_n`` or ``rst_nand_n`` rises, each ready
+or valid stays at 0 in the first cycle and for at least the two cycles of the
+domain's reset synchronizer. A port behind an asynchronous FIFO
+(``in_tready``, ``chN_valid``) also waits for the FIFO's flush handshake,
+which takes a few cycles of both clocks. A transfer offered in the first cycle
+after a reset ends is therefore held by its sender and taken later, and is
+neither lost nor taken twice. The exact number of cycles of the flush is not
+part of this interface.
 
 After a core reset, ``in_tready`` can rise again before a row is armed. Words
 then wait in the FIFO and ``in_tready`` falls when it is full, until you write
 START_ROW.
+
+Power-up
+--------
+
+Only the first stage of each capture of ``rst_core_n`` and ``rst_cfg_n`` has a
+clear. With both ports low from power-up, the first stages are cleared at once
+and the domain resets are asserted at the second ``clk_cfg`` edge. Until then
+the flops of the ``clk_core`` and ``clk_cfg`` domains keep their power-up
+state. The North outputs are defined from the ``clk_core`` edge after that
+assertion edge, and the South outputs from the third ``clk_cfg`` edge. The
+clocks must therefore run for at least four ``clk_cfg`` cycles (69.56 ns) with
+``rst_core_n`` and ``rst_cfg_n`` low before the flash command sequencer and the
+AXI4-Lite master leave their own reset, and the North and South ports are
+unknown until then. The fourth cycle also covers a first stage that takes the
+low port only at the first ``clk_cfg`` edge, as in a four-state simulation in
+which the port starts low without a falling edge. ``in_tready`` and
+``chN_valid`` are 0 as soon as ``rst_in_n`` and ``rst_nand_n`` are low. In
+release 1.1 every port was defined as soon as its reset was low.
 
 
 Where requests meet
@@ -693,11 +838,13 @@ with reason 1 and the reset closes nothing.
 Program status against core reset
 ---------------------------------
 
-``seq_sts_ready`` is 0 during a core reset, so a status offered then is held by
-the flash command sequencer. After the reset the block has no command
-outstanding, and it accepts and ignores that status. Every status that
-arrives after the reset for a command accepted before it is ignored in the same
-way. Because you arm the row only after those programs have ended, no such
+``seq_sts_ready`` is 0 during a core reset, from the ``clk_core`` edge after
+the assertion edge, so a status offered then is held by the flash command
+sequencer. A status taken at the assertion edge or at the ``clk_core`` edge
+after it is dropped with the rest of the core's state. After the reset the
+block has no command outstanding, and it accepts and ignores the held status.
+Every status that arrives after the reset for a command accepted before it is
+ignored in the same way. Because you arm the row only after those programs have ended, no such
 status can be taken for a new command.
 
 Command and status for one die in one cycle
@@ -728,10 +875,28 @@ your side, and you can read it back from LAST_ROW or from the records.
 START_ROW write during a reset
 ------------------------------
 
-A START_ROW write during a ``clk_core`` reset is stored in the register and
-answered OKAY, but it does not arm the row, and ``row_armed`` stays 0. Write
-START_ROW again after the reset has ended. During a ``clk_cfg`` reset the port
-takes no write.
+The link between ``clk_cfg`` and ``clk_core`` is held in reset from the
+assertion edge of the first of the two domain resets to the release edge of
+the last (section Reset latency). A START_ROW write whose handshake falls on a
+``clk_cfg`` edge after the link's assertion edge, up to and including its
+release edge, is answered SLVERR (``cfg_bresp`` = 2). START_ROW keeps its
+value, whatever the strobes, and the row is not armed. A write at the next
+``clk_cfg`` edge, the first at which the link is up, is answered OKAY and arms
+the row. After a core reset alone this is the fourth ``clk_cfg`` edge after
+``rst_core_n`` rises, or the fifth when the rise lies in the recovery window of
+the first. Every other write and every read is answered OKAY.
+
+During a core reset the configuration port runs, so these writes are answered.
+During a ``clk_cfg`` reset the port takes no write (section Ports during
+reset), and the link comes up together with the port.
+
+A START_ROW write answered OKAY at or before the link's assertion edge stores
+the row, and the reset then clears its arm, as it clears every armed row. This
+includes a write made after ``rst_core_n`` has fallen, up to and including the
+assertion edge two or three ``clk_cfg`` edges later. ``row_armed`` shows whether
+a write took, and you write START_ROW again after the reset has ended. Release
+1.1 answered every START_ROW write during a core reset OKAY, stored it and did
+not arm the row.
 
 AXI write and read to one register in one cycle
 -----------------------------------------------
@@ -769,8 +934,8 @@ Record push against a reset
 A record that the queue has taken is dropped by a ``clk_cfg`` reset and kept by a
 ``clk_core`` reset. A record that the core has not yet handed over is kept by a
 ``clk_cfg`` reset and pushed after it, and dropped by a ``clk_core`` reset. A
-record is never pushed twice and never appears without its stripe, and the
-interrupt follows the queue.
+record is never pushed twice, never pushed in part and never appears without
+its stripe, and the interrupt follows the queue.
 
 Both clk_nand and clk_core in reset
 -----------------------------------

@@ -21,6 +21,13 @@ from a report, a review finding or a failing test. Figures marked *(estimate)*
 come from the estimate made when the block was planned. Measured figures name
 the run in runs/ that made them.
 
+This specification describes release 1.2. Release 1.2 is an ECO on the routed
+block of release 1.1, and its RTL is the frozen RTL with the patch in eco/,
+which make applies to a copy. It changes two things. Every reset of the
+``clk_core`` and ``clk_cfg`` pair is asserted at a ``clk_cfg`` edge, with the
+latency given in the interface specification, and a START_ROW write while the
+link between the two clocks is in reset is refused with SLVERR.
+
 
 Data flow
 =========
@@ -517,11 +524,15 @@ Resets
 ======
 
 Each clock has its own active-low reset (``rst_core_n``, ``rst_cfg_n``,
-``rst_in_n``, ``rst_nand_n``), asserted asynchronously and released through a
-two-flop synchronizer in its own domain. No port accepts a transfer while the
+``rst_in_n``, ``rst_nand_n``). ``rst_in_n`` and ``rst_nand_n`` are asserted
+asynchronously and released through a two-flop synchronizer in their own
+domain. ``rst_core_n`` and ``rst_cfg_n`` are both taken into ``clk_cfg``, and
+every reset of the pair is asserted and released at a ``clk_cfg`` edge
+(section Resets of clk_core and clk_cfg). No port accepts a transfer while the
 logic behind it is in reset, apart from ``in_tready`` at the start of a core
-reset (below). The effect of a reset of one domain alone is given
-below, and the port values during each reset are listed in the interface
+reset and a handshake on the edge that clears a North or South output. The
+effect of a reset of one domain alone is given below, and the port values
+during each reset, with their edges, are listed in the interface
 specification.
 
 .. list-table::
@@ -541,11 +552,13 @@ specification.
        outstanding commands and the row, which stays disarmed until you write
        START_ROW again. Both parity planes become free. Drops the words in
        the ingest FIFO. Holds ``seq_cmd_valid`` and ``seq_sts_ready`` low,
-       and ``in_tready`` from the fourth ``clk_in`` edge after the assertion,
-       because the reset reaches the ingest side only through the FIFO's
-       synchronized flush request. Words taken at the first three edges are
-       dropped. Each channel with an open die page completes it to 2,104
-       beats.
+       and ``in_tready`` from the seventh ``clk_in`` edge after ``rst_core_n``
+       falls at the latest, because the reset is first taken into
+       ``clk_cfg`` and reaches the ingest side only through the FIFO's
+       synchronized flush request. Words taken at up to six edges are
+       dropped. A START_ROW write while the link to ``clk_cfg`` is held in
+       reset is refused with SLVERR. Each channel with an open die page
+       completes it to 2,104 beats.
      - The running stripe and every closed stripe whose record the queue had
        not yet taken. Records already in the queue are kept.
    * - rst_cfg_n
@@ -590,6 +603,49 @@ the reset came are among the zero beats. A cut at any point of the die page,
 including between its two planes and before its first beat, therefore leaves the
 channel aligned on a die-page boundary.
 
+Resets of clk_core and clk_cfg
+------------------------------
+
+``rst_core_n`` and ``rst_cfg_n`` are each taken into ``clk_cfg`` by a reset
+capture of three stages (``u_reset_core`` and ``u_reset_cfg``). The first stage
+is cleared by the port at once, so that no pulse is lost, and the second and
+third stages have no clear. The third stage gives the domain reset, so the
+reset is asserted at the second or third ``clk_cfg`` edge after the port falls
+and released at the third or fourth after it rises. The link reset is the two
+domain resets combined, so it is asserted at the same edge as the earlier of
+the two and never later, and released with the later of the two. The
+interface specification gives these edges, the shortest pulse whose assertion
+always falls inside it (three ``clk_cfg`` periods, 52.17 ns) and the power-up
+order. A shorter pulse is never lost, but it can act after the port has
+risen.
+
+The flops of both domains with a clear pin are cleared from these resets
+shortly after the assertion edge. The North outputs (``seq_cmd_valid``,
+``seq_cmd_die``, ``seq_cmd_row`` and ``seq_sts_ready``) and the South outputs
+(the AXI4-Lite ready, valid, response and read data, and ``cfg_irq``) have no
+clear pin. They load 0 through their D input while their domain's reset is
+asserted, so each falls after an edge of its own clock on a path that sign-off
+times against the port's output budget.
+
+A core reset therefore needs ``clk_cfg`` running as well as ``clk_core``. At
+power-up the clocks must run for at least four ``clk_cfg`` cycles with both
+resets low before the flash command sequencer and the AXI4-Lite master leave
+their own reset, because the two domains keep their power-up state until the
+assertion edge, and the North and South ports are unknown until then.
+``clk_in`` and ``clk_nand`` keep their asynchronous assertion, because their
+crossings are the asynchronous FIFOs with the flush handshake. In
+``test_mode`` each capture passes its raw port, as every reset synchronizer
+does.
+
+In release 1.1 the two resets and the link reset were asserted asynchronously
+in each clock. A reset of one domain alone then changed, at any phase, flops
+that the other domain was still sampling on a timed path. With ``rst_cfg_n``
+falling in the setup window of the ``clk_core`` edge at which the stripe
+sequencer takes an arm, the row could be loaded in part, and with
+``rst_core_n`` falling during a record push a partial record could enter the
+queue. ``seq_cmd_valid`` and ``seq_sts_ready`` could fall at any phase while
+the flash command sequencer, which is not reset with the core, sampled them.
+
 Crossings
 ---------
 
@@ -605,11 +661,22 @@ FIFO becomes ready only when the flush has completed on both sides. Both sides
 start cleared and idle after power-up, with the clocks running during reset.
 
 Every event between ``clk_cfg`` and ``clk_core`` is a request held until it is
-acknowledged, and both ends of each are reset by either domain's reset
-(``rst_core_n`` and ``rst_cfg_n`` combined and synchronized into each clock). A
-reset of either side therefore never creates a phantom record or interrupt, and
-it drops only the records given in the table above. The events are the
-START_ROW arm, the LAST_ROW update and the record push.
+acknowledged, and both ends of each are reset by the link reset, which is held
+while either domain is in reset. A reset of either side therefore never creates
+a phantom record or interrupt, and it drops only the records given in the table
+above. The events are the START_ROW arm, the LAST_ROW update and the record
+push. The link reset is asserted and released at ``clk_cfg`` edges, so every
+change of a link flop follows a ``clk_cfg`` edge on a path that is timed
+between the two clocks, and neither side takes an arm, a LAST_ROW update or a
+record in part.
+
+A START_ROW write is taken by the configuration port, which runs during a core
+reset. While the link is held in reset, the write is refused with SLVERR and
+START_ROW keeps its value, so no write made then is answered OKAY and dropped.
+A write at the first ``clk_cfg`` edge at which the link is up is answered OKAY
+and arms the row, and the arm is sent to the core one cycle later. A write
+answered OKAY at or before the link's assertion edge is disarmed by the reset,
+like every armed row.
 
 
 Clocks and modes
@@ -677,6 +744,13 @@ runs/).
    * - 6
      - ``clk_nand``
      - 166
+
+The table gives the chains of release 1.1. In release 1.2 the capture of
+``rst_core_n`` is clocked by ``clk_cfg``, so its three flops move to chain 4.
+The third stage of the ``rst_cfg_n`` capture and the ``write_error`` flop
+join chain 4 as well, and the four flops of the link synchronizers leave
+their chains. The chain lengths on the ECO database have not yet been
+measured.
 
 No chain ends on the first stage of a synchronizer. Clock gates take their
 test enable from ``test_mode``. In ``test_mode`` every reset synchronizer and
@@ -1045,23 +1119,26 @@ The following points are not settled by this specification or its models.
 * The hold-off after a core reset rests on your software, which must learn
   from the flash command sequencer that every outstanding program has ended
   before it writes START_ROW. The block does not check this.
-* The events between ``clk_cfg`` and ``clk_core`` are reset by both resets
-  combined, and that reset is asserted asynchronously in each clock. A reset of
-  one domain can therefore change a flop that the other, running domain samples
-  in the same cycle, which is the hazard that the FIFO flush handshake removes
-  from the asynchronous crossings. The flops that one of these domains samples
-  from the other should either be read through a two-flop synchronizer or be
-  cleared synchronously, and this is still to be decided.
 * After a reset of ``clk_cfg`` alone, LAST_ROW reads as not valid until the next
   stripe's first command, and the queued records are gone. You then take the
   last row from your own copy of the records before you write START_ROW.
-* ``in_tready`` can take up to three words after ``rst_core_n`` falls, and
+* ``in_tready`` can take up to six words after ``rst_core_n`` falls, and
   they are dropped. The ingest port cannot answer the core reset before the
-  FIFO's synchronizer has, so a chip that must lose no word holds
-  ``in_tvalid`` at 0 around the assertion, as the integration notes say.
-* A START_ROW write during a core reset is answered but does not arm the row,
-  and ``row_armed`` shows this. The write is taken by the configuration port
-  while the logic that it arms is in reset.
+  reset has been taken into ``clk_cfg`` and the FIFO's synchronizer has seen
+  it, so a chip that must lose no word holds ``in_tvalid`` at 0 around the
+  assertion, as the integration notes say. The bound of six is derived from
+  the RTL's synchronizer chain. It holds while the flush request reaches the
+  synchronizer less than 5.2 ns after the assertion edge, which has not yet
+  been measured on the routed database, and the testbench does not yet check
+  it.
+* A START_ROW write answered OKAY between the fall of ``rst_core_n`` and the
+  assertion edge, two or three ``clk_cfg`` edges later, stores the row, and
+  the reset then disarms it. ``row_armed`` shows this.
+* A North or South output keeps its value until the edge after the assertion
+  edge, so a handshake on that edge is made with logic already in reset. A
+  write or read that the configuration port takes there during a ``clk_cfg``
+  reset gets no response, and the AXI4-Lite master's interface must be reset
+  with ``rst_cfg_n`` or stay idle during that reset.
 * A die page that ends with ``chN_abort`` may have had no command accepted, and
   the channel controller must discard it either way.
 * The page open handshake, the completion after a core reset, the ingest reset

@@ -1,5 +1,7 @@
 """Dalianite-FSA reference model."""
 
+import math
+
 import bch
 
 PAGE_WORDS = 1024
@@ -14,6 +16,24 @@ BEATS_PER_PAGE = 2 * BEATS_PER_PLANE
 REASON_FULL = 0
 REASON_FLUSH = 1
 REASON_INGEST_RESET = 2
+
+CORE_PERIOD_NS = 8.695
+CFG_PERIOD_NS = 17.39
+IN_PERIOD_NS = 10.0
+
+# Reset latency in clk_cfg edges
+RESET_ASSERT_EDGES = 2
+RESET_RELEASE_EDGES = 3
+SHORTEST_RESET_PULSE_CYCLES = 3
+POWER_UP_CFG_CYCLES = 4
+
+# in_tready bound at a core reset
+IN_TREADY_CORE_RESET_EDGES = 7
+
+# AXI4-Lite write responses
+START_ROW_ADDRESS = 0x008
+RESPONSE_OKAY = 0
+RESPONSE_SLVERR = 2
 
 
 class Page:
@@ -117,6 +137,101 @@ def page_beats(words, abort_from=None, cut_at=None):
     return result
 
 
+def edge_after(time_ns, count, period_ns=CFG_PERIOD_NS, phase_ns=0.0):
+    """Time of the count-th rising edge after time_ns.
+
+    An edge at time_ns itself counts as missed, as in a simulation without
+    delays, where a flop samples the value from before the edge.
+    """
+    index = math.floor((time_ns - phase_ns) / period_ns + 1e-9)
+    return phase_ns + (index + count) * period_ns
+
+
+def edges_between(start_ns, end_ns, period_ns=IN_PERIOD_NS, phase_ns=0.0):
+    """Number of rising edges in the closed interval from start_ns to end_ns."""
+    first = math.ceil((start_ns - phase_ns) / period_ns - 1e-9)
+    last = math.floor((end_ns - phase_ns) / period_ns + 1e-9)
+    return max(0, last - first + 1)
+
+
+def reset_assertion_ns(fall_ns, cfg_phase_ns=0.0, in_window=False):
+    """clk_cfg edge after which a reset of the pair is asserted inside the block.
+
+    in_window is set when the port falls in the setup window of the first edge.
+    """
+    return edge_after(fall_ns, RESET_ASSERT_EDGES + int(in_window), CFG_PERIOD_NS, cfg_phase_ns)
+
+
+def reset_release_ns(rise_ns, cfg_phase_ns=0.0, in_window=False):
+    """clk_cfg edge after which a reset of the pair is released inside the block.
+
+    in_window is set when the port rises in the recovery window of the first edge.
+    A rise at the instant of an edge is a race in a simulation without delays,
+    which may release one edge earlier than this function gives.
+    """
+    return edge_after(rise_ns, RESET_RELEASE_EDGES + int(in_window), CFG_PERIOD_NS, cfg_phase_ns)
+
+
+def reset_window(fall_ns, rise_ns, cfg_phase_ns=0.0):
+    """Assertion and release edges of one pulse on rst_core_n or rst_cfg_n."""
+    return (reset_assertion_ns(fall_ns, cfg_phase_ns), reset_release_ns(rise_ns, cfg_phase_ns))
+
+
+def north_clear_ns(assertion_ns):
+    """clk_core edge from which seq_cmd_valid and seq_sts_ready show 0."""
+    return assertion_ns + CORE_PERIOD_NS
+
+
+def south_clear_ns(assertion_ns):
+    """clk_cfg edge from which the AXI4-Lite ready and valid outputs and cfg_irq show 0."""
+    return assertion_ns + CFG_PERIOD_NS
+
+
+def pulse_contains_assertion(width_ns):
+    """True when every phase of a pulse this wide puts the assertion inside it."""
+    return width_ns >= SHORTEST_RESET_PULSE_CYCLES * CFG_PERIOD_NS
+
+
+def link_reset_windows(core_windows, cfg_windows):
+    """Windows of the link reset, which is held while either domain reset is."""
+    windows = sorted(list(core_windows) + list(cfg_windows))
+    merged = []
+    for assertion, release in windows:
+        if merged and assertion <= merged[-1][1]:
+            merged[-1] = (merged[-1][0], max(merged[-1][1], release))
+        else:
+            merged.append((assertion, release))
+    return merged
+
+
+def link_in_reset(edge_ns, windows):
+    """True when a clk_cfg edge at edge_ns samples the link reset asserted.
+
+    The edge of the assertion still samples the link running, and the edge of
+    the release still samples it in reset.
+    """
+    return any(assertion < edge_ns <= release for assertion, release in windows)
+
+
+def write_response(address, link_held):
+    """cfg_bresp of a write handshaken while the configuration port runs."""
+    if address == START_ROW_ADDRESS and link_held:
+        return RESPONSE_SLVERR
+    return RESPONSE_OKAY
+
+
+def in_tready_edges(fall_ns, cfg_phase_ns=0.0, in_phase_ns=0.0, request_delay_ns=0.0):
+    """clk_in edges at or after a fall of rst_core_n at which in_tready can still be 1.
+
+    request_delay_ns is the delay from the assertion edge to the flush request
+    at the first synchronizer flop, 0 in a simulation without delays. The
+    request is taken at the first clk_in edge after it arrives, and in_tready
+    falls after the next edge.
+    """
+    request_ns = reset_assertion_ns(fall_ns, cfg_phase_ns) + request_delay_ns
+    return edges_between(fall_ns, request_ns, IN_PERIOD_NS, in_phase_ns) + 2
+
+
 class FsaModel:
     """Stripe assembly, die choice and channel streams of the block.
 
@@ -133,6 +248,7 @@ class FsaModel:
     def __init__(self, start_row, core_period_ns=8.695, nand_period_ns=10.0, in_period_ns=10.0,
                  program_ns=4000.0, ready_fraction=(1.0, 1.0), busy_windows=(), failing_dies=()):
         self.row = start_row
+        self.start_row = start_row
         self.armed = True
         self.word_ns = max(core_period_ns, in_period_ns)
         self.page_ns = [BEATS_PER_PAGE * nand_period_ns / fraction for fraction in ready_fraction]
@@ -155,6 +271,14 @@ class FsaModel:
     def arm(self, row):
         self.row = row
         self.armed = True
+
+    def write_start_row(self, row, link_held=False):
+        """START_ROW write: refused and left unchanged while the link is in reset, else armed."""
+        response = write_response(START_ROW_ADDRESS, link_held)
+        if response == RESPONSE_OKAY:
+            self.start_row = row & 0xFFFFFF
+            self.arm(self.start_row)
+        return response
 
     def ingest(self, data, user, last):
         if self.current is None:

@@ -312,3 +312,25 @@ commit.
      - 38,656
      - 0.959
      - `25-start-record.rst <25-start-record.rst>`_
+   * - 26
+     - d619ac6
+     - clean clone of da100c6, empty build folder, ``make gds`` at 8 threads and sign-off: the start database rebuilt, same netlist and figures as run 24
+     - +0.897
+     - 0
+     - +0.068 (0.07 ns uncertainty)
+     - 0
+     - 0 (sign-off drc and lvs passed)
+     - 38,656
+     - 0.959
+     - `26-start-rebuilt.rst <26-start-rebuilt.rst>`_
+   * - 27
+     - patch a744a07
+     - first ECO of functional change 1 on run 26 (``5_7_eco1``, ``5_8_fix``, finish): equiv, placement and slack passed, bench, crossings, electrical and frozen failed
+     - met (slack check passed, figure not read)
+     - 0
+     - met (slack check passed)
+     - not read
+     - drc still running when read
+     - not counted
+     - not read
+     - `27-eco1-first.rst <27-eco1-first.rst>`_

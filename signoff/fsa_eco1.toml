@@ -71,14 +71,14 @@ reason = "FIFO words are read from the storage flops only at entries that the sy
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
-to = ["u_reset_core.stage1", "u_reset_core.stage2", "u_reset_core.stage3"]
+to = ["u_reset_core.stage1"]
 modes = ["func"]
 reason = "captured asynchronously by the first stage and taken into clk_cfg through two further stages, from which the clk_core domain and link resets are asserted and released at clk_cfg edges"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_cfg_n"]
-to = ["u_reset_cfg.stage1", "u_reset_cfg.stage2", "u_reset_cfg.stage3"]
+to = ["u_reset_cfg.stage1"]
 modes = ["func"]
 reason = "captured asynchronously by the first stage and taken into clk_cfg through two further stages, from which the clk_cfg domain and link resets are asserted and released at clk_cfg edges"
 

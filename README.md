@@ -46,6 +46,21 @@ now holds run 24's figures. Run 24's database is the start database of the
 functional change in `eco/`. Release 1.1 stays 4eb0a51, whose own record
 holds run 21's figures.
 
+Functional change 1 (release 1.2, not released) is a patch in `eco/` with
+its ECO stages `flow/fsa/eco1.tcl` and `eco1_fix.tcl` and the configuration
+`signoff/fsa_eco1.toml`. `make signoff` now builds and judges both the start
+database and the change, so it does not end in SIGNOFF PASS until the change
+is complete. Run 26 rebuilt the start database in a clean clone of da100c6
+and it signed off again (SIGNOFF PASS fsa, 29 passed,
+runs/26-start-rebuilt.rst). Run 27, the first ECO on it, passed equiv,
+placement and slack and failed bench (the patch's testbench is not written
+yet, and the planned runs exceed the limit of twelve), crossings (fixed
+since), electrical (four SRAM data inputs over the slew limit after the
+repair session) and frozen (no except list yet) (runs/27-eco1-first.rst).
+The documents describe the patched design. The link proof, the clear-arc
+timing run and the project's checks on the ECO database have not run. CI
+runs only the release's checks.
+
 ## Release 1.1
 
 Release 1.1 is commit 4eb0a51: the flow of ef5a828, which built run 21's
