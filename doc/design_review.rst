@@ -7,11 +7,12 @@ requirements and the plan alone. Concrete cases were worked through it step by
 step, and only faults that could be shown with a failing case were kept. A
 second review of the plan found R10 to R14. R15 was found by the protocol
 models, and R16 and R17 by the testbench. The layout review below (L1 to L6)
-read the routed block of run 11, and functional change 1 (C1 to C8) was
-reviewed before its RTL was judged. Every finding below has been folded
-into the specification. The covering tests are runs of the top-level testbench
-(``+test=NAME``), the project's own scripts, or sign-off checks. The status
-gives the commit and run that last showed the result.
+read the routed block of run 11. The failing cases that functional change 1
+removes (C1 to C4) and the review of its plan (F1 to F4) have their own
+section. Every finding below has been folded into the specification. The
+covering tests are runs of the top-level testbench (``+test=NAME``), the
+project's own scripts, or sign-off checks. The status gives the commit and
+run that last showed the result.
 
 .. list-table::
    :header-rows: 1
@@ -419,12 +420,17 @@ Functional change 1 (release 1.2)
 =================================
 
 Release 1.2 closes two open points of release 1.1 on the link between
-``clk_cfg`` and ``clk_core``: the reset-domain crossing of its asynchronously
-asserted resets (C1 to C3) and the START_ROW write that a core reset dropped
-after an OKAY (C4). The plan of the change was then reviewed by working cases
-through it from the requirements, the plan and the released specification,
-RTL and constraints, which found C5 to C8. The covering runs are made on the
-patched RTL and on the ECO database, and none of them has been run yet.
+``clk_cfg`` and ``clk_core``. The first is the reset-domain crossing of its
+asynchronously asserted resets (C1 to C3), and the second is the START_ROW
+write that a core reset drops after an OKAY (C4). The plan of the change was
+reviewed once by working cases through it from the requirements, the plan and
+the released specification, RTL and constraints alone, which found F1 to F4.
+The change's RTL is the patch in eco/, and its database is the ECO on the
+routed block of run 26. The covering runs are made on the patched RTL and on
+the ECO database. Run 27, the first ECO database, has been through the
+sign-off of signoff/fsa_eco1.toml. The testbench runs of the change, the link
+proof, the clear-arc timing run and the project's checks on the ECO database
+have not produced a result yet, so their status is pending.
 
 .. list-table::
    :header-rows: 1
@@ -438,8 +444,8 @@ patched RTL and on the ECO database, and none of them has been run yet.
      - Status
    * - C1
      - ``rst_cfg_n`` falls in the setup window of the ``clk_core`` edge at
-       which stripe_seq takes an arm. The link reset, asserted
-       asynchronously, clears ``next_row`` and ``armed`` while they load, so a
+       which stripe_seq takes an arm. The link reset, asserted asynchronously
+       in each clock, clears ``next_row`` and ``armed`` while they load, so a
        stripe can start at a partly cleared row and program rows that hold
        recorded data.
      - serious
@@ -448,20 +454,21 @@ patched RTL and on the ECO database, and none of them has been run yet.
        combined. Every reset of the pair is asserted at a ``clk_cfg`` edge, so
        every link flop changes after a ``clk_cfg`` edge on a path timed
        between the two clocks.
-     - eco/formal/run.sh, the link proof with both resets free.
-       ``reset_cfg_link`` (``+phase=0``, ``+phase=1``) with an arm in flight.
-       tests/eco/clear_arcs.tcl at slow and fast.
-     - not run
+     - ``reset_cfg_link`` (``+phase=0``, ``+phase=1``) with an arm, a record
+       push and a LAST_ROW update in flight. The link proof in eco/formal
+       with both resets free. tests/eco/clear_arcs.tcl at slow and fast.
+       Recovery and removal in the sign-off of signoff/fsa_eco1.toml.
+     - pending
    * - C2
      - ``rst_core_n`` falls while the configuration port takes a record. The
        record context and the request toggle are cleared while the record is
        captured, so a partial record can enter the queue.
      - serious
      - As C1.
-     - eco/formal/run.sh. ``reset_core_link`` (``+phase=0``, ``+phase=1``)
-       with a record push and a LAST_ROW update in flight.
+     - ``reset_core_link`` (``+phase=0``, ``+phase=1``) with an arm, a record
+       push and a LAST_ROW update in flight. The link proof in eco/formal.
        tests/eco/clear_arcs.tcl at slow and fast.
-     - not run
+     - pending
    * - C3
      - ``seq_sts_ready`` and ``seq_cmd_valid`` fall at any phase of
        ``clk_core`` at a core reset, while the flash command sequencer, which
@@ -469,11 +476,13 @@ patched RTL and on the ECO database, and none of them has been run yet.
        take a status or a command in part of its flops.
      - serious
      - The North outputs are cleared through their D inputs from the
-       synchronized core reset, so each falls after a ``clk_core`` edge.
-     - ``north_reset``: the North handshakes across a core reset. Sign-off
-       setup and hold at the North and South ports. tests/eco/clear_arcs.tcl
-       at slow and fast.
-     - not run
+       synchronized core reset, so each falls after a ``clk_core`` edge
+       (F2).
+     - ``north_reset``: the North handshakes across a core reset. Setup and
+       hold at the North ports in the sign-off of signoff/fsa_eco1.toml.
+       tests/eco/clear_arcs.tcl at slow and fast.
+     - slack passes in run 27 (42 of 42), ``north_reset`` and clear-arc run
+       pending
    * - C4
      - A START_ROW write during a core reset is answered OKAY and dropped, so
        the configuration port takes a transfer while the logic that it arms
@@ -482,44 +491,50 @@ patched RTL and on the ECO database, and none of them has been run yet.
      - A START_ROW write while the link is held in reset is answered SLVERR
        (``cfg_bresp`` = 2), and START_ROW keeps its value. A write at the
        first ``clk_cfg`` edge with the link up is answered OKAY and arms the
-       row. Every other response stays OKAY.
+       row. Every other response stays OKAY. ``cfg_bresp[1]`` leaves the
+       constant-output allowance.
      - ``start_row_reset``: a START_ROW write during each reset and in the
-       first cycle after it. eco/formal/run.sh: every START_ROW write is
-       refused with SLVERR or arms the row unless a reset follows it.
-     - not run
-   * - C5
-     - A pulse that covers one ``clk_cfg`` edge resets the pair after the port
-       has risen. With ``rst_core_n`` low from -1.0 to 17.0 ns and ``clk_cfg``
+       first cycle after it. The link proof in eco/formal: every START_ROW
+       write is refused with SLVERR or arms the row unless a reset follows
+       it.
+     - pending
+   * - F1
+     - A pulse that covers a single ``clk_cfg`` edge resets the pair after the
+       port has risen. With ``rst_core_n`` low from -1.0 to 17.0 ns against
        edges at 0, 17.39 and 34.78 ns, the first stage takes 0 at 0 ns and the
-       resets of the pair are asserted at 17.39 ns. A START_ROW write
-       handshaken at 17.39 ns is answered OKAY and then cleared, and a status
-       or words offered after the pulse are taken and dropped.
+       resets of the pair fall at 17.39 ns and hold to 34.78 ns. A START_ROW
+       write handshaken at 17.39 ns is answered OKAY and then cleared, and a
+       status or words offered after the pulse are taken and dropped.
      - serious
      - The first stage captures the port's fall at once, so no pulse is lost,
        and two stages without clear follow. The interface specification
        states the assertion and release latency, the shortest pulse whose
        assertion always falls inside it (three ``clk_cfg`` periods, 52.17 ns),
        and that a shorter pulse can act after the port has risen. The
-       ``in_tready`` bound grows by the assertion latency to seven ``clk_in``
-       edges.
-     - ``reset_pulse`` (``+width=edge``, ``+width=short``).
-       eco/formal/run.sh. The ``in_tready`` bound in the ``reset_core`` run.
-     - not run
-   * - C6
+       ``in_tready`` bound grows by the assertion latency, from three to six
+       ``clk_in`` edges.
+     - ``reset_pulse`` (``+width=edge``, ``+width=short``). The link proof in
+       eco/formal with free resets. ``reset_core`` with its ``in_tready``
+       bound at six edges, and at five, where it must fail.
+     - pending
+   * - F2
      - With synchronous assertion through clear pins, the North outputs fall
        late in a fixed cycle and nothing times them. In run 14 the core reset
        tree reaches stripe_seq about 4.1 ns after its edge at slow, and
        clear-to-Q adds 0.6 to 0.8 ns, so ``seq_sts_ready`` and
        ``seq_cmd_valid`` settle 4.8 to 5.0 ns after the edge, against the
-       4.43 ns that the 4.0 ns output budget and the setup uncertainty leave.
+       4.43 ns that the 4.0 ns output budget leaves. The sequencer shares
+       ``clk_core``, is not reset with the core and can take a status in part
+       of its flops.
      - serious
      - Every output port driven by a flop of the pair, North and South, is
        cleared through its D input from the synchronized reset, so sign-off
        times it as an ordinary output.
-     - Sign-off setup and hold at the North and South ports.
-       tests/eco/clear_arcs.tcl at slow and fast, covering every output port.
-     - not run
-   * - C7
+     - Setup and hold at the North and South ports in the sign-off of
+       signoff/fsa_eco1.toml. tests/eco/clear_arcs.tcl at slow and fast,
+       covering every output port.
+     - slack passes in run 27 (42 of 42), clear-arc run pending
+   * - F3
      - The [frozen] table and the scan plan cannot take the cells that the
        change removes or re-clocks. The link synchronizers lose their task,
        the ``rst_core_n`` synchronizer moves to ``clk_cfg`` while its flops
@@ -531,47 +546,51 @@ patched RTL and on the ECO database, and none of them has been run yet.
      - Every removed cell and every added, removed or re-clocked sink is
        listed under except in signoff/fsa_eco1.toml with its reason. A flop
        that changes clock moves to a chain of its new clock.
-     - The ECO's sign-off run with its [frozen] table (signoff/fsa_eco1.toml).
-       The scan shift simulation and the floorplan and scan check on the ECO
+     - The sign-off of signoff/fsa_eco1.toml with its [frozen] table. The
+       scan shift simulation and the floorplan and scan check on the ECO
        database.
-     - not run
-   * - C8
-     - A reset held from power-on no longer holds the ports. Without a clear
-       on the later stages, the pair keeps its power-up state until
-       ``clk_cfg`` has made two or three edges with the reset low, and
-       indefinitely while the divider is stopped. For four to six ``clk_core``
-       edges the North and South outputs come from random flops.
+     - frozen fails in run 27 (no except list yet, 24 placement and 11
+       clock-tree changes), scan checks pending
+   * - F4
+     - A reset held from power-on no longer holds the ports. Without an
+       asynchronous clear the pair keeps its power-up state until ``clk_cfg``
+       has made two or three edges with the reset low, indefinitely while the
+       divider is stopped, and for four to six ``clk_core`` edges the North
+       and South outputs come from random flops.
      - moderate
      - The interface specification and the integration notes state the
        power-up order. The clocks run for at least four ``clk_cfg`` cycles
        with both resets low before the flash command sequencer and the
        AXI4-Lite master leave their own reset, and the North and South ports
        are unknown until then.
-     - The four-state check from power-up (tests/xcheck with the power-up
-       order), with the clocks running for four ``clk_cfg`` cycles before any
-       port is read.
-     - not run
+     - The four-state check from power-up, with the clocks running for four
+       ``clk_cfg`` cycles before any port is read.
+     - pending
 
 Known weaknesses
 ================
 
 These were found while building and testing the design and are not fixed.
 
-* ``in_tready`` can stay high at up to seven ``clk_in`` edges after
+* ``in_tready`` can stay high at up to six ``clk_in`` edges after
   ``rst_core_n`` falls (three in release 1.1, L11), because the core reset is
   first taken into ``clk_cfg`` and reaches the ingest side only through the
   FIFO's synchronized flush request. The block thus takes words while the
-  logic behind the port is in reset, and drops them with the FIFO. The
-  specification states the bound, and the testbench fails at an eighth edge.
-  The bound holds while the request reaches the synchronizer less than
-  15.2 ns after the ``clk_cfg`` edge of the assertion, which has not been
-  measured on the ECO database.
+  logic behind the port is in reset, and drops them with the FIFO. The bound
+  is derived from the RTL's synchronizer chain and not yet checked by the
+  testbench. It holds while the request reaches the synchronizer's first
+  flop, with its setup time, less than 5.2 ns after the assertion edge, and
+  that delay has not been measured on the ECO database. A slower request
+  adds a seventh edge.
 * A North or South output keeps its value until the clock edge after the
   assertion edge of its domain's reset, so a handshake on that edge reaches
   logic already in reset. A write or read that the configuration port takes
   there during a ``clk_cfg`` reset gets no response. The interface
   specification asks for the AXI4-Lite master's interface to be reset with
   ``rst_cfg_n`` or kept idle during that reset.
+* A START_ROW write answered OKAY between the fall of ``rst_core_n`` and the
+  assertion edge, two or three ``clk_cfg`` edges later, stores the row and is
+  then disarmed by the reset. Only ``row_armed`` shows it.
 * Four mutants of the sign-off draw survive every run of the testbench
   (28 of 30 and 18 of 20 caught). No input sequence makes them differ at the
   ports, and tests/formal/run.sh proves this for each one from a core reset
@@ -597,7 +616,8 @@ These were found while building and testing the design and are not fixed.
   average, and the first repair session adds 23 cells (run 23).
 * Hold at the fast corner keeps 0.062 ns beyond the 0.07 ns uncertainty in
   run 21, at the shift-mode removal check of ``rst_cfg_n`` at
-  ``u_reset_link_core.stage2``.
+  ``u_reset_link_core.stage2``. Release 1.2 removes that flop, and its own
+  worst hold is pending.
 * The read-data registers sit +0.032 ns after the unscheduled mean on average
   in run 21, against +0.10 ns planned, because a delay cell is taken back
   where it would take its group's latest register past 2.47 ns. Each group is

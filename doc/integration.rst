@@ -28,7 +28,8 @@ fast corner (1.32 V, -40 C).
 Changes in release 1.2
 ======================
 
-Release 1.2 is an ECO on the routed block of release 1.1. Its outline, pins,
+Release 1.2 is an ECO on the routed block that the flow after release 1.1
+builds from the same RTL (run 24, rebuilt as run 26). Its outline, pins,
 clocks and port budgets are those of release 1.1. It changes the following
 for the chip:
 
@@ -60,9 +61,12 @@ for the chip:
   logic already in reset. Release 1.1 cleared them at any phase.
 
 Section Resets gives the procedures. The figures in the rest of these notes
-are those of release 1.1's database (run 21), from which the ECO starts. The
-sign-off of release 1.2 (signoff/fsa_eco1.toml) and the project's own checks
-on its database have not yet run, so its figures are pending.
+are those of release 1.1's database (run 21). Release 1.2 is not signed off.
+Its first ECO database (run 27) passed equivalence, placement and slack in
+the sign-off of signoff/fsa_eco1.toml, while bench, electrical and frozen
+failed, and crossings passed only once its configuration was corrected. The
+project's own checks on that database have not yet run, so the figures of
+release 1.2 are pending.
 
 
 Outline and pins

@@ -22,7 +22,8 @@ come from the estimate made when the block was planned. Measured figures name
 the run in runs/ that made them.
 
 This specification describes release 1.2. Release 1.2 is an ECO on the routed
-block of release 1.1, and its RTL is the frozen RTL with the patch in eco/,
+block that the flow after release 1.1 builds from the frozen RTL (run 24,
+rebuilt as run 26), and its RTL is the frozen RTL with the patch in eco/,
 which make applies to a copy. It changes two things. Every reset of the
 ``clk_core`` and ``clk_cfg`` pair is asserted at a ``clk_cfg`` edge, with the
 latency given in the interface specification, and a START_ROW write while the

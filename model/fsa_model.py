@@ -28,7 +28,10 @@ SHORTEST_RESET_PULSE_CYCLES = 3
 POWER_UP_CFG_CYCLES = 4
 
 # in_tready bound at a core reset
-IN_TREADY_CORE_RESET_EDGES = 7
+# Six clk_in edges from the capture and the FIFO's two-flop synchronizer,
+# while the flush request reaches the synchronizer within 5.2 ns of the
+# assertion edge.
+IN_TREADY_CORE_RESET_EDGES = 6
 
 # AXI4-Lite write responses
 START_ROW_ADDRESS = 0x008
