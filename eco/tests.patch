@@ -1,0 +1,141 @@
+diff -ruN a/tests/tready/run.sh b/tests/tready/run.sh
+--- a/tests/tready/run.sh	2026-12-22 15:36:25.669831062 +0000
++++ b/tests/tready/run.sh	2026-12-22 18:16:35.985000602 +0000
+@@ -37,7 +37,11 @@
+   design=("$netlist" "$work/cells.v" tests/scan/sg13g2_slgcp_1.v)
+ else
+   echo "tready: RTL"
+-  read -r -a files < <(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
++  if [ -f design.json ]; then
++    read -r -a files < <(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
++  else
++    files=(rtl/*.v)
++  fi
+   design=("${files[@]}" tests/scan/sg13g2_slgcp_1.v)
+ fi
+ 
+@@ -55,8 +59,8 @@
+ # Run the core reset test and list each fall
+ echo "tready: running +test=reset_core $*"
+ timeout 1800 "$work/obj/Vfsa_tb" +test=reset_core "$@" +period_ns=8.695 > "$work/reset_core.log" 2>&1 || true
+-printf "%-18s %-18s %-14s %s\n" "clk_in phase ns" "clk_core phase ns" "edges ready" "words dropped"
+-awk '/^PHASE/ { printf "%-18s %-18s %-14s %s\n", $3, $5, $7, $9 }' "$work/reset_core.log"
++printf "%-18s %-18s %-12s %-14s %s\n" "clk_cfg phase ns" "clk_in gap ns" "edges ready" "edges expected" "words dropped"
++awk '/^PHASE/ { printf "%-18s %-18s %-12s %-14s %s\n", $3, $5, $7, $9, $11 }' "$work/reset_core.log"
+ grep "^ERROR\|clk_in edges at most" "$work/reset_core.log" || true
+ [ "$(grep -c '^PHASE' "$work/reset_core.log")" -eq 8 ] || fail "eight core resets expected, see $work/reset_core.log"
+ last=$(grep -v '^- ' "$work/reset_core.log" | tail -1)
+diff -ruN a/tests/xcheck/fsa_xcheck_tb.v b/tests/xcheck/fsa_xcheck_tb.v
+--- a/tests/xcheck/fsa_xcheck_tb.v	2026-12-22 15:36:25.671421962 +0000
++++ b/tests/xcheck/fsa_xcheck_tb.v	2026-12-22 18:14:04.596384678 +0000
+@@ -8,10 +8,10 @@
+     reg clk_cfg  = 1'b0;
+     reg clk_in   = 1'b0;
+     reg clk_nand = 1'b0;
+-    reg rst_core_n = 1'b0;
+-    reg rst_cfg_n  = 1'b0;
+-    reg rst_in_n   = 1'b0;
+-    reg rst_nand_n = 1'b0;
++    reg rst_core_n = 1'bx;
++    reg rst_cfg_n  = 1'bx;
++    reg rst_in_n   = 1'bx;
++    reg rst_nand_n = 1'bx;
+ 
+     reg         in_tvalid = 1'b0;
+     reg  [63:0] in_tdata  = 64'd0;
+@@ -165,16 +165,50 @@
+         end
+     end
+ 
++    // Read the ports once the clocks have run this many clk_cfg cycles with
++    // every reset low. Fewer cycles than the specification's are given only to
++    // see the check fail.
++    integer power_up_cycles;
++
+     initial begin
+-        $display("xcheck: resets asserted");
+-        #200;
++        if (!$value$plusargs("cycles=%d", power_up_cycles)) begin
++            power_up_cycles = 4;
++        end
++    end
++
++    // Start reading after the cycles of the power-up order, with the resets still low
++    integer cfg_cycles = 0;
++    reg     checking_from_reset = 1'b0;
++
++    always @(posedge clk_cfg) begin
++        cfg_cycles = cfg_cycles + 1;
++        if (cfg_cycles == power_up_cycles + 1 && !rst_core_n && !rst_cfg_n) begin
++            checking = 1'b1;
++            checking_from_reset = 1'b1;
++            $display("xcheck: %0d clk_cfg cycles with the resets low, checking control outputs from %t",
++                     power_up_cycles, $time);
++        end
++    end
++
++    // Drive the resets low just after power-up, so that the first stage of
++    // each reset capture sees a falling edge as it would at the pin.
++    initial begin
++        #0.001;
++        rst_core_n = 1'b0;
++        rst_cfg_n  = 1'b0;
++        rst_in_n   = 1'b0;
++        rst_nand_n = 1'b0;
++        $display("xcheck: resets asserted from power-up");
++        #199.999;
++        if (!checking) begin
++            $display("xcheck: resets released before the ports were read");
++        end
+         rst_core_n = 1'b1;
+         rst_cfg_n  = 1'b1;
+         rst_in_n   = 1'b1;
+         rst_nand_n = 1'b1;
+         #500;
+-        checking = 1'b1;
+-        $display("xcheck: resets released, checking control outputs");
++        $display("xcheck: resets released, still checking control outputs");
+ 
+         // Arm a start row
+         @(posedge clk_cfg);
+@@ -215,7 +249,7 @@
+                          control_name[index], output_errors[index], output_first[index]);
+             end
+         end
+-        if (errors == 0 && samples > 1000 && commands == 2 && beats >= 4208) begin
++        if (errors == 0 && samples > 1000 && commands == 2 && beats >= 4208 && checking_from_reset) begin
+             $display("XCHECK PASS");
+         end else begin
+             $display("XCHECK FAIL");
+diff -ruN a/tests/xcheck/run.sh b/tests/xcheck/run.sh
+--- a/tests/xcheck/run.sh	2026-12-22 15:36:25.671612605 +0000
++++ b/tests/xcheck/run.sh	2026-12-22 18:10:23.314967123 +0000
+@@ -9,9 +9,18 @@
+ : "${PDK_ROOT:=/opt/pdk}"
+ cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+ srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+-files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+-rtl=${XCHECK_RTL:-$files}
+-design=${XCHECK_RTL:-the RTL}
++
++# Take the netlist given, or the RTL of this tree
++if [ -n "${XCHECK_RTL:-}" ]; then
++  rtl=$XCHECK_RTL
++  design=$XCHECK_RTL
++elif [ -f design.json ]; then
++  rtl=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
++  design="the RTL"
++else
++  rtl=$(ls rtl/*.v | tr '\n' ' ')
++  design="the RTL"
++fi
+ 
+ # Build with the kit's cell and memory models
+ # Icarus reports each edge-sensitive ifnone path of the cells as unsupported.
+@@ -26,5 +35,5 @@
+ 
+ # Run and read the verdict
+ echo "xcheck: running"
+-vvp -n "$work/xcheck.vvp" | tee "$work/xcheck.log"
++vvp -n "$work/xcheck.vvp" "$@" | tee "$work/xcheck.log"
+ grep -q "^XCHECK PASS" "$work/xcheck.log"
