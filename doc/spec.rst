@@ -567,7 +567,9 @@ specification.
        disarms the row. The running stripe finishes with the row it latched,
        and no new stripe starts until you write START_ROW again.
      - Every record in the queue. A record that the core had not yet handed
-       over is pushed after the reset ends.
+       over is pushed after the reset ends, and so is a record that the
+       queue took at the assertion edge itself, because the core sees no
+       acknowledge for it.
    * - rst_nand_n
      - Drops both channel FIFOs. Each die page that its channel has not
        taken in full, whether its drain job is still in progress or has issued
@@ -582,7 +584,11 @@ A core reset disarms the row because the stripe count restarts, and a new stripe
 from the START_ROW value would program rows that already hold recorded data. A
 NAND page cannot be programmed again without an erase. The row of the most
 recent stripe's first command stays readable in LAST_ROW across a core reset, so
-you can arm the next free row.
+you can arm the next free row. An update that is still on its way to
+``clk_cfg`` when the link reset asserts is dropped, and LAST_ROW then keeps the
+row of the stripe before, one row behind the stripe that the reset cut. Unless
+your own records show that no stripe was starting, write START_ROW two rows
+past LAST_ROW after a core reset.
 
 A core reset also clears the record of which dies have a command outstanding,
 while a die that took a command before the reset may still be loading or
@@ -1135,6 +1141,9 @@ The following points are not settled by this specification or its models.
 * A START_ROW write answered OKAY between the fall of ``rst_core_n`` and the
   assertion edge, two or three ``clk_cfg`` edges later, stores the row, and
   the reset then disarms it. ``row_armed`` shows this.
+* A LAST_ROW update on its way to ``clk_cfg`` when the link reset asserts is
+  dropped, so LAST_ROW can be one stripe behind after a core reset. The block
+  gives no flag for this.
 * A North or South output keeps its value until the edge after the assertion
   edge, so a handshake on that edge is made with logic already in reset. A
   write or read that the configuration port takes there during a ``clk_cfg``
