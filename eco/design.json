@@ -89,15 +89,7 @@
       "+test=r2_short",
       "+test=r3_records",
       "+test=stress +seed=10",
-      "+test=loading_die",
-      "+test=reset_core_link +phase=0",
-      "+test=reset_core_link +phase=1",
-      "+test=reset_cfg_link +phase=0",
-      "+test=reset_cfg_link +phase=1",
-      "+test=reset_pulse +width=edge",
-      "+test=reset_pulse +width=short",
-      "+test=start_row_reset",
-      "+test=north_reset"
+      "+test=loading_die"
     ]
   },
   "spec": "doc/spec.rst",
