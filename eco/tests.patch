@@ -1,6 +1,28 @@
+diff -ruN a/tests/formal/sequencer_core.sv b/tests/formal/sequencer_core.sv
+--- a/tests/formal/sequencer_core.sv	2026-12-22 21:01:42.287784186 +0000
++++ b/tests/formal/sequencer_core.sv	2026-12-22 21:01:42.309128326 +0000
+@@ -313,6 +313,18 @@
+         end
+     end
+ 
++    // Start the North outputs at their reset value
++    // They have no clear pin and load it only at the first edge, so both copies
++    // would otherwise start from free values.
++    always @(*) begin
++        if (!started) begin
++            assume (!u_stripe_seq.seq_sts_ready);
++            assume (!u_stripe_seq.seq_cmd_valid);
++            assume (u_stripe_seq.seq_cmd_die == 3'd0);
++            assume (u_stripe_seq.seq_cmd_row == 24'd0);
++        end
++    end
++
+     // Hold the link in reset with the core
+     // Both come from synchronizers on clk_core, and the link's source is
+     // rst_core_n and rst_cfg_n combined, so it never leaves reset first.
 diff -ruN a/tests/tready/run.sh b/tests/tready/run.sh
---- a/tests/tready/run.sh	2026-12-22 15:36:25.669831062 +0000
-+++ b/tests/tready/run.sh	2026-12-22 18:16:35.985000602 +0000
+--- a/tests/tready/run.sh	2026-12-22 21:01:42.288756770 +0000
++++ b/tests/tready/run.sh	2026-12-22 21:01:42.303854588 +0000
 @@ -37,7 +37,11 @@
    design=("$netlist" "$work/cells.v" tests/scan/sg13g2_slgcp_1.v)
  else
@@ -26,8 +48,8 @@ diff -ruN a/tests/tready/run.sh b/tests/tready/run.sh
  [ "$(grep -c '^PHASE' "$work/reset_core.log")" -eq 8 ] || fail "eight core resets expected, see $work/reset_core.log"
  last=$(grep -v '^- ' "$work/reset_core.log" | tail -1)
 diff -ruN a/tests/xcheck/fsa_xcheck_tb.v b/tests/xcheck/fsa_xcheck_tb.v
---- a/tests/xcheck/fsa_xcheck_tb.v	2026-12-22 15:36:25.671421962 +0000
-+++ b/tests/xcheck/fsa_xcheck_tb.v	2026-12-22 18:14:04.596384678 +0000
+--- a/tests/xcheck/fsa_xcheck_tb.v	2026-12-22 21:01:42.290466205 +0000
++++ b/tests/xcheck/fsa_xcheck_tb.v	2026-12-22 21:01:42.304456346 +0000
 @@ -8,10 +8,10 @@
      reg clk_cfg  = 1'b0;
      reg clk_in   = 1'b0;
@@ -108,8 +130,8 @@ diff -ruN a/tests/xcheck/fsa_xcheck_tb.v b/tests/xcheck/fsa_xcheck_tb.v
          end else begin
              $display("XCHECK FAIL");
 diff -ruN a/tests/xcheck/run.sh b/tests/xcheck/run.sh
---- a/tests/xcheck/run.sh	2026-12-22 15:36:25.671612605 +0000
-+++ b/tests/xcheck/run.sh	2026-12-22 18:10:23.314967123 +0000
+--- a/tests/xcheck/run.sh	2026-12-22 21:01:42.290587963 +0000
++++ b/tests/xcheck/run.sh	2026-12-22 21:01:42.304954831 +0000
 @@ -9,9 +9,18 @@
  : "${PDK_ROOT:=/opt/pdk}"
  cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
