@@ -428,9 +428,15 @@ the released specification, RTL and constraints alone, which found F1 to F4.
 The change's RTL is the patch in eco/, and its database is the ECO on the
 routed block of run 26. The covering runs are made on the patched RTL and on
 the ECO database. Run 27, the first ECO database, has been through the
-sign-off of signoff/fsa_eco1.toml. The testbench runs of the change, the link
-proof, the clear-arc timing run and the project's checks on the ECO database
-have not produced a result yet, so their status is pending.
+sign-off of signoff/fsa_eco1.toml. The testbench sequences of the change run
+as later parts of four release runs (``reset_cfg``, ``core_planes``,
+``r3_records`` and ``loading_die``), so that the bench keeps the twelve runs
+that sign-off allows. On the patched RTL of 54970c1 every run passes in the
+bench check of signoff/fsa_eco1.toml, and tests/eco/wrong_copies.sh shows each
+new check failing on a wrong copy of that RTL (the patches in
+tests/cases/eco1_wrong, named below). The link proof, the clear-arc timing run
+and the project's checks on the ECO database have no result in this table
+yet, so their status is pending.
 
 .. list-table::
    :header-rows: 1
@@ -454,21 +460,26 @@ have not produced a result yet, so their status is pending.
        combined. Every reset of the pair is asserted at a ``clk_cfg`` edge, so
        every link flop changes after a ``clk_cfg`` edge on a path timed
        between the two clocks.
-     - ``reset_cfg_link`` (``+phase=0``, ``+phase=1``) with an arm, a record
+     - ``reset_cfg``, whose last two parts reset ``rst_cfg_n`` alone in ten
+       rounds at each ``clk_core`` phase of ``clk_cfg``, with an arm, a record
        push and a LAST_ROW update in flight. The link proof in eco/formal
        with both resets free. tests/eco/clear_arcs.tcl at slow and fast.
        Recovery and removal in the sign-off of signoff/fsa_eco1.toml.
-     - pending
+     - ``reset_cfg`` passes. Its rounds fail on arm_kept_cfg_reset and
+       last_row_kept_cfg_reset. Proof, clear-arc run and recovery pending
    * - C2
      - ``rst_core_n`` falls while the configuration port takes a record. The
        record context and the request toggle are cleared while the record is
        captured, so a partial record can enter the queue.
      - serious
      - As C1.
-     - ``reset_core_link`` (``+phase=0``, ``+phase=1``) with an arm, a record
-       push and a LAST_ROW update in flight. The link proof in eco/formal.
-       tests/eco/clear_arcs.tcl at slow and fast.
-     - pending
+     - ``core_planes``, whose last two parts reset ``rst_core_n`` alone in
+       ten rounds at each phase, with an arm, a record push and a LAST_ROW
+       update in flight. The link proof in eco/formal. tests/eco/clear_arcs.tcl
+       at slow and fast.
+     - ``core_planes`` passes. Its rounds fail on record_toggle_cfg_only,
+       last_row_toggle_cfg_only and start_row_in_link_reset. Proof and
+       clear-arc run pending
    * - C3
      - ``seq_sts_ready`` and ``seq_cmd_valid`` fall at any phase of
        ``clk_core`` at a core reset, while the flash command sequencer, which
@@ -478,11 +489,17 @@ have not produced a result yet, so their status is pending.
      - The North outputs are cleared through their D inputs from the
        synchronized core reset, so each falls after a ``clk_core`` edge
        (F2).
-     - ``north_reset``: the North handshakes across a core reset. Setup and
+     - ``loading_die``, whose second part takes the North handshakes across
+       ten core resets at both phases with a flash command sequencer that is
+       not reset, and the rounds of ``core_planes`` with one that is. Every
+       run checks that the North outputs change only at a ``clk_core`` edge
+       and are 0 exactly after each edge that sees the core reset. Setup and
        hold at the North ports in the sign-off of signoff/fsa_eco1.toml.
        tests/eco/clear_arcs.tcl at slow and fast.
-     - slack passes in run 27 (42 of 42), ``north_reset`` and clear-arc run
-       pending
+     - slack passes in run 27 (42 of 42). ``loading_die`` and
+       ``core_planes`` pass, and fail on north_async_clear,
+       status_ready_in_reset, status_ready_waits_for_arm, capture_two_stages
+       and capture_four_stages. Clear-arc run pending
    * - C4
      - A START_ROW write during a core reset is answered OKAY and dropped, so
        the configuration port takes a transfer while the logic that it arms
@@ -493,11 +510,17 @@ have not produced a result yet, so their status is pending.
        first ``clk_cfg`` edge with the link up is answered OKAY and arms the
        row. Every other response stays OKAY. ``cfg_bresp[1]`` leaves the
        constant-output allowance.
-     - ``start_row_reset``: a START_ROW write during each reset and in the
-       first cycle after it. The link proof in eco/formal: every START_ROW
-       write is refused with SLVERR or arms the row unless a reset follows
-       it.
-     - pending
+     - ``reset_cfg``, whose second part writes START_ROW at the assertion
+       edge of a core reset, the edge after it, its release edge and the
+       first edge with the link up, during a ``clk_cfg`` reset, and with both
+       resets, where CTRL and RECORD_POP writes must stay OKAY. Also
+       ``reset_core``, the rounds of ``core_planes`` and the pulses of
+       ``r3_records``. The link proof in eco/formal: every START_ROW write is
+       refused with SLVERR or arms the row unless a reset follows it.
+     - the four runs pass, and fail on slverr_missing, slverr_every_write,
+       start_row_in_link_reset, start_row_refused_late, link_release_early,
+       link_release_late, link_follows_cfg_only and
+       write_stalled_in_link_reset. Proof pending
    * - F1
      - A pulse that covers a single ``clk_cfg`` edge resets the pair after the
        port has risen. With ``rst_core_n`` low from -1.0 to 17.0 ns against
@@ -513,10 +536,16 @@ have not produced a result yet, so their status is pending.
        and that a shorter pulse can act after the port has risen. The
        ``in_tready`` bound grows by the assertion latency, from three to six
        ``clk_in`` edges.
-     - ``reset_pulse`` (``+width=edge``, ``+width=short``). The link proof in
-       eco/formal with free resets. ``reset_core`` with its ``in_tready``
-       bound at six edges, and at five, where it must fail.
-     - pending
+     - ``r3_records``, whose last two parts pulse each reset over a single
+       ``clk_cfg`` edge, between two edges, and at the stated shortest width
+       at four phases. The link proof in eco/formal with free resets.
+       ``reset_core`` with its ``in_tready`` bound of six edges, counted
+       from the assertion edge at eight phases of ``clk_cfg`` and ``clk_in``.
+     - ``r3_records`` and ``reset_core`` pass. They fail on
+       capture_synchronous (pulse lost), capture_four_stages,
+       capture_async_assert and ingest_block_late (a seventh edge). The
+       width check fails only with ``+pulse_ns=30``, because it compares the
+       stated width with the bench's own reset model. Proof pending
    * - F2
      - With synchronous assertion through clear pins, the North outputs fall
        late in a fixed cycle and nothing times them. In run 14 the core reset
@@ -532,8 +561,13 @@ have not produced a result yet, so their status is pending.
        times it as an ordinary output.
      - Setup and hold at the North and South ports in the sign-off of
        signoff/fsa_eco1.toml. tests/eco/clear_arcs.tcl at slow and fast,
-       covering every output port.
-     - slack passes in run 27 (42 of 42), clear-arc run pending
+       covering every output port. In every bench run, the North and South
+       outputs change only at an edge of their clock, and fall one edge
+       after the assertion edge in the rounds of ``core_planes`` and
+       ``loading_die`` and the pulses of ``r3_records``.
+     - slack passes in run 27 (42 of 42). The bench checks fail on
+       release_reset_scheme (edge), north_async_clear and south_async_clear
+       (fall time). Clear-arc run pending
    * - F3
      - The [frozen] table and the scan plan cannot take the cells that the
        change removes or re-clocks. The link synchronizers lose their task,
@@ -577,17 +611,26 @@ These were found while building and testing the design and are not fixed.
   first taken into ``clk_cfg`` and reaches the ingest side only through the
   FIFO's synchronized flush request. The block thus takes words while the
   logic behind the port is in reset, and drops them with the FIFO. The bound
-  is derived from the RTL's synchronizer chain and not yet checked by the
-  testbench. It holds while the request reaches the synchronizer's first
-  flop, with its setup time, less than 5.2 ns after the assertion edge, and
-  that delay has not been measured on the ECO database. A slower request
-  adds a seventh edge.
+  is derived from the RTL's synchronizer chain, and ``reset_core`` checks it
+  at eight phases in a simulation without delays. It holds while the request
+  reaches the synchronizer's first flop, with its setup time, less than
+  5.2 ns after the assertion edge, and that delay has not been measured on
+  the ECO database. A slower request adds a seventh edge.
 * A North or South output keeps its value until the clock edge after the
   assertion edge of its domain's reset, so a handshake on that edge reaches
   logic already in reset. A write or read that the configuration port takes
   there during a ``clk_cfg`` reset gets no response. The interface
   specification asks for the AXI4-Lite master's interface to be reset with
   ``rst_cfg_n`` or kept idle during that reset.
+* Some checks of the change's bench sequences cannot fail on a wrong design
+  and were seen to fail only on bench arguments or not at all. The
+  assertion-edge checks of the link rounds and of ``reset_core``, and the
+  pulse-width check (``+pulse_ns=30``), compare the stimulus with the bench's
+  own reset model. The sweep checks of the link rounds fail only with fewer
+  rounds (``+rounds=3``). The checks for unknown North and South outputs
+  cannot fail under Verilator, which has two states, and a North or South
+  output cleared by a clear pin from the synchronized reset changes at a
+  clock edge, so only the fall-time checks of the rounds and pulses see it.
 * A START_ROW write answered OKAY between the fall of ``rst_core_n`` and the
   assertion edge, two or three ``clk_cfg`` edges later, stores the row and is
   then disarmed by the reset. Only ``row_armed`` shows it.
@@ -601,6 +644,10 @@ These were found while building and testing the design and are not fixed.
   that it ran. The drain's proof takes the kit's SRAM model as given, in
   which a macro ignores its address while A_MEN is low, and the other clock
   domains enter the sequencer proofs as free inputs on every core cycle.
+  On the patched RTL of functional change 1 the draw of signoff/fsa_eco1.toml
+  leaves three of them (1, 94 and 106, which is 107 above), 29 of 30 and 18 of
+  20 caught, and tests/formal/run.sh proves the three again there with the
+  North outputs started at their reset value.
 * The four-state check on the RTL is optimistic about unknowns: forcing the
   core reset synchronizer's input to X made only ``in_tready`` unknown,
   because ``if (!rst_n)`` with an X takes the else branch. The run on the
