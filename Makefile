@@ -117,36 +117,41 @@ check-place: $(RESULTS)/3_place.odb
 # The views follow make signoff, whose clock check writes the skew schedule
 # with its realized offsets. Each SDC view is the mode's constraints as
 # sign-off reads them at one corner, written without the sign-off helper.
-views: gds
-	test -f $(WORK)/clock_schedule.tsv || { echo "views: no $(WORK)/clock_schedule.tsv, run make signoff first"; exit 1; }
-	test $(WORK)/clock_schedule.tsv -nt $(RESULTS)/6_final.odb || \
-	  { echo "views: $(WORK)/clock_schedule.tsv is older than 6_final.odb, run make signoff again"; exit 1; }
+# Since release 1.2 the views come from the functional change's database.
+VIEW_RESULTS = $(ECO1_RESULTS)
+VIEW_WORK    = $(ECO1_WORK)
+VIEW_ORFS    = $(ECO1)
+
+views: eco1-gds
+	test -f $(VIEW_WORK)/clock_schedule.tsv || { echo "views: no $(VIEW_WORK)/clock_schedule.tsv, run make signoff first"; exit 1; }
+	test $(VIEW_WORK)/clock_schedule.tsv -nt $(VIEW_RESULTS)/6_final.odb || \
+	  { echo "views: $(VIEW_WORK)/clock_schedule.tsv is older than 6_final.odb, run make signoff again"; exit 1; }
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.gds $(VIEWS)/fsa.gds
-	cp $(RESULTS)/6_final.spef $(VIEWS)/fsa_typ.spef
-	sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT 1.12 PF/' $(RESULTS)/6_final.spef > $(VIEWS)/fsa_slow.spef
-	sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT 0.88 PF/' $(RESULTS)/6_final.spef > $(VIEWS)/fsa_fast.spef
+	cp $(VIEW_RESULTS)/6_final.gds $(VIEWS)/fsa.gds
+	cp $(VIEW_RESULTS)/6_final.spef $(VIEWS)/fsa_typ.spef
+	sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT 1.12 PF/' $(VIEW_RESULTS)/6_final.spef > $(VIEWS)/fsa_slow.spef
+	sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT 0.88 PF/' $(VIEW_RESULTS)/6_final.spef > $(VIEWS)/fsa_fast.spef
 	grep -q '^\*C_UNIT 1.12 PF$$' $(VIEWS)/fsa_slow.spef
 	grep -q '^\*C_UNIT 0.88 PF$$' $(VIEWS)/fsa_fast.spef
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/fsa/abstract.tcl RUN_LOG_NAME_STEM=views_abstract FSA_VIEWS=$(VIEWS)
+	$(VIEW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/fsa/abstract.tcl RUN_LOG_NAME_STEM=views_abstract FSA_VIEWS=$(VIEWS)
 	for corner in slow fast typ; do \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/fsa/timing_model.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	  $(VIEW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/fsa/timing_model.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	    CORNERS=$$corner FSA_MODE=func FSA_VIEWS=$(VIEWS) || exit 1; \
 	done
 	for corner in slow fast; do \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/fsa/timing_model.tcl RUN_LOG_NAME_STEM=views_shift_$$corner \
+	  $(VIEW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/fsa/timing_model.tcl RUN_LOG_NAME_STEM=views_shift_$$corner \
 	    CORNERS=$$corner FSA_MODE=shift FSA_VIEWS=$(VIEWS) || exit 1; \
 	done
 	for mode in func shift; do \
 	  for corner in slow fast; do \
-	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/fsa/view_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$${mode}_$$corner \
+	    $(VIEW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/fsa/view_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$${mode}_$$corner \
 	      CORNERS=$$corner FSA_MODE=$$mode FSA_VIEWS=$(VIEWS) || exit 1; \
 	  done; \
 	done
 	cp flow/fsa/func.sdc flow/fsa/shift.sdc $(VIEWS)/
-	cp $(RESULTS)/scan_chains.txt $(VIEWS)/fsa_scan_chains.txt
-	cp $(WORK)/clock_schedule.tsv $(VIEWS)/fsa_clock_schedule.tsv
+	cp $(VIEW_RESULTS)/scan_chains.txt $(VIEWS)/fsa_scan_chains.txt
+	cp $(VIEW_WORK)/clock_schedule.tsv $(VIEWS)/fsa_clock_schedule.tsv
 	cd $(VIEWS) && ls fsa.lef fsa.v fsa_physical.v fsa_slow.lib fsa_slow_min.lib fsa_fast.lib fsa_fast_min.lib \
 	  fsa_typ.lib fsa_typ_min.lib fsa_shift_slow.lib fsa_shift_slow_min.lib fsa_shift_fast.lib fsa_shift_fast_min.lib \
 	  fsa_func_slow.sdc fsa_func_fast.sdc fsa_shift_slow.sdc fsa_shift_fast.sdc
@@ -156,7 +161,7 @@ views: gds
 # corner, so flat_ports.tcl runs ahead of it.
 check-views:
 	status=0; \
-	FSA_RESULTS=$(RESULTS) FSA_VIEWS=$(VIEWS) openroad -exit -no_splash -no_init -threads $(NUM_CORES) \
+	FSA_RESULTS=$(VIEW_RESULTS) FSA_VIEWS=$(VIEWS) openroad -exit -no_splash -no_init -threads $(NUM_CORES) \
 	  tests/views/lef.tcl || status=1; \
 	for corner in slow fast typ; do \
 	  for netlist in fsa.v fsa_physical.v; do \
@@ -173,7 +178,7 @@ check-views:
 	done; \
 	for mode in func shift; do \
 	  for corner in slow fast; do \
-	    FSA_RESULTS=$(RESULTS) FSA_VIEWS=$(VIEWS) FSA_MODE=$$mode FSA_CORNER=$$corner FSA_SDC_SESSION=original \
+	    FSA_RESULTS=$(VIEW_RESULTS) FSA_VIEWS=$(VIEWS) FSA_MODE=$$mode FSA_CORNER=$$corner FSA_SDC_SESSION=original \
 	      openroad -exit -no_splash -no_init -threads $(NUM_CORES) tests/views/sdc.tcl || status=1; \
 	    FSA_VIEWS=$(VIEWS) FSA_MODE=$$mode FSA_CORNER=$$corner \
 	      sta -exit -no_splash -threads $(NUM_CORES) tests/views/sdc.tcl || status=1; \
@@ -228,7 +233,7 @@ check-clock: final
 
 # Copy the realized schedule into doc/ and write its table for clock_schedule.rst
 schedule:
-	cp $(WORK)/clock_schedule.tsv doc/clock_schedule.tsv
+	cp $(ECO1_WORK)/clock_schedule.tsv doc/clock_schedule.tsv
 	python3 tests/clock/schedule_rst.py doc/clock_schedule.tsv doc/clock_schedule_table.rst
 
 # Draw the routed layout
@@ -264,7 +269,7 @@ ECO1_RESULTS  := $(WORK)/results/ihp-sg13g2/fsa/eco1
 ECO1_LOGS     := $(WORK)/logs/ihp-sg13g2/fsa/eco1
 ECO1_WORK     := $(WORK)/eco1
 ECO1_PATCHES  := $(wildcard eco/*.patch)
-ECO1_FILES    := flow/fsa/eco_common.tcl flow/fsa/eco1_edit.tcl flow/fsa/eco1.tcl flow/fsa/eco1_fix.tcl
+ECO1_FILES    := flow/fsa/eco_common.tcl flow/fsa/eco_trim.tcl flow/fsa/eco1_edit.tcl flow/fsa/eco1.tcl flow/fsa/eco1_fix.tcl
 ECO1 = $(ORFS) FLOW_VARIANT=eco1 VERILOG_FILES="$(sort $(wildcard $(CURDIR)/$(ECO1_SRC)/rtl/*.v))"
 
 .PHONY: eco-sources eco1-synth eco1 eco1-final eco1-gds eco1-checks eco1-picture
@@ -330,6 +335,9 @@ eco1-checks: eco1-final
 	    FSA_SPEF=$(CURDIR)/build/signoff/fsa_eco1/parasitics/$$corner.spef \
 	    openroad -exit -no_splash tests/eco/clear_arcs.tcl || status=1; \
 	done; \
+	FSA_RESULTS=$(ECO1_RESULTS) FSA_CORNER=slow \
+	  FSA_SPEF=$(CURDIR)/build/signoff/fsa_eco1/parasitics/slow_1p08V_125C.spef \
+	  openroad -exit -no_splash tests/eco/tready_window.tcl || status=1; \
 	bash eco/formal/run.sh $(ECO1_SRC)/rtl || status=1; \
 	exit $$status
 

@@ -46,7 +46,14 @@ set core_stage3 [register u_reset_core.stage3]
 connect $core_stage1 RESET_B $reset_port_net
 
 # Drive the test-mode bypass from the third stages
-move_load [driven_pin core_rst_n A0] [pin_net $core_stage3 Q]
+# The core reset's bypass mux stays where the old clk_core synchronizer
+# stood, about 1.6 mm east of the new stages, so a buf_8 beside them drives
+# that wire. From the flop alone it took 319 fF for a limit of 300 fF.
+set core_bypass [driven_pin core_rst_n A0]
+set core_drive [add_cell eco1_core_reset_drive sg13g2_buf_8 $core_stage3]
+connect $core_drive A [pin_net $core_stage3 Q]
+connect $core_drive X [add_net]
+move_load $core_bypass [pin_net $core_drive X]
 move_load [driven_pin cfg_rst_n A0] [pin_net $cfg_stage3 Q]
 
 # Derive the link reset from the two domain resets
@@ -110,6 +117,10 @@ set_max_fanout 8 [current_design]
 repair_timing -hold -hold_margin 0.05 -verbose
 # Treat a register rebuilt under a removed cell's name as new, so that it is
 # placed and routed like the other new cells
-close_edits [dict remove $before {*}$::eco1_removed] 5_7_eco1
+set start [dict remove $before {*}$::eco1_removed]
+write_start_cells $start $::env(RESULTS_DIR)/5_7_start_cells.txt
+set held [hold_resized $start $start]
+close_edits $start 5_7_eco1
+release_held $held
 write_db $stem.odb
 write_sdc -no_timestamp $stem.sdc

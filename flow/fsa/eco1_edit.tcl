@@ -532,3 +532,81 @@ proc write_chains {file} {
   }
   close $channel
 }
+
+# Start cells
+# Session 1 writes the start database's cell names, so that a later session
+# can tell a start cell from one that the change added.
+proc write_start_cells {start file} {
+  set channel [open $file w]
+  foreach name [lsort [dict keys $start]] {
+    puts $channel $name
+  }
+  close $channel
+}
+
+proc read_start_cells {file} {
+  set names [dict create]
+  set channel [open $file]
+  while {[gets $channel name] >= 0} {
+    dict set names $name 1
+  }
+  close $channel
+  return $names
+}
+
+# Hold resized start cells in place
+# close_edits locks only the cells that kept their master, so a start cell
+# that repair resized is placed again and can move a row. Each one that still
+# fits at its place is locked there for the placement.
+proc hold_resized {start before} {
+  set fixed {}
+  set resized {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    if {[lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      lappend fixed [$inst getBBox]
+    } elseif {[dict exists $start $name]} {
+      lappend resized $inst
+    }
+  }
+  set held {}
+  foreach inst $resized {
+    set box [$inst getBBox]
+    set fits [in_row $box]
+    foreach other $fixed {
+      if {[$other xMin] < [$box xMax] && [$other xMax] > [$box xMin]
+          && [$other yMin] < [$box yMax] && [$other yMax] > [$box yMin]} {
+        set fits 0
+        break
+      }
+    }
+    if {$fits} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+      lappend fixed $box
+    } else {
+      puts "eco1: [$inst getName] ([[$inst getMaster] getName]) does not fit at its place and is placed again"
+    }
+  }
+  puts "eco1: [llength $held] of [llength $resized] resized start cells held in place"
+  return $held
+}
+
+proc in_row {box} {
+  foreach row [$::block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] == [$box yMin] && [$row_box xMin] <= [$box xMin] && [$row_box xMax] >= [$box xMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc release_held {held} {
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}

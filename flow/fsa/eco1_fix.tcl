@@ -1,21 +1,35 @@
 # Repair after the functional change
 
 source $::env(FSA_FLOW_DIR)/eco_common.tcl
+source $::env(FSA_FLOW_DIR)/eco_trim.tcl
+source $::env(FSA_FLOW_DIR)/eco1_edit.tcl
 eco_load 5_7_eco1.odb 5_7_eco1.sdc
 set stem $::env(RESULTS_DIR)/5_8_fix
+set ::block [ord::get_db_block]
 set before [cell_snapshot]
+set start [read_start_cells $::env(RESULTS_DIR)/5_7_start_cells.txt]
 extract_corners $stem.before
 report_state "changed block"
+
+# Find the macro inputs and drivers near their limits on the extraction
+set slow_inputs [find_slow_macro_inputs 0.8]
+set loaded_drivers [find_loaded_drivers 0.85]
+
+# Buffer them ahead of the repairs
+open_edits
+insert_planned_buffers $slow_inputs eco1_macro_sharp
+insert_planned_buffers $loaded_drivers eco1_load_relief net
 
 # Repair the new paths against the extracted wires
 # The clock tree is frozen at the start database, so the clock is not
 # trimmed here, and the margins are the repair stage's own.
-open_edits
 set_max_fanout 8 [current_design]
 repair_electrical 25 30
 repair_timing -setup -setup_margin 0.12 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.1 -verbose
+set held [hold_resized $start $before]
 close_edits $before 5_8_fix
+release_held $held
 
 write_db $stem.odb
 write_sdc -no_timestamp $stem.sdc
