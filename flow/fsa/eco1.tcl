@@ -12,6 +12,7 @@ report_state "start database"
 # Read the patched netlist and the start database's chains
 read_patched $::env(RESULTS_DIR)/1_2_yosys.v
 read_chains $::env(RESULTS_DIR)/5_7_start_scan_chains.txt
+write_start_nets $::env(RESULTS_DIR)/5_7_start_nets.txt
 set ::eco1_idle [unloaded_cells]
 open_edits
 
@@ -64,11 +65,18 @@ foreach name {u_reset_link_core.stage1 u_reset_link_core.stage2 u_reset_link_cfg
   remove_from_chain $flop
   remove_cell $flop
 }
+# The core reset's bypass mux stands 1.5 mm east of the link gates, so a
+# buf_8 beside it drives that wire. Fed from the mux output alone, the
+# repair strung five buf_1 along it.
+set core_bypass_net [$::block findNet core_rst_n]
+set core_link_drive [add_cell eco1_core_link_drive sg13g2_buf_8 [driver_inst $core_bypass_net]]
+connect $core_link_drive A $core_bypass_net
+connect $core_link_drive X [add_net]
 foreach link {core_link_rst_n cfg_link_rst_n} {
   set net [$::block findNet $link]
   set gate [add_cell eco1_${link}_and sg13g2_and2_1 [driver_inst $net]]
   free_driver $net
-  connect $gate A [$::block findNet core_rst_n]
+  connect $gate A [pin_net $core_link_drive X]
   connect $gate B [$::block findNet cfg_rst_n]
   connect $gate X $net
 }

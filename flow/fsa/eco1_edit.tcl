@@ -610,3 +610,47 @@ proc release_held {held} {
     $inst setPlacementStatus PLACED
   }
 }
+
+# Start nets
+proc write_start_nets {file} {
+  set channel [open $file w]
+  foreach net [$::block getNets] {
+    if {[$net getSigType] eq "SIGNAL"} {
+      puts $channel [$net getName]
+    }
+  }
+  close $channel
+}
+
+# Hold the start nets that the change left alone out of the electrical repair
+# Nets that session 1 touched or that its router moved stay free, as do new
+# nets. Returns the nets marked, to be released after the repair.
+proc hold_start_nets {start_file rerouted_file} {
+  set free [dict create]
+  set channel [open $rerouted_file]
+  while {[gets $channel line] >= 0} {
+    dict set free [lindex $line 0] 1
+  }
+  close $channel
+  set held {}
+  set channel [open $start_file]
+  while {[gets $channel name] >= 0} {
+    if {[dict exists $free $name]} {
+      continue
+    }
+    set net [$::block findNet $name]
+    if {$net ne "NULL" && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  close $channel
+  puts "eco1: [llength $held] start nets held out of the repair, [dict size $free] touched or moved nets free"
+  return $held
+}
+
+proc release_nets {held} {
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+}

@@ -23,8 +23,14 @@ insert_planned_buffers $loaded_drivers eco1_load_relief net
 # Repair the new paths against the extracted wires
 # The clock tree is frozen at the start database, so the clock is not
 # trimmed here, and the margins are the repair stage's own.
+# Only the nets of the change are repaired for slew and load. The start
+# database keeps its macro inputs between 75% and 90% of their limit, inside
+# repair_design's slew margin, and the repair put a buf_1 550 um short of a
+# page-buffer data pin on two of its row nets.
 set_max_fanout 8 [current_design]
+set held_nets [hold_start_nets $::env(RESULTS_DIR)/5_7_start_nets.txt $::env(REPORTS_DIR)/5_7_eco1_rerouted.txt]
 repair_electrical 25 30
+release_nets $held_nets
 repair_timing -setup -setup_margin 0.12 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.1 -verbose
 set held [hold_resized $start $before]
