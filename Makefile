@@ -242,7 +242,7 @@ picture: gds
 
 # Run every check on the start database and on the functional change, and
 # fail at the end if any failed
-signoff: gds eco1-gds
+signoff: gds eco1-gds eco-sources
 	status=0; \
 	$(SIGNOFF) run signoff/fsa.toml || status=1; \
 	openroad -exit -no_splash tests/check_floorplan.tcl || status=1; \
@@ -290,7 +290,9 @@ $(ECO1_SRC)/applied: $(ECO1_PATCHES) $(wildcard rtl/*.v tb/*) $(shell find tests
 eco1-synth: $(ECO1_RESULTS)/1_2_yosys.v
 
 # Synthesize the patched RTL, for the cones of the change and for equivalence
-$(ECO1_RESULTS)/1_2_yosys.v: $(ECO1_SRC)/applied $(SETUP)
+# Only the RTL and its patch feed synthesis, so that a change of the
+# testbench or the tests applies the sources again without a new ECO.
+$(ECO1_RESULTS)/1_2_yosys.v: eco/rtl.patch $(RTL) $(SETUP)
 	$(MAKE) --no-print-directory eco-sources
 	$(ECO1) clean_synth
 	$(ECO1) synth
@@ -337,7 +339,7 @@ eco1-checks: eco1-final
 	done; \
 	FSA_RESULTS=$(ECO1_RESULTS) FSA_CORNER=slow \
 	  FSA_SPEF=$(CURDIR)/build/signoff/fsa_eco1/parasitics/slow_1p08V_125C.spef \
-	  openroad -exit -no_splash tests/eco/tready_window.tcl || status=1; \
+	  sta -exit -no_splash tests/eco/tready_window.tcl || status=1; \
 	bash eco/formal/run.sh $(ECO1_SRC)/rtl || status=1; \
 	exit $$status
 

@@ -57,64 +57,80 @@ puts "clear_arcs: $database with $spef at $corner"
 # launches into its own domain, the other domain and the output ports.
 sta::set_preset_clr_arcs_enabled 1
 
-# Find the pair's synchronizer outputs and the clear pins that they reach
-set sources [get_cells {u_reset_core.stage3* u_reset_cfg.stage3*}]
-if {[llength $sources] != 2} {
-  puts "clear_arcs: found [llength $sources] of the two third stages"
-  finish 1
-}
-set clocks [get_pins -of_objects $sources -filter "name==CLK"]
-set cleared {}
-foreach pin [get_pins -hierarchical */RESET_B] {
-  set inst [get_cells -of_objects $pin]
-  if {[get_property [get_lib_cells -of_objects $inst] is_sequential]} {
-    lappend cleared $pin
-  }
-}
-set clear_pins {}
-foreach pin [get_fanout -from [get_pins -of_objects $sources -filter "name==Q"] -endpoints_only -flat] {
-  if {[get_name $pin] eq "RESET_B" || [string match */RESET_B [get_full_name $pin]]} {
-    lappend clear_pins $pin
-  }
-}
-puts "clear_arcs: [llength $clear_pins] clear pins behind the third stages"
-if {![llength $clear_pins]} {
-  finish 1
-}
-
-# Check every path through a clear arc at each delay
+# Judge each third stage's paths into the other domain and to the ports
+# A path from the core reset that ends in clk_core, or one from the
+# configuration reset that ends in clk_cfg, stays in its own domain, where
+# every flop with a clear is cleared by the same edge. An endpoint whose own
+# clear the same stage reaches is held in reset and is left out too, and so
+# are the first stages of the clk_in and clk_nand synchronizers, which the
+# flush handshake of the asynchronous FIFOs serves.
+set stages {u_reset_core.stage3* clk_core u_reset_cfg.stage3* clk_cfg}
 set failures 0
-foreach delay {max min} {
-  set paths [find_timing_paths -from $clocks -through $clear_pins -path_delay $delay \
-    -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
-  set counts [dict create]
-  set worst ""
-  foreach path $paths {
-    set slack [get_property $path slack]
-    set end [get_property $path endpoint]
-    set clock [get_property $path endpoint_clock]
-    set domain [expr {$clock eq "" ? "none" : [get_name $clock]}]
-    if {![catch {get_property $end direction} direction] && $direction eq "output"} {
-      set domain "port"
+foreach {pattern own} $stages {
+  set source [get_cells $pattern]
+  if {[llength $source] != 1} {
+    puts "clear_arcs: found [llength $source] cells for $pattern"
+    finish 1
+  }
+  set name [get_full_name $source]
+  set clock_pin [get_pins -of_objects $source -filter "name==CLK"]
+  set clear_pins {}
+  set held [dict create]
+  foreach pin [get_fanout -from [get_pins -of_objects $source -filter "name==Q"] -endpoints_only -flat] {
+    if {[string match */RESET_B [get_full_name $pin]]} {
+      lappend clear_pins $pin
+      dict set held [get_full_name [get_cells -of_objects $pin]] 1
     }
-    dict incr counts $domain
-    if {$worst eq "" || $slack < [lindex $worst 0]} {
-      set worst [list $slack [get_full_name $end]]
-    }
-    if {$slack < 0} {
+  }
+  puts "clear_arcs: $name reaches [llength $clear_pins] clear pins"
+  if {![llength $clear_pins]} {
+    finish 1
+  }
+
+  foreach delay {max min} {
+    set paths [find_timing_paths -from $clock_pin -through $clear_pins -path_delay $delay \
+      -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+    if {![llength $paths]} {
+      puts "clear_arcs: no $delay path from $name through a clear arc"
       incr failures
-      if {$failures <= 20} {
-        puts [format "clear_arcs: FAIL %s %s slack %.3f ns" $delay [get_full_name $end] $slack]
+      continue
+    }
+    set counts [dict create]
+    set worst ""
+    foreach path $paths {
+      set end [get_property $path endpoint]
+      set clock [get_property $path endpoint_clock]
+      set domain [expr {$clock eq "" ? "none" : [get_name $clock]}]
+      if {![catch {get_property $end direction} direction] && $direction eq "output"} {
+        set domain "port"
+      } elseif {[dict exists $held [get_full_name [get_cells -of_objects $end]]]} {
+        dict incr counts "held in reset"
+        continue
+      }
+      if {$domain in [list $own clk_in clk_nand]} {
+        dict incr counts "$domain, left out"
+        continue
+      }
+      dict incr counts $domain
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < [lindex $worst 0]} {
+        set worst [list $slack [get_full_name $end]]
+      }
+      if {$slack < 0} {
+        incr failures
+        if {$failures <= 20} {
+          puts [format "clear_arcs: FAIL %s %s to %s slack %.3f ns" $delay $name [get_full_name $end] $slack]
+        }
       }
     }
+    set summary [join [lmap {domain count} $counts {string cat $domain " " $count}] ", "]
+    if {$worst eq ""} {
+      puts "clear_arcs: $delay from $name: no path into the other domain or to a port ($summary)"
+      incr failures
+      continue
+    }
+    puts [format "clear_arcs: %s from %s: %d paths (%s), worst %.3f ns at %s" $delay $name [llength $paths] \
+      $summary {*}$worst]
   }
-  if {![llength $paths]} {
-    puts "clear_arcs: no $delay path through a clear arc"
-    incr failures
-    continue
-  }
-  set summary [lmap {domain count} $counts {string cat $domain " " $count}]
-  puts [format "clear_arcs: %s %d endpoints (%s), worst %.3f ns at %s" $delay [llength $paths] \
-    [join $summary ", "] {*}$worst]
 }
 finish $failures
