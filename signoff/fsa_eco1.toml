@@ -100,5 +100,43 @@ reason = "asserted asynchronously, released through the clk_nand reset synchroni
 [frozen]
 start = "$start/6_final.odb"
 keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
-except = []
-reason = "the listed cells lose their task in the functional change and the listed sinks are added, removed or re-clocked by it"
+except = [
+  # START_ROW byte enables, replaced by the patched enables that refuse a write during a link reset
+  "_28147_", "_28148_", "_28149_", "_28328_",
+  # link reset logic and the four link synchronizer flops, replaced by the AND of the two domain resets
+  "_28400_", "_28401_", "_28402_", "_28403_", "_28404_", "u_reset_link_cfg.stage*", "u_reset_link_core.stage*",
+  # tie of cfg_bresp[1], which the write error flop now drives
+  "_52013__2",
+  # delay cells on the clears of the old clk_cfg synchronizer, whose second stage lost its clear
+  "reset_cfg_hold*",
+  # a hold buffer and a buffer whose only loads were removed
+  "hold25645", "place23157",
+  # clk_core reset synchronizer, rebuilt in clk_cfg beside the configuration synchronizer
+  "u_reset_core.stage*",
+  # clk_core leaf whose only sinks were the old clk_core reset synchronizer; it keeps its dummy load
+  "clkbuf_leaf_61_clk_core_tap9_out",
+  # new clk_cfg sinks: the configuration synchronizer's third stage and the write error flop
+  "u_reset_cfg.stage3*", "u_config.write_error*",
+]
+reason = "the listed cells lose their task in the functional change, and the listed sinks are added, removed or re-clocked by it (doc/design_review.rst, C1 to C4)"
+
+# Size of the change, derived in runs/30-eco1-clean.rst
+# The edit adds 249 cells and removes 22, and no start cell may move. The one
+# move allowed is u_reset_core.stage1, rebuilt in clk_cfg under its old name.
+# The repair of the changed nets may add up to 26 cells, and the router may
+# move kept nets up to 10% beyond run 30's count.
+[[goal]]
+figure = "cells_added"
+max = 275
+
+[[goal]]
+figure = "cells_removed"
+max = 22
+
+[[goal]]
+figure = "cells_moved"
+max = 1
+
+[[goal]]
+figure = "nets_rerouted"
+max = 550
