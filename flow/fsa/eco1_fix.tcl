@@ -29,7 +29,14 @@ insert_planned_buffers $loaded_drivers eco1_load_relief net
 # page-buffer data pin on two of its row nets.
 set_max_fanout 8 [current_design]
 set held_nets [hold_start_nets $::env(RESULTS_DIR)/5_7_start_nets.txt $::env(REPORTS_DIR)/5_7_eco1_rerouted.txt]
+
+# Keep the small buffers out of the electrical repair
+# repair_design picks its repeaters on its own estimate, and in run 30 a
+# sg13g2_buf_1 drove 860 um of rst_core_n towards the copied configuration
+# cones and read 0.967 ns at slow.
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 repair_electrical 25 30
+unset_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 release_nets $held_nets
 repair_timing -setup -setup_margin 0.12 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.1 -verbose
