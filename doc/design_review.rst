@@ -535,17 +535,21 @@ yet, so their status is pending.
        assertion always falls inside it (three ``clk_cfg`` periods, 52.17 ns),
        and that a shorter pulse can act after the port has risen. The
        ``in_tready`` bound grows by the assertion latency, from three to six
-       ``clk_in`` edges.
+       ``clk_in`` edges without delays, and to seven on the routed block.
      - ``r3_records``, whose last two parts pulse each reset over a single
        ``clk_cfg`` edge, between two edges, and at the stated shortest width
        at four phases. The link proof in eco/formal with free resets.
-       ``reset_core`` with its ``in_tready`` bound of six edges, counted
-       from the assertion edge at eight phases of ``clk_cfg`` and ``clk_in``.
+       ``reset_core`` with its ``in_tready`` bound of six edges without
+       delays, counted from the assertion edge at eight phases of ``clk_cfg``
+       and ``clk_in``. tests/eco/tready_window.tcl on the ECO database for
+       the seventh edge.
      - ``r3_records`` and ``reset_core`` pass. They fail on
        capture_synchronous (pulse lost), capture_four_stages,
        capture_async_assert and ingest_block_late (a seventh edge). The
        width check fails only with ``+pulse_ns=30``, because it compares the
-       stated width with the bench's own reset model. Proof pending
+       stated width with the bench's own reset model. The link proof passes
+       (make eco1-checks). tready_window.tcl reads 6.173 ns at slow on run
+       30 against 15.2 ns for seven edges, and fails with a bound of 5.2 ns.
    * - F2
      - With synchronous assertion through clear pins, the North outputs fall
        late in a fixed cycle and nothing times them. In run 14 the core reset
@@ -606,16 +610,17 @@ Known weaknesses
 
 These were found while building and testing the design and are not fixed.
 
-* ``in_tready`` can stay high at up to six ``clk_in`` edges after
+* ``in_tready`` can stay high at up to seven ``clk_in`` edges after
   ``rst_core_n`` falls (three in release 1.1, L11), because the core reset is
   first taken into ``clk_cfg`` and reaches the ingest side only through the
   FIFO's synchronized flush request. The block thus takes words while the
   logic behind the port is in reset, and drops them with the FIFO. The bound
-  is derived from the RTL's synchronizer chain, and ``reset_core`` checks it
-  at eight phases in a simulation without delays. It holds while the request
-  reaches the synchronizer's first flop, with its setup time, less than
-  5.2 ns after the assertion edge, and that delay has not been measured on
-  the ECO database. A slower request adds a seventh edge.
+  is derived from the RTL's synchronizer chain, and ``reset_core`` checks six
+  edges at eight phases in a simulation without delays. On the ECO database
+  the request reaches the synchronizer's first flop, with its setup time,
+  6.173 ns (run 30) after the assertion edge (tests/eco/tready_window.tcl), over
+  the 5.2 ns that six edges allow, so a seventh edge can come. Seven hold up
+  to 15.2 ns.
 * A North or South output keeps its value until the clock edge after the
   assertion edge of its domain's reset, so a handshake on that edge reaches
   logic already in reset. A write or read that the configuration port takes

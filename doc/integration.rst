@@ -51,10 +51,8 @@ for the chip:
   ``clk_core`` is held in reset is answered SLVERR (``cfg_bresp`` = 2) and
   leaves START_ROW unchanged. ``cfg_bresp[1]`` is therefore no longer
   constant. ``cfg_bresp[0]`` and ``cfg_rresp`` stay 0.
-* ``in_tready`` at a core reset. ``in_tready`` can stay 1 at up to six
+* ``in_tready`` at a core reset. ``in_tready`` can stay 1 at up to seven
   ``clk_in`` edges after ``rst_core_n`` falls, against three in release 1.1.
-  This bound is derived from the RTL and not yet confirmed by the testbench
-  or on the routed database, so it may still be corrected.
 * Outputs at a reset. The North and South outputs are cleared through their
   D inputs at the clock edge after the assertion edge, so sign-off times
   their fall against their output budget. A handshake on that edge reaches
@@ -524,15 +522,14 @@ Each domain alone
 
 A core reset is taken into ``clk_cfg`` and then reaches the ingest FIFO
 through a two-flop synchronizer in ``clk_in``, so ``in_tready`` can stay 1 at up
-to six ``clk_in`` edges after ``rst_core_n`` falls (three in release 1.1). The
-words taken at those edges are dropped with the running stripe. Where no word
-may be lost this way, hold ``in_tvalid`` at 0 from three ``clk_in`` cycles
-before you assert ``rst_core_n`` through the sixth ``clk_in`` edge after it.
-The bound of six is derived from the RTL's synchronizer chain. It holds while
-the flush request reaches the synchronizer within 5.2 ns of the assertion
-edge, which has not yet been measured on the routed database, and a slower
-request can add a seventh edge. The Dalianite-FSA interface specification
-gives the derivation (section Ingest).
+to seven ``clk_in`` edges after ``rst_core_n`` falls (three in release 1.1).
+The words taken at those edges are dropped with the running stripe. Where no
+word may be lost this way, hold ``in_tvalid`` at 0 from three ``clk_in``
+cycles before you assert ``rst_core_n`` through the seventh ``clk_in`` edge
+after it. The flush request reaches the synchronizer 6.173 ns (run 30) after the
+assertion edge at the slow corner, which makes the seventh edge possible. The
+Dalianite-FSA interface specification gives the derivation (section
+Ingest).
 
 After ``rst_core_n`` or ``rst_cfg_n`` rises, each ready or valid that the reset
 holds at 0 is still 0 at the release edge. ``seq_sts_ready`` rises one

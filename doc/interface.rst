@@ -381,14 +381,12 @@ at the second ``clk_cfg`` edge after the fall, or at the third when the fall
 lies in the setup window of the first (section Reset latency). From that edge
 the request crosses into ``clk_in`` through a two-flop synchronizer, and
 ``in_tready`` falls after the edge at which the second flop takes it.
-``in_tready`` can therefore stay 1 at up to six ``clk_in`` rising edges after
-``rst_core_n`` falls, and it is 0 from the seventh edge until the reset ends. A
+``in_tready`` can therefore stay 1 at up to seven ``clk_in`` rising edges after
+``rst_core_n`` falls, and it is 0 from the eighth edge until the reset ends. A
 word offered at one of these edges is taken and dropped with the rest of the
 FIFO's contents, so it never reaches a channel.
 
-The bound of six edges is derived from the synchronizer chain of the RTL and
-is not yet confirmed by the testbench, so it may still be corrected. It is
-counted as follows. ``in_tready`` is 1 at every ``clk_in`` edge from the fall
+The bound is counted as follows. ``in_tready`` is 1 at every ``clk_in`` edge from the fall
 until the request reaches the first flop, at the next edge, at which the first
 flop takes it, and at the edge after that, at which the second flop takes it.
 The assertion edge comes at most 2 x 17.39 = 34.78 ns after the fall, plus the
@@ -399,8 +397,10 @@ at which ``in_tready`` is 1 lie within 34.78 ns + *d* + 20 ns of the fall. At
 bound holds while *d* and the setup window together stay under 5.2 ns. A
 larger *d* can add a seventh edge, which stays the limit up to 15.2 ns. In a
 simulation without delays *d* is 0, and ``in_tready`` stays 1 at three to six
-edges, by the phases of ``clk_cfg`` and ``clk_in``. *d* has not yet been
-measured on the routed database of release 1.2.
+edges, by the phases of ``clk_cfg`` and ``clk_in``. On the routed block of
+release 1.2 *d* is 6.173 ns (run 30) at the slow corner, through the core reset's
+tree and the clear of the ingest side's idle flag, so the bound is seven
+edges.
 
 Release 1.1 asserted the core reset at once, and its bound was three edges.
 
@@ -685,7 +685,7 @@ given in section Reset latency.
      - rst_nand_n low
    * - in_tready
      - 0
-     - 1 at up to six ``clk_in`` edges after the fall, then 0. The words
+     - 1 at up to seven ``clk_in`` edges after the fall, then 0. The words
        taken at those edges are dropped (section Ingest).
      - runs, falls when the FIFO is full
      - runs

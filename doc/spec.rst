@@ -553,10 +553,10 @@ specification.
        outstanding commands and the row, which stays disarmed until you write
        START_ROW again. Both parity planes become free. Drops the words in
        the ingest FIFO. Holds ``seq_cmd_valid`` and ``seq_sts_ready`` low,
-       and ``in_tready`` from the seventh ``clk_in`` edge after ``rst_core_n``
+       and ``in_tready`` from the eighth ``clk_in`` edge after ``rst_core_n``
        falls at the latest, because the reset is first taken into
        ``clk_cfg`` and reaches the ingest side only through the FIFO's
-       synchronized flush request. Words taken at up to six edges are
+       synchronized flush request. Words taken at up to seven edges are
        dropped. A START_ROW write while the link to ``clk_cfg`` is held in
        reset is refused with SLVERR. Each channel with an open die page
        completes it to 2,104 beats.
@@ -1129,15 +1129,14 @@ The following points are not settled by this specification or its models.
 * After a reset of ``clk_cfg`` alone, LAST_ROW reads as not valid until the next
   stripe's first command, and the queued records are gone. You then take the
   last row from your own copy of the records before you write START_ROW.
-* ``in_tready`` can take up to six words after ``rst_core_n`` falls, and
+* ``in_tready`` can take up to seven words after ``rst_core_n`` falls, and
   they are dropped. The ingest port cannot answer the core reset before the
   reset has been taken into ``clk_cfg`` and the FIFO's synchronizer has seen
   it, so a chip that must lose no word holds ``in_tvalid`` at 0 around the
-  assertion, as the integration notes say. The bound of six is derived from
-  the RTL's synchronizer chain. It holds while the flush request reaches the
-  synchronizer less than 5.2 ns after the assertion edge, which has not yet
-  been measured on the routed database, and the testbench does not yet check
-  it.
+  assertion, as the integration notes say. The RTL without delays gives six,
+  which the testbench checks. On the routed block the flush request reaches
+  the synchronizer 6.173 ns (run 30) after the assertion edge, over the 5.2 ns
+  that six edges allow, so the bound is seven.
 * A START_ROW write answered OKAY between the fall of ``rst_core_n`` and the
   assertion edge, two or three ``clk_cfg`` edges later, stores the row, and
   the reset then disarms it. ``row_armed`` shows this.

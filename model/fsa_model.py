@@ -28,10 +28,12 @@ SHORTEST_RESET_PULSE_CYCLES = 3
 POWER_UP_CFG_CYCLES = 4
 
 # in_tready bound at a core reset
-# Six clk_in edges from the capture and the FIFO's two-flop synchronizer,
+# Six clk_in edges from the capture and the FIFO's two-flop synchronizer
 # while the flush request reaches the synchronizer within 5.2 ns of the
-# assertion edge.
-IN_TREADY_CORE_RESET_EDGES = 6
+# assertion edge, and seven up to 15.2 ns. The routed block's request comes
+# later than 5.2 ns.
+IN_TREADY_CORE_RESET_EDGES_RTL = 6
+IN_TREADY_CORE_RESET_EDGES = 7
 
 # AXI4-Lite write responses
 START_ROW_ADDRESS = 0x008

@@ -334,3 +334,37 @@ commit.
      - not counted
      - not read
      - `27-eco1-first.rst <27-eco1-first.rst>`_
+   * - 28
+     - d619ac6
+     - clean clone of 0817611, empty build folder, ``make gds`` at 8 threads: the start database built again; ``signoff run --release`` passed
+     - +0.897
+     - 0
+     - +0.068 (0.07 ns uncertainty)
+     - 0
+     - 0 (sign-off drc and lvs passed)
+     - 38,656
+     - 0.959
+     - `28-start-third.rst <28-start-third.rst>`_
+   * - 29
+     - patch 0817611
+     - trial ECO of functional change 1 on run 28 (flow variant ``eco1dev``): slack, equiv, crossings, drc and lvs passed, gatesim, electrical (four page-buffer data inputs), frozen and record failed
+     - +0.897
+     - 0
+     - +0.079
+     - not read
+     - 0 (sign-off drc passed)
+     - 38,918
+     - 0.961
+     - `29-eco1-trial.rst <29-eco1-trial.rst>`_
+   * - 30
+     - patch 0817611
+     - ECO of functional change 1 by ``make signoff`` in run 28's clone (08aab35, 298b9af, 3e30b1b), ``signoff run --record``: 29 passed, electrical failed (three pins at 0.967 ns on ``rst_core_n``'s repeaters)
+     - +0.897
+     - 0
+     - +0.079
+     - not read
+     - 0 (sign-off drc and lvs passed)
+     - 38,902
+     - 0.961
+     - `30-eco1-clean.rst <30-eco1-clean.rst>`_
+
