@@ -250,7 +250,8 @@ signoff: gds eco1-gds eco-sources
 	$(MAKE) --no-print-directory check-netlist || status=1; \
 	$(MAKE) --no-print-directory check-margins || status=1; \
 	$(SIGNOFF) run signoff/fsa_eco1.toml || status=1; \
-	FSA_RESULTS=$(ECO1_RESULTS) openroad -exit -no_splash tests/check_floorplan.tcl || status=1; \
+	FSA_RESULTS=$(ECO1_RESULTS) FSA_PLACED_ODB=$(ECO1_RESULTS)/6_final.odb \
+	  openroad -exit -no_splash tests/check_floorplan.tcl || status=1; \
 	$(MAKE) --no-print-directory eco1-checks || status=1; \
 	exit $$status
 

@@ -373,6 +373,7 @@ proc clock_source {iterm} {
 }
 
 # Follow a net to the scan input of the next flop, through buffers
+# On a routed block the hold repair puts delay cells into the chains too.
 proc next_scan_flop {net} {
   set pending [list $net]
   while {[llength $pending]} {
@@ -387,7 +388,8 @@ proc next_scan_flop {net} {
       if {$pin eq "SCD"} {
         return $inst
       }
-      if {[string match sg13g2_buf* [[$inst getMaster] getName]]} {
+      if {[string match sg13g2_buf* [[$inst getMaster] getName]]
+          || [string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
         lappend pending [[$inst findITerm X] getNet]
       }
     }
