@@ -435,8 +435,11 @@ that sign-off allows. On the patched RTL of 54970c1 every run passes in the
 bench check of signoff/fsa_eco1.toml, and tests/eco/wrong_copies.sh shows each
 new check failing on a wrong copy of that RTL (the patches in
 tests/cases/eco1_wrong, named below). The link proof, the clear-arc timing run
-and the project's checks on the ECO database have no result in this table
-yet, so their status is pending.
+and the project's checks ran on run 31's ECO database, and the sign-off of
+signoff/fsa_eco1.toml at ``--release`` passed every check there but the
+record, which was then renewed (runs/31-eco1-release.rst). In one run of
+tests/eco/wrong_copies.sh on the testbench of 9096016 all 23 wrong copies
+failed as expected and the patched copy passed.
 
 .. list-table::
    :header-rows: 1
@@ -466,7 +469,10 @@ yet, so their status is pending.
        with both resets free. tests/eco/clear_arcs.tcl at slow and fast.
        Recovery and removal in the sign-off of signoff/fsa_eco1.toml.
      - ``reset_cfg`` passes. Its rounds fail on arm_kept_cfg_reset and
-       last_row_kept_cfg_reset. Proof, clear-arc run and recovery pending
+       last_row_kept_cfg_reset. LINK PROOF PASS. Clear-arc run passes at
+       slow and fast on run 31 (651 paths into ``clk_core``, worst setup
+       +0.336 ns) and fails with a 20 ns uncertainty. Recovery +2.709 ns at
+       slow in run 31
    * - C2
      - ``rst_core_n`` falls while the configuration port takes a record. The
        record context and the request toggle are cleared while the record is
@@ -478,8 +484,9 @@ yet, so their status is pending.
        update in flight. The link proof in eco/formal. tests/eco/clear_arcs.tcl
        at slow and fast.
      - ``core_planes`` passes. Its rounds fail on record_toggle_cfg_only,
-       last_row_toggle_cfg_only and start_row_in_link_reset. Proof and
-       clear-arc run pending
+       last_row_toggle_cfg_only and start_row_in_link_reset. LINK PROOF
+       PASS. Clear-arc run passes on run 31 (858 paths into ``clk_cfg``,
+       worst setup +8.070 ns)
    * - C3
      - ``seq_sts_ready`` and ``seq_cmd_valid`` fall at any phase of
        ``clk_core`` at a core reset, while the flash command sequencer, which
@@ -496,10 +503,11 @@ yet, so their status is pending.
        and are 0 exactly after each edge that sees the core reset. Setup and
        hold at the North ports in the sign-off of signoff/fsa_eco1.toml.
        tests/eco/clear_arcs.tcl at slow and fast.
-     - slack passes in run 27 (42 of 42). ``loading_die`` and
-       ``core_planes`` pass, and fail on north_async_clear,
-       status_ready_in_reset, status_ready_waits_for_arm, capture_two_stages
-       and capture_four_stages. Clear-arc run pending
+     - slack passes in run 31 (42 of 42, North output setup +2.797 ns).
+       ``loading_die`` and ``core_planes`` pass, and fail on
+       north_async_clear, status_ready_in_reset, status_ready_waits_for_arm,
+       capture_two_stages and capture_four_stages. Clear-arc run passes on
+       run 31
    * - C4
      - A START_ROW write during a core reset is answered OKAY and dropped, so
        the configuration port takes a transfer while the logic that it arms
@@ -520,7 +528,7 @@ yet, so their status is pending.
      - the four runs pass, and fail on slverr_missing, slverr_every_write,
        start_row_in_link_reset, start_row_refused_late, link_release_early,
        link_release_late, link_follows_cfg_only and
-       write_stalled_in_link_reset. Proof pending
+       write_stalled_in_link_reset. LINK PROOF PASS (start_row task)
    * - F1
      - A pulse that covers a single ``clk_cfg`` edge resets the pair after the
        port has risen. With ``rst_core_n`` low from -1.0 to 17.0 ns against
@@ -569,9 +577,11 @@ yet, so their status is pending.
        outputs change only at an edge of their clock, and fall one edge
        after the assertion edge in the rounds of ``core_planes`` and
        ``loading_die`` and the pulses of ``r3_records``.
-     - slack passes in run 27 (42 of 42). The bench checks fail on
+     - slack passes in run 31 (42 of 42). The bench checks fail on
        release_reset_scheme (edge), north_async_clear and south_async_clear
-       (fall time). Clear-arc run pending
+       (fall time). Clear-arc run passes on run 31; it finds no path from a
+       clear pin to an output port, since every output is driven by a flop
+       that is cleared through D
    * - F3
      - The [frozen] table and the scan plan cannot take the cells that the
        change removes or re-clocks. The link synchronizers lose their task,
@@ -587,8 +597,9 @@ yet, so their status is pending.
      - The sign-off of signoff/fsa_eco1.toml with its [frozen] table. The
        scan shift simulation and the floorplan and scan check on the ECO
        database.
-     - frozen fails in run 27 (no except list yet, 24 placement and 11
-       clock-tree changes), scan checks pending
+     - frozen passes 6 of 6 in runs 30 and 31 with the except list. The
+       floorplan and scan check passes 95 of 95 on run 31 (eight chains of
+       one clock each), and every chain shifts clean
    * - F4
      - A reset held from power-on no longer holds the ports. Without an
        asynchronous clear the pair keeps its power-up state until ``clk_cfg``
@@ -603,7 +614,10 @@ yet, so their status is pending.
        are unknown until then.
      - The four-state check from power-up, with the clocks running for four
        ``clk_cfg`` cycles before any port is read.
-     - pending
+     - passes on run 31's netlist (7,055 samples, no unknown control
+       output). Gate simulation from random starts passes 24 of 24 once the
+       testbench leaves the North ports alone before the power-up order ends
+       (run 29)
 
 Known weaknesses
 ================
@@ -668,8 +682,9 @@ These were found while building and testing the design and are not fixed.
   average, and the first repair session adds 23 cells (run 23).
 * Hold at the fast corner keeps 0.062 ns beyond the 0.07 ns uncertainty in
   run 21, at the shift-mode removal check of ``rst_cfg_n`` at
-  ``u_reset_link_core.stage2``. Release 1.2 removes that flop, and its own
-  worst hold is pending.
+  ``u_reset_link_core.stage2``. Release 1.2 removes that flop, and its worst
+  hold in run 31 is +0.080 ns at fast, from ``u_config.last_row_toggle`` to
+  ``u_stripe_seq.last_row_pending``, with removal at +0.256 ns.
 * The read-data registers sit +0.032 ns after the unscheduled mean on average
   in run 21, against +0.10 ns planned, because a delay cell is taken back
   where it would take its group's latest register past 2.47 ns. Each group is

@@ -58,13 +58,17 @@ for the chip:
   their fall against their output budget. A handshake on that edge reaches
   logic already in reset. Release 1.1 cleared them at any phase.
 
-Section Resets gives the procedures. The figures in the rest of these notes
-are those of release 1.1's database (run 21). Release 1.2 is not signed off.
-Its first ECO database (run 27) passed equivalence, placement and slack in
-the sign-off of signoff/fsa_eco1.toml, while bench, electrical and frozen
-failed, and crossings passed only once its configuration was corrected. The
-project's own checks on that database have not yet run, so the figures of
-release 1.2 are pending.
+Section Resets gives the procedures. Release 1.2's database is run 31, and
+the views that ``make views`` writes come from it. Its clock schedule
+(doc/clock_schedule.tsv) is run 31's. On that database the sign-off of
+signoff/fsa_eco1.toml at ``--release`` passed every check but the record,
+which held an older count of excepted endpoints and was then renewed, and the
+project's checks all passed. Release 1.2 is not yet released, because no
+single ``make signoff`` from a clean checkout has passed for both databases.
+The other figures in these notes are those of release 1.1's database (run
+21). The ECO kept the outline, the pins and the clock trees, and moved the
+start database's worst setup and hold slack by under 0.02 ns (run 28 against
+run 31, runs/31-eco1-release.rst).
 
 
 Outline and pins

@@ -367,4 +367,15 @@ commit.
      - 38,902
      - 0.961
      - `30-eco1-clean.rst <30-eco1-clean.rst>`_
+   * - 31
+     - patch 0817611
+     - ECO of functional change 1 by ``make signoff`` in run 28's clone at 05947af: SIGNOFF PASS fsa with every project check; fsa_eco1 at ``--release`` 30 passed, record failed (excepted endpoints 950 for 954), record renewed; every project check on the ECO database passed
+     - +0.897
+     - 0
+     - +0.080
+     - not read
+     - 0 (sign-off drc and lvs passed)
+     - 38,901
+     - 0.961
+     - `31-eco1-release.rst <31-eco1-release.rst>`_
 
