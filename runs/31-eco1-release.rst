@@ -141,10 +141,18 @@ Figures
 
 The layout picture is ``31-eco1-routed.png``.
 
-Open
-----
+make signoff's own verdict
+--------------------------
 
-``make signoff`` itself had not reached the ECO database's sign-off when
-this record was written. Its recipe at 05947af runs the floorplan check on
-the ECO database without ``FSA_PLACED_ODB``, so that step fails there for a
-missing ``3_place.odb``; c332c31 fixes the recipe.
+.. code-block:: text
+
+   SIGNOFF PASS fsa_eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
+   check_floorplan: FAIL cannot read .../eco1/3_place.odb
+   clear_arcs: PASS (slow), clear_arcs: PASS (fast), tready: PASS, LINK PROOF PASS
+   make: *** [Makefile:246: signoff] Error 1
+
+Every other step of ``make eco1-checks`` passed. The recipe of 05947af ran
+the floorplan check on the ECO database without ``FSA_PLACED_ODB``, so it
+looked for a placement stage that the ECO does not have. c332c31 fixes the
+recipe, and the check passes 95 of 95 on this database by hand. The start
+database's checks all passed in the same run.

@@ -21,45 +21,111 @@ outputs in the east column.
 
 ## Status
 
-Release 1.1 is signed off by the sign-off command and holds the block to
-stated margins beyond the specification's limits. Run 21 built it in a clean
-clone of ef5a828 with an empty build folder: `make signoff NUM_CORES=8`, from
-synthesis to the project's own checks in one command, ended with SIGNOFF PASS
-fsa (29 passed) and every project check passing (floorplan, clock window and
-schedule, hold-buffer share, four-state check, scan shift, `in_tready` at a
-core reset, shift-mode hold, macro inputs at 90% of their limit)
-(runs/21-clean-release.rst). `signoff/pending` has no row. The RTL is frozen
-at commit d619ac6.
+Release 1.2 is functional change 1 made as an ECO on the routed database
+of release 1.1's flow. The patch in `eco/` changes the RTL, the testbench and
+the tests, `flow/fsa/eco1.tcl` and `eco1_fix.tcl` change the routed start
+database, and `signoff/fsa_eco1.toml` judges the result with the release's
+limits and a `[frozen]` table against the start database. `make signoff`
+builds and judges both databases and runs the project's checks on each.
+Run 31 built release 1.2 in run 28's clone, a clean clone of 0817611 whose
+`make gds NUM_CORES=8` had built the start database (runs/28-start-third.rst).
+`make signoff NUM_CORES=8` at 05947af rebuilt the ECO from the patched
+sources, and on the start database it ended SIGNOFF PASS fsa (29 passed) with
+every project check passing. On the ECO database `signoff run
+signoff/fsa_eco1.toml --release` passed 30 checks and failed the record,
+which still held run 30's count of excepted endpoints (954 for 950). The
+record was then renewed from run 31's database. The project's checks on the
+ECO database all passed, and `make views` and `make check-views` ran from it
+(runs/31-eco1-release.rst). In the same `make signoff`, `signoff run signoff/fsa_eco1.toml` then ended
+SIGNOFF PASS fsa_eco1 (30 passed, record 17 of 17 against the renewed
+record), and every project check on the ECO database passed except the
+floorplan step, which the recipe of 05947af ran without the ECO's final block
+(it looked for a `3_place.odb`), so `make signoff` exited 1. The fixed
+recipe (c332c31) passes 95 of 95 on the same database, run by hand. Release 1.2 therefore has no
+single clean-checkout `make signoff` that ends SIGNOFF PASS for both
+databases yet, and it is not released.
 
-The commits after release 1.1 build the `clk_core` tree nearer its target
-before routing (731ba18, runs/22-clock-target.rst). Run 23 ran the repair
-stage and `make signoff` on such a block (run 22d, built in a clone at 4
-threads): every check passed except the record, whose count of excepted
-endpoints moved by four antenna diodes in each mode, and every project check
-passed. Run 24, a clean clone of 980b54d built by `make signoff
-NUM_CORES=8`, gave run 23's netlist and extraction byte for byte and the
-same verdict. The eight endpoints are antenna diodes on the buffered
-`rst_core_n` net, covered by the reset ports' exceptions, and no exception
-changed (runs/25-start-record.rst). `signoff run --record` on run 24's
-database then passed (SIGNOFF PASS fsa, 29 passed), and `runs/signoff.csv`
-now holds run 24's figures. Run 24's database is the start database of the
-functional change in `eco/`. Release 1.1 stays 4eb0a51, whose own record
-holds run 21's figures.
+The RTL of the start database is frozen at commit d619ac6, and the patched
+RTL is `eco/rtl.patch` on it. Release 1.1 stays 4eb0a51.
 
-Functional change 1 (release 1.2, not released) is a patch in `eco/` with
-its ECO stages `flow/fsa/eco1.tcl` and `eco1_fix.tcl` and the configuration
-`signoff/fsa_eco1.toml`. `make signoff` now builds and judges both the start
-database and the change, so it does not end in SIGNOFF PASS until the change
-is complete. Run 26 rebuilt the start database in a clean clone of da100c6
-and it signed off again (SIGNOFF PASS fsa, 29 passed,
-runs/26-start-rebuilt.rst). Run 27, the first ECO on it, passed equiv,
-placement and slack and failed bench (the patch's testbench is not written
-yet, and the planned runs exceed the limit of twelve), crossings (fixed
-since), electrical (four SRAM data inputs over the slew limit after the
-repair session) and frozen (no except list yet) (runs/27-eco1-first.rst).
-The documents describe the patched design. The link proof, the clear-arc
-timing run and the project's checks on the ECO database have not run. CI
-runs only the release's checks.
+## Release 1.2
+
+What changed at the ports (doc/interface.rst and doc/integration.rst give the
+details):
+
+- `rst_core_n` and `rst_cfg_n` are taken into `clk_cfg` by a capture of three
+  stages each. Each is asserted inside the block at the second `clk_cfg` edge
+  after the port falls (the third when the fall lies in the first edge's setup
+  window) and released at the third or fourth edge after it rises. A pulse is
+  never lost, and only a pulse of at least three `clk_cfg` periods (52.17 ns)
+  always contains its assertion. A core reset needs `clk_cfg` running.
+- At power-up the clocks run for at least four `clk_cfg` cycles with both
+  resets low before the flash command sequencer and the AXI4-Lite master
+  leave their reset. The North and South outputs are unknown until then.
+- The North and South outputs are cleared through their D inputs, so each
+  falls at an edge of its own clock and sign-off times it against its output
+  budget.
+- A START_ROW write while the link between `clk_cfg` and `clk_core` is held
+  in reset is answered SLVERR (`cfg_bresp` = 2) and leaves START_ROW unchanged,
+  so `cfg_bresp[1]` is no longer constant.
+- `in_tready` can stay 1 at up to seven `clk_in` edges after `rst_core_n`
+  falls (three in release 1.1): six without delays, and the routed block's
+  flush request reaches the ingest synchronizer 6.173 ns after the assertion
+  edge (run 30), over the 5.2 ns that six edges allow.
+
+Release 1.2 is built by `make signoff` from commit c332c31 or later.
+On run 31's ECO database:
+
+- `signoff run signoff/fsa_eco1.toml --release`: 30 passed, the record
+  failed on its excepted endpoints (954 recorded from run 30, 950 measured),
+  and `--record` with the record's checks then renewed the fsa_eco1 rows of
+  `runs/signoff.csv`. Electrical 19 of 19 with the 0.87 ns limit (worst
+  0.795 ns), slack 42 of 42 with the 0.07 ns hold uncertainty, frozen 6 of 6
+  against run 28's database, goals 8 of 8, drc 3 of 3, lvs 11 of 11, equiv
+  with the patched synthesis, gate simulation 24 of 24, coverage 98.5% of
+  lines and 97.1% of branches, mutants 29 of 30 and 18 of 20 (the three
+  survivors proved equivalent by `tests/formal/run.sh` on the patched RTL).
+- The start database (run 28): `signoff run signoff/fsa.toml --release`
+  SIGNOFF PASS fsa, 30 passed, record 17 of 17.
+- The project's checks on the ECO database all passed: floorplan and scan,
+  clock latency and schedule, hold-buffer share, the four-state check from
+  power-up, scan shift through every chain, `in_tready` at a core reset on
+  the netlist and its window on the extraction, shift-mode hold, macro inputs
+  at 90%, the clear-arc run at slow and fast, and the link proof.
+- The ECO's own figures: 262 cells added, 22 removed, 0 resized, 1 moved (the
+  rebuilt `u_reset_core.stage1`), 493 nets rerouted.
+- `make views` built the hand-off views from the ECO database and `make
+  check-views` read each back, all passing: the LEF against the routed block
+  (333 pins, gate antenna areas on 169 signal pins and diffusion areas on
+  150), both netlists at each corner,
+  the five timing models against flat timing (within 0.006 ns with ideal
+  edges, up to 0.149 ns with the drivers at the ports) and the four SDC views
+  (0.000 ns). `doc/clock_schedule.tsv` and its table are renewed from the
+  ECO database, and `doc/integration.rst` gives what changed for the chip.
+
+Open in release 1.2:
+
+- No single clean-checkout `make signoff` of release 1.2 has ended SIGNOFF
+  PASS for both databases. Run 31 built the ECO inside `make signoff`, but
+  the start database came from run 28's `make gds` in the same clone, the
+  clone was brought forward during the run, and the ECO database's sign-off
+  ran beside it. The recipe at 05947af also ran the floorplan check on the ECO
+  database without its final block (fixed in c332c31).
+- `--release` for fsa_eco1 has not passed in one run: run 31's failed only on
+  the record, which has been renewed since.
+- `in_tready` can stay 1 at up to seven `clk_in` edges after a core reset,
+  against six in the RTL without delays, because the flush request reaches
+  the ingest synchronizer 6.173 ns after the assertion edge.
+- A North or South handshake on the edge after a reset's assertion edge
+  reaches logic already in reset; a START_ROW write between the port's fall
+  and the assertion edge is answered OKAY and then disarmed; LAST_ROW can be
+  one stripe behind after a core reset (doc/spec.rst, Open points).
+- The clk_core leaf `clkbuf_leaf_61_clk_core_tap9_out` lost its only sinks,
+  the old core reset synchronizer, and keeps its dummy load, since the tree
+  is frozen.
+- `doc/integration.rst` gives the release's changes, its status and its
+  clock schedule from run 31, but its other figures are still run 21's.
+- The block still has no spare cells for a metal-only change.
 
 ## Release 1.1
 
@@ -148,44 +214,50 @@ database fails: 1,869 pins over 0.87 ns and hold -0.016 ns at fast
 
 ## Targets and results
 
-Figures of release 1.1 come from `signoff run signoff/fsa.toml` on run 21's
-routed database, in its `make signoff`, and from the project's own scripts
-on the same database (runs/21-clean-release.rst); those of release 1.0 from
-run 14 (runs/14-release.rst). A margin is the block's own target inside the
-specification's limit (doc/spec.rst, Margins). Moved marks a figure that
-changed from release 1.0 by more than its last digit.
+Figures of release 1.2 come from run 31's ECO database: the sign-off of
+`signoff run signoff/fsa_eco1.toml --release` and the project's own scripts
+on its extraction (runs/31-eco1-release.rst). The start database's figures
+come from `signoff run signoff/fsa.toml --release` on run 28 and from the
+project's checks that `make signoff` ran on it in run 31. Release 1.1's come
+from run 21 (runs/21-clean-release.rst). A margin is the block's own target
+inside the specification's limit (doc/spec.rst, Margins).
 
-| Target | Limit | Margin | Release 1.1, run 21 (4eb0a51) | Release 1.0, run 14 (f986d49) | Moved |
+| Target | Limit | Margin | Release 1.2, ECO run 31 | Start database, runs 28 and 31 | Release 1.1, run 21 |
 |---|---|---|---|---|---|
-| clk_core setup at the slow corner | slack 0 or more | none | +0.820 ns (parity read into `u_parity0.prd_data[38]`) | +0.245 ns | yes |
-| Hold, func and shift, every corner | slack 0 or more with 0.05 ns uncertainty | 0.02 ns, in 0.07 ns uncertainty | +0.062 ns with 0.07 ns at fast in shift (`rst_cfg_n` removal at `u_reset_link_core.stage2`), +0.075 ns in func at fast | +0.0035 ns with 0.05 ns at fast (page-buffer `A_DIN[62]`) | yes |
-| Transition, every pin | Liberty (2.51 ns for the cells at slow) | 0.87 ns, in both SDCs and `max_slew_ns` | 0 pins over 0.87 ns at every corner, worst 0.792 ns at slow | 1,869 pins over 0.87 ns at slow, worst 1.94 ns | yes |
-| Macro input transition | 0.5952 ns at slow (Liberty) | 90%, tests/margins/macro_slew.tcl | 0.488 ns (81.9%) at `u_page_buffer.u_slot1_plane1.u_macro/A_DIN[8]`, none of 2,384 inputs over 90%; 62.8% at typical, 50.4% at fast | worst 0.589 ns (99.0%) | yes |
-| clk_core insertion delay | 2.0 to 2.7 ns at every sink | 2.05 to 2.65 ns | 2.089 to 2.620 ns, every one of 5,360 sinks | 2.093 to 2.671 ns | yes |
-| Skew, unscheduled clk_core | 0.6 ns | none | 0.207 ns | 0.249 ns | yes |
-| Skew, other clocks | 0.5 ns | none | clk_cfg 0.407, clk_in 0.161, clk_nand 0.091 ns | 0.415, 0.041, 0.064 ns | yes |
-| clk_cfg against clk_core mean | within 0.3 ns | none | 2.270 against 2.345 ns | 2.336 against 2.370 ns | yes |
-| Skew schedule realized | within 0.15 ns | none | macro pins -0.091 for -0.12 ns (-0.145 to -0.055), read data +0.032 for +0.10 ns (-0.028 to +0.150) | -0.092 (-0.148 to -0.025), +0.067 (-0.015 to +0.174) | yes |
-| Hold buffers | under 10% of standard-cell area | none | 1.17% (685 buffers) | 0.94% (541) | yes |
-| Slew, capacitance, fanout | Liberty and SDC limits | as above | 0 pins over at every corner | 0 pins over the Liberty limits | no |
-| Plane-page fill and drain | 512 core and 1,052 channel cycles at most | none | 512 and 1,052 | 512 and 1,052 | no |
-| Outline | 3:2 at 53% starting utilization, die_area_um2 3,890,000 to 3,890,400 | none | die 2415.84 x 1610.28 um (3,890,179 um2), core 2381.28 x 1587.60 um | the same | no |
-| Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | none | signals on Metal2 to Metal5, 0 router violations | the same | no |
-| DRC and LVS | clean, no waiver | none | drc 3 of 3, lvs 11 of 11 (main rules) | the same | no |
-| Static IR drop | 3% per rail | none | 0.12% VDD, 0.10% VSS | 0.169%, 0.113% | yes |
-| Placed cells | about 31,000 | none | 38,656 (the planned size is 37,577, from run 12, doc/spec.rst) | 37,550 | yes |
-| Line and branch coverage | 90% | none | 98.4% lines, 97.4% branches | the same | no |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | none | 28 of 30, and 18 of 20; the four survivors proved equivalent (tests/formal/run.sh) | 28 of 30, 18 of 20, no proof | yes |
-| Power at the workload | none | none | 75.9 mW at the typical corner | 75.2 mW | yes |
-| Hand-off views | read back | none | all pass: LEF with antenna areas, netlists, SPEF, Liberty for func (3 corners) and shift (slow, fast) within 0.006 ns of flat timing with ideal edges, SDC views equal to 0.001 ns | func models only, no antenna values | yes |
+| clk_core setup at the slow corner | slack 0 or more | none | +0.897 ns (parity read into `u_parity0.prd_data[36]`) | +0.897 ns | +0.820 ns |
+| Hold, func and shift, every corner | slack 0 or more with 0.05 ns uncertainty | 0.02 ns, in 0.07 ns uncertainty | +0.080 ns with 0.07 ns at fast (`u_config.last_row_toggle` to `u_stripe_seq.last_row_pending`) | +0.068 ns | +0.062 ns |
+| Recovery and removal of the reset pair | slack 0 or more | none | recovery +2.709 ns from `u_reset_core.stage3` at slow, worst removal +0.256 ns at fast (`rst_nand_n`) | met | met |
+| Clear arcs of the reset pair into the other domain | slack 0 or more (tests/eco/clear_arcs.tcl) | none | setup +0.336 ns, hold +2.016 ns at slow, met at fast | not applicable | not applicable |
+| Transition, every pin | Liberty (2.51 ns for the cells at slow) | 0.87 ns, in both SDCs and `max_slew_ns` | 0 pins over 0.87 ns, worst 0.795 ns at slow | 0 pins over, worst 0.795 ns | 0 pins over, worst 0.792 ns |
+| Macro input transition | 0.5952 ns at slow (Liberty) | 90%, tests/margins/macro_slew.tcl | 0.454 ns (76.4%), none of 2,384 over 90%; 58.6% at typical, 55.6% at fast | 0.452 ns (76.0%) | 0.488 ns (81.9%) |
+| clk_core insertion delay | 2.0 to 2.7 ns at every sink | 2.05 to 2.65 ns | 2.077 to 2.588 ns, 5,356 sinks | 2.078 to 2.589 ns, 5,360 sinks | 2.089 to 2.620 ns |
+| Skew, unscheduled clk_core | 0.6 ns | none | 0.246 ns | 0.246 ns | 0.207 ns |
+| Skew, other clocks | 0.5 ns | none | clk_cfg 0.411, clk_in 0.159, clk_nand 0.073 ns | 0.411, 0.159, 0.073 ns | 0.407, 0.161, 0.091 ns |
+| clk_cfg against clk_core mean | within 0.3 ns | none | 2.328 against 2.348 ns | 2.322 against 2.349 ns | 2.270 against 2.345 ns |
+| Skew schedule realized | within 0.15 ns | none | macro pins -0.119 for -0.12 ns (-0.143 to -0.084), read data +0.058 for +0.10 ns (-0.038 to +0.116) | -0.119, +0.058 | -0.091, +0.032 |
+| Hold buffers | under 10% of standard-cell area | none | 1.13% (663 buffers) | 1.12% (659) | 1.17% (685) |
+| Slew, capacitance, fanout | Liberty and SDC limits | as above | 0 pins over at every corner | 0 | 0 |
+| Plane-page fill and drain | 512 core and 1,052 channel cycles at most | none | 512 and 1,052 | 512 and 1,052 | 512 and 1,052 |
+| `in_tready` at a core reset | stated in the specification | none | seven `clk_in` edges; six without delays, and the request reaches the synchronizer 6.173 ns after the assertion edge (run 30) | three edges | three edges |
+| Outline | 3:2 at 53% starting utilization, die_area_um2 3,890,000 to 3,890,400 | none | die 2415.84 x 1610.28 um (3,890,179 um2), unchanged | the same | the same |
+| Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | none | signals on Metal2 to Metal5, 0 router violations | the same | the same |
+| DRC and LVS | clean, no waiver | none | drc 3 of 3, lvs 11 of 11 (main rules) | the same | the same |
+| Static IR drop | 3% per rail | none | 0.093% | 0.093% | 0.12% VDD, 0.10% VSS |
+| Placed cells | about 31,000 | none | 38,901 | 38,656 | 38,656 |
+| ECO size | goals of signoff/fsa_eco1.toml, runs/30-eco1-clean.rst | none | 262 cells added (at most 275), 22 removed (22), 0 resized, 1 moved (1), 493 nets rerouted (550) | not applicable | not applicable |
+| Line and branch coverage | 90% | none | 98.5% lines, 97.1% branches | 98.4%, 97.4% | 98.4%, 97.4% |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | none | 29 of 30, and 18 of 20; the three survivors proved equivalent on the patched RTL (tests/formal/run.sh) | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 |
+| Power at the workload | none | none | 76.3 mW | 76.4 mW | 75.9 mW |
+| Hand-off views | read back | none | all pass, from the ECO database (run 31) | not delivered | all pass |
 
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off, together
 with OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys, Verilator, Icarus
 Verilog, KLayout, Python 3 with docutils, the IHP SG13G2 kit in `$PDK_ROOT`, and
-rumur for the protocol models (`make model`, outside CI). Only SIGNOFF PASS from
-`signoff run signoff/fsa.toml` counts as signed off.
+rumur for the protocol models (`make model`, outside CI), `patch`, and SymbiYosys
+with Yices for the proofs (outside CI). Only SIGNOFF PASS from `signoff run
+signoff/fsa.toml` and `signoff run signoff/fsa_eco1.toml` counts as signed off.
 
 ## Use
 
@@ -198,6 +270,11 @@ four-state reset check in Icarus, and runs the asynchronous FIFO reset runs. CI
 (`.ci/run`) runs it, then `signoff run signoff/fsa.toml --only
 lock,design,bench,coverage,mutants`, the flow through placement with its checks,
 `signoff run --early` on the placed database and `tests/check_floorplan.tcl`.
+Beside them it applies the patch of release 1.2 (`make eco-sources`) and runs
+`signoff run signoff/fsa_eco1.toml --only lock,design,bench,coverage,mutants`.
+The rest of the patched design's sign-off (gate simulation, equivalence,
+layout, timing, decks, frozen, goals and record) and its project checks are
+left to `make signoff`, which takes hours.
 
 | Command | Result |
 |---|---|
@@ -205,13 +282,18 @@ lock,design,bench,coverage,mutants`, the flow through placement with its checks,
 | `make cts`, `make route` | clock trees with the schedule, routing |
 | `make eco` | three sessions of clock trim and timing repair of the routed block against its extraction; since 4a14833 each session routes only the nets that it touched and lists them in `build/flow/reports/.../TAG_rerouted.txt` |
 | `make gds` | the final report and the GDS |
-| `make views` | after `make signoff`: GDS, LEF with antenna areas, Liberty at each corner for func and at slow and fast for scan shift, netlists, SPEF, SDC and the clock schedule table in `build/flow/views` |
+| `make eco-sources` | copies `rtl/`, `tb/` and `tests/` to `build/eco1/src` and applies `eco/*.patch` |
+| `make eco1`, `make eco1-gds` | release 1.2: synthesis of the patched RTL, the ECO sessions `5_7_eco1` and `5_8_fix` on the start database, the final report and the GDS, in `build/flow/results/ihp-sg13g2/fsa/eco1` |
+| `make eco1-checks` | after `make signoff`: the project's checks on the ECO database, the clear-arc run at slow and fast, the `in_tready` window and the link proof |
+| `make views` | after `make signoff`, from the ECO database: GDS, LEF with antenna areas, Liberty at each corner for func and at slow and fast for scan shift, netlists, SPEF, SDC and the clock schedule table in `build/flow/views` |
 | `make check-views` | reads each view back |
 | `make schedule` | after `make signoff`: copies the realized skew schedule to `doc/clock_schedule.tsv` and writes the table of `doc/clock_schedule.rst` |
 | `make scan` | the scan shift simulation through every chain |
-| `make signoff` | `signoff run signoff/fsa.toml` and the project's own checks: floorplan, clock latency and schedule, hold-buffer share, four-state check, scan shift and `in_tready` at a core reset on the routed netlist, shift-mode hold, macro input transitions |
+| `make signoff` | for the start database and for the ECO database, `signoff run` of `signoff/fsa.toml` and `signoff/fsa_eco1.toml` and the project's own checks: floorplan, clock latency and schedule, hold-buffer share, four-state check, scan shift and `in_tready` at a core reset on the routed netlist, shift-mode hold, macro input transitions; on the ECO database also `make eco1-checks` |
 | `make check-margins` | after `make signoff`: every macro input at 90% of its transition limit at each corner |
 | `tests/formal/run.sh` | the equivalence proofs of the four mutants that the testbench cannot kill (SymbiYosys, about 2 minutes, outside CI) |
+| `eco/formal/run.sh` | the link proof of release 1.2 between configuration and `stripe_seq` with both resets free (SymbiYosys, about 1 minute) |
+| `tests/eco/wrong_copies.sh` | the testbench against 23 wrong copies of the patched RTL (`tests/cases/eco1_wrong/`), each of which must fail its named runs |
 | `make` | every stage, the views, the models and the sign-off |
 | `make model` | the Murphi protocol models |
 
@@ -221,9 +303,10 @@ lock,design,bench,coverage,mutants`, the flow through placement with its checks,
 |---|---|
 | `rtl/` | Verilog, one module per file, top `fsa` |
 | `tb/` | self-checking testbench |
+| `eco/` | release 1.2: RTL, testbench and test patches, the patched design's description and the link proof |
 | `model/` | reference model, BCH model and Murphi protocol models |
 | `tests/` | vectors, the four-state check, FIFO reset runs, scan shift simulation, the `in_tready` reset run, mutant proofs, clock, margin, view and floorplan checks |
 | `flow/` | the block's flow scripts and constraints by mode |
-| `signoff/` | sign-off configuration and locked limits; open items go in `signoff/pending`, which release 1.1 does not need |
+| `signoff/` | sign-off configurations of the start database (`fsa.toml`) and of release 1.2 (`fsa_eco1.toml`) and the locked limits; open items go in `signoff/pending` |
 | `doc/` | specification, interface, clock schedule, integration notes, design review |
 | `runs/` | run table and run records |
