@@ -52,7 +52,8 @@ for the chip:
   leaves START_ROW unchanged. ``cfg_bresp[1]`` is therefore no longer
   constant. ``cfg_bresp[0]`` and ``cfg_rresp`` stay 0.
 * ``in_tready`` at a core reset. ``in_tready`` can stay 1 at up to seven
-  ``clk_in`` edges after ``rst_core_n`` falls, against three in release 1.1.
+  ``clk_in`` edges after ``rst_core_n`` falls (``clk_in`` at 10 ns), against
+  three in release 1.1.
 * Outputs at a reset. The North and South outputs are cleared through their
   D inputs at the clock edge after the assertion edge, so sign-off times
   their fall against their output budget. A handshake on that edge reaches
@@ -230,7 +231,10 @@ hold slack of the paths between the clocks, which at the fast corner is
 0.166 ns from ``clk_cfg`` to ``clk_core`` and 0.244 ns the other way (run 21,
 worst path each way, measured in OpenSTA on sign-off's extraction). Keep the
 rising edges at the two pins within 0.15 ns of each other at every corner. The
-setup slack of these paths is 2.834 ns or more at slow (run 21).
+setup slack of these paths is 2.834 ns or more at slow (run 21). Keep
+``clk_cfg`` running whenever ``clk_core`` runs, except while the core reset is
+asserted, because the link between the two clocks and the capture of
+``rst_core_n`` run on ``clk_cfg``.
 
 Clock pins
 ----------
@@ -382,10 +386,11 @@ Scan ports and test_mode
 every reset synchronizer and FIFO reset combiner, so that a shift never resets a
 register. The raw reset ports then reach the registers directly, so you must
 hold all four high while you shift. The functional constraints hold ``scan_en``,
-``test_mode`` and the scan inputs at 0 and bound ``scan_out`` by one core
-period. The flow itself leaves ``scan_en`` free, bounded by one core period
-(8.695 ns) into every domain without a hold check, so change ``scan_en`` only
-between shift and capture and let it settle within that time. In shift, every
+``test_mode`` and the scan inputs at 0. They do not time ``scan_out``, because
+``test_mode`` holds every ``scan_out`` low at its port gate. The flow itself
+leaves ``scan_en`` free, bounded by one core period (8.695 ns) into every
+domain without a hold check, so change ``scan_en`` only between shift and
+capture and let it settle within that time. In shift, every
 port is timed against the clock of its interface, and each scan port against the
 clock of its chain.
 
@@ -440,7 +445,8 @@ until the next edge of its clock, and a handshake on that edge reaches logic
 already in reset. A write or read that the configuration port takes on that
 edge during a ``clk_cfg`` reset gets no response, so reset the AXI4-Lite
 master's interface together with ``rst_cfg_n``, or start no transfer on the
-port from the fall of ``rst_cfg_n`` until the reset has ended.
+port from the fall of ``rst_cfg_n`` until the port has risen, after a pulse of
+at least three ``clk_cfg`` periods.
 
 A START_ROW write while the link is held in reset, from the assertion edge of
 the first of the two resets to the release edge of the last, is answered
@@ -498,11 +504,11 @@ Each domain alone
        completes it to 2,104 beats.
      - ``seq_cmd_valid`` and ``seq_sts_ready`` are 0 from the ``clk_core``
        edge after the assertion edge, and ``in_tready`` is 0 from the
-       seventh ``clk_in`` edge after the fall. A START_ROW write while the
-       link is held in reset is answered SLVERR. A channel
-       sends the zero beats that complete an open die page, with ``chN_abort``
-       on beat 2,104, and otherwise shows ``chN_valid`` at 0. The AXI4-Lite port
-       and ``cfg_irq`` run, and the record queue is kept.
+       eighth ``clk_in`` edge after the fall (``clk_in`` at 10 ns). A
+       START_ROW write while the link is held in reset is answered SLVERR. A
+       channel sends the zero beats that complete an open die page, with
+       ``chN_abort`` on beat 2,104, and otherwise shows ``chN_valid`` at 0.
+       The AXI4-Lite port and ``cfg_irq`` run, and the record queue is kept.
      - Write START_ROW again only once the flash command sequencer has reported
        the end of every program outstanding at the reset. Statuses for those
        programs are accepted and ignored.
@@ -525,8 +531,9 @@ Each domain alone
      - Later pages drain normally once the FIFO flush has completed.
 
 A core reset is taken into ``clk_cfg`` and then reaches the ingest FIFO
-through a two-flop synchronizer in ``clk_in``, so ``in_tready`` can stay 1 at up
-to seven ``clk_in`` edges after ``rst_core_n`` falls (three in release 1.1).
+through a two-flop synchronizer in ``clk_in``, so with ``clk_in`` at 10 ns
+``in_tready`` can stay 1 at up to seven ``clk_in`` edges after ``rst_core_n``
+falls (three in release 1.1).
 The words taken at those edges are dropped with the running stripe. Where no
 word may be lost this way, hold ``in_tvalid`` at 0 from three ``clk_in``
 cycles before you assert ``rst_core_n`` through the seventh ``clk_in`` edge

@@ -42,7 +42,8 @@ Clocks and resets
      - 1
      -
      - Configuration clock, 57.5 MHz, synchronous 1:2 with clk_core with
-       rising edges aligned.
+       rising edges aligned. It must not stop while clk_core runs, except
+       while the core reset is asserted.
    * - clk_in
      - in
      - 1
@@ -381,10 +382,10 @@ at the second ``clk_cfg`` edge after the fall, or at the third when the fall
 lies in the setup window of the first (section Reset latency). From that edge
 the request crosses into ``clk_in`` through a two-flop synchronizer, and
 ``in_tready`` falls after the edge at which the second flop takes it.
-``in_tready`` can therefore stay 1 at up to seven ``clk_in`` rising edges after
-``rst_core_n`` falls, and it is 0 from the eighth edge until the reset ends. A
-word offered at one of these edges is taken and dropped with the rest of the
-FIFO's contents, so it never reaches a channel.
+With ``clk_in`` at 10 ns, ``in_tready`` can therefore stay 1 at up to seven
+``clk_in`` rising edges after ``rst_core_n`` falls, and it is 0 from the eighth
+edge until the reset ends. A word offered at one of these edges is taken and
+dropped with the rest of the FIFO's contents, so it never reaches a channel.
 
 The bound is counted as follows. ``in_tready`` is 1 at every ``clk_in`` edge from the fall
 until the request reaches the first flop, at the next edge, at which the first
@@ -392,12 +393,13 @@ flop takes it, and at the edge after that, at which the second flop takes it.
 The assertion edge comes at most 2 x 17.39 = 34.78 ns after the fall, plus the
 setup window of the capture's second stage. With *d* the delay from the
 assertion edge to the first flop, including that flop's setup time, the edges
-at which ``in_tready`` is 1 lie within 34.78 ns + *d* + 20 ns of the fall. At
-10 ns between edges a span of up to 60 ns holds at most six edges, so the
-bound holds while *d* and the setup window together stay under 5.2 ns. A
-larger *d* can add a seventh edge, which stays the limit up to 15.2 ns. In a
-simulation without delays *d* is 0, and ``in_tready`` stays 1 at three to six
-edges, by the phases of ``clk_cfg`` and ``clk_in``. On the routed block of
+at which ``in_tready`` is 1 lie within 34.78 ns + *d* + two ``clk_in`` periods
+of the fall, so at a shorter period more edges fit. At 10 ns between edges a
+span of up to 60 ns holds at most six edges, so the bound holds while *d* and
+the setup window together stay under 5.2 ns. A larger *d* can add a seventh
+edge, which stays the limit up to 15.2 ns. In a simulation without delays *d*
+is 0, and ``in_tready`` stays 1 at three to six edges, by the phases of
+``clk_cfg`` and ``clk_in``. On the routed block of
 release 1.2 *d* is 6.173 ns (run 30) at the slow corner, through the core reset's
 tree and the clear of the ingest side's idle flag, so the bound is seven
 edges.
@@ -446,9 +448,14 @@ Once ``seq_cmd_valid`` is 1 the command is held until ``seq_cmd_ready``, even if
 stripe's row, and each stripe after the first takes the previous row plus one.
 The die is chosen in two steps, because a channel must be opened before its
 command is offered. When a page is ready, the block takes the lowest-numbered
-die that qualifies and opens that die's channel. Once the open completes, it
-takes again the lowest-numbered qualifying die of the opened channel, since the
-first die's ``seq_rb`` can fall while the open waits. A lower die on the other
+die that qualifies and opens that die's channel. In this first step the
+channel may still be sending its previous die page, and the open completes once
+that page's last beat is taken. Once the open completes, it takes again the
+lowest-numbered qualifying die of the opened channel, since the first die's
+``seq_rb`` can fall while the open waits. It judges ``seq_rb`` as sampled two
+``clk_core`` edges before the edge at which it raises ``seq_cmd_valid``, and
+raises the command only if that die's ``seq_rb`` is still 1 at the raising
+edge. Otherwise it chooses again at the next edge. A lower die on the other
 channel is passed over then, because an opened channel expects a die page. The
 parity page of a stripe goes to one more die after its data pages.
 
@@ -515,8 +522,10 @@ Registers
    * - 0x010
      - LAST_ROW
      - RO
-     - Bits 23:0 row of the most recent stripe's first command. Bit 31 is 1
-       once such a row has been received since the last ``clk_cfg`` reset.
+     - Bits 23:0 row of the most recent stripe's first command, taken when
+       that command is accepted, reset 0. Bit 31 is 1 once such a row has
+       been received since the last ``clk_cfg`` reset, and bits 23:0 read 0
+       while bit 31 is 0.
    * - 0x020 to 0x03C
      - RECORD0 to RECORD7
      - RO
@@ -685,7 +694,8 @@ given in section Reset latency.
      - rst_nand_n low
    * - in_tready
      - 0
-     - 1 at up to seven ``clk_in`` edges after the fall, then 0. The words
+     - 1 at up to seven ``clk_in`` edges after the fall (``clk_in`` at
+       10 ns), then 0. The words
        taken at those edges are dropped (section Ingest).
      - runs, falls when the FIFO is full
      - runs
@@ -734,7 +744,8 @@ command taken then is forgotten by the block like every command outstanding
 at a core reset. A write or read that the configuration port takes on that
 edge during a ``clk_cfg`` reset gets no response, so reset the AXI4-Lite
 master's interface together with ``rst_cfg_n``, or start no transfer on the
-port from the fall of ``rst_cfg_n`` until the reset has ended. Release 1.1
+port from the fall of ``rst_cfg_n`` until the port has risen, after a pulse of
+at least three ``clk_cfg`` periods. Release 1.1
 cleared these outputs through clear pins at any phase of their clock.
 
 Each ready or valid that a reset of ``rst_core_n`` or ``rst_cfg_n`` holds at 0
@@ -909,16 +920,18 @@ Page open against a clk_nand reset
 ----------------------------------
 
 A page is opened on its channel before its command is offered. If the channel's
-``clk_nand`` logic enters reset before the open has completed, the open is
+``clk_nand`` logic enters reset before the command is offered, the open is
 abandoned, no command is offered, and the page waits for a die again once the
-reset has ended. If the open has completed but the drain job has not started,
-the command is offered or already accepted and cannot be withdrawn. The block
-then opens the channel again once the reset has ended and sends the whole die
-page, which is not marked failed. A drain job that has started when
-``rst_nand_n`` falls fails, which sets the die's drain-failed bit in the record.
-So does a die page whose drain job has issued its last word but whose beats
-have not all been taken on the channel. The record still waits for that die's
-program status. While
+reset has ended. A command that is offered or accepted cannot be withdrawn,
+and the outcome depends on whether its drain job has started when the core
+sees the reset, a few ``clk_core`` cycles after ``rst_nand_n`` falls. If the
+job has not started, the block opens the channel again once the reset has
+ended and sends the whole die page, which is not marked failed. If it has
+started, it fails, which sets the die's drain-failed bit in the record. So
+does a die page whose drain job has issued its last word but whose beats have
+not all been taken on the channel. For a job that starts close to the fall
+either outcome can occur, and the drain-failed bit tells which. The record
+still waits for that die's program status. While
 ``rst_nand_n`` is low no page is opened on either channel.
 
 Page open against a core reset

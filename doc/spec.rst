@@ -39,7 +39,7 @@ page. Each die page is a two-plane page of 2 x 4 KB, and a plane page is 512
 words of 64 bits. Word *k* of a die page (0 to 1,023) belongs to plane *k*\[9]
 at macro address *k*\[8:0]. Every die of a stripe is programmed at the same row.
 The first stripe takes the row that you write to START_ROW, and each later
-stripe takes the previous row plus one.
+stripe takes the previous row plus one. The row wraps from 0xFFFFFF to 0.
 
 Words arrive on ``clk_in`` as AXI4-Stream and cross to ``clk_core`` through a
 flop FIFO. The fill unit writes each word into a plane-page buffer and, in the
@@ -554,9 +554,9 @@ specification.
        START_ROW again. Both parity planes become free. Drops the words in
        the ingest FIFO. Holds ``seq_cmd_valid`` and ``seq_sts_ready`` low,
        and ``in_tready`` from the eighth ``clk_in`` edge after ``rst_core_n``
-       falls at the latest, because the reset is first taken into
-       ``clk_cfg`` and reaches the ingest side only through the FIFO's
-       synchronized flush request. Words taken at up to seven edges are
+       falls at the latest (``clk_in`` at 10 ns), because the reset is first
+       taken into ``clk_cfg`` and reaches the ingest side only through the
+       FIFO's synchronized flush request. Words taken at up to seven edges are
        dropped. A START_ROW write while the link to ``clk_cfg`` is held in
        reset is refused with SLVERR. Each channel with an open die page
        completes it to 2,104 beats.
@@ -997,7 +997,9 @@ exceed 1,052. A run that starts with both slots free and ``clk_in`` at 5 ns
 reports ``FIGURE fill_cycles`` = 512 x (t2047 - t32) / (2,015 x 8.695 ns), where
 tN is the ingest handshake of word N. It counts only handshakes made while the
 ingest FIFO is full, within the 2,048 words that two free slots allow, and it
-must not exceed 512.
+must not exceed 512. The handshakes fall on ``clk_in`` edges, so its
+resolution is 512 x 5 ns / (2,015 x 8.695 ns) = 0.15, and a fill of exactly
+one word per core cycle gives 512 within 0.15 either way, depending on phase.
 
 
 Protocol models
@@ -1129,14 +1131,15 @@ The following points are not settled by this specification or its models.
 * After a reset of ``clk_cfg`` alone, LAST_ROW reads as not valid until the next
   stripe's first command, and the queued records are gone. You then take the
   last row from your own copy of the records before you write START_ROW.
-* ``in_tready`` can take up to seven words after ``rst_core_n`` falls, and
-  they are dropped. The ingest port cannot answer the core reset before the
-  reset has been taken into ``clk_cfg`` and the FIFO's synchronizer has seen
-  it, so a chip that must lose no word holds ``in_tvalid`` at 0 around the
-  assertion, as the integration notes say. The RTL without delays gives six,
-  which the testbench checks. On the routed block the flush request reaches
-  the synchronizer 6.173 ns (run 30) after the assertion edge, over the 5.2 ns
-  that six edges allow, so the bound is seven.
+* ``in_tready`` can take up to seven words after ``rst_core_n`` falls, with
+  ``clk_in`` at 10 ns, and they are dropped. The ingest port cannot answer
+  the core reset before the reset has been taken into ``clk_cfg`` and the
+  FIFO's synchronizer has seen it, so a chip that must lose no word holds
+  ``in_tvalid`` at 0 around the assertion, as the integration notes say. The
+  RTL without delays gives six, which the testbench checks. On the routed
+  block the flush request reaches the synchronizer 6.173 ns (run 30) after
+  the assertion edge, over the 5.2 ns that six edges allow, so the bound is
+  seven.
 * A START_ROW write answered OKAY between the fall of ``rst_core_n`` and the
   assertion edge, two or three ``clk_cfg`` edges later, stores the row, and
   the reset then disarms it. ``row_armed`` shows this.
