@@ -1,6 +1,151 @@
+diff -ruN a/rtl/afifo.v b/rtl/afifo.v
+--- a/rtl/afifo.v	2026-12-23 12:28:00.466788067 +0000
++++ b/rtl/afifo.v	2026-12-23 12:28:36.389707941 +0000
+@@ -17,7 +17,8 @@
+   input  wire             rd_ready,
+   output wire [WIDTH-1:0] rd_data,
+   output wire             rd_blocked,
+-  output wire             rd_peer_reset
++  output wire             rd_peer_reset,
++  output wire             rd_flush
+ );
+ 
+   localparam DEPTH = 1 << ADDR_BITS;
+@@ -142,6 +143,7 @@
+   assign rd_blocked    = ~rd_idle | rd_ack | ~wr_idle_sync | wr_ack_sync;
+   assign rd_valid      = ~rd_blocked & ~rd_empty;
+   assign rd_peer_reset = ~wr_idle_sync;
++  assign rd_flush      = rd_clear;
+   assign rd_data       = storage[rd_binary[ADDR_BITS-1:0]];
+ 
+   // Advance or clear the read pointer
+diff -ruN a/rtl/channel_out.v b/rtl/channel_out.v
+--- a/rtl/channel_out.v	2026-12-23 12:28:00.467190381 +0000
++++ b/rtl/channel_out.v	2026-12-23 12:29:11.391916774 +0000
+@@ -36,6 +36,7 @@
+   wire [32:0] beat_write;
+   wire        nand_blocked;
+   wire        core_in_reset;
++  wire        nand_flush;
+   wire        head_valid;
+   wire        head_pop;
+   wire [32:0] head;
+@@ -45,7 +46,8 @@
+   reg  [STAGE_BITS:0]      stage_read;
+   wire [66*STAGE_DEPTH-1:0] stage_flat;
+   wire                     stage_empty = (stage_write == stage_read);
+-  wire                     stage_push  = in_valid & ~core_blocked;
++  reg  [2:0]               drop_count;
++  wire                     stage_push  = in_valid & ~core_blocked & (drop_count == 3'd0);
+   wire [65:0]              stage_head  = stage_flat[66*stage_read[STAGE_BITS-1:0] +: 66];
+   wire                     stage_pop;
+ 
+@@ -64,6 +66,19 @@
+     end
+   endgenerate
+ 
++  // Drop the words of a job that a channel reset dropped
++  // The drain stops issuing only once chan_reset is set, one cycle into the
++  // block, and a word reaches this input seven cycles after its issue at an
++  // encoder width of 32. Words are therefore dropped until seven cycles after
++  // the block ends, whatever its length. The drain issues again ten cycles
++  // after the block at the earliest, so no word of a later job is dropped.
++  always @(posedge clk_core) begin
++    if (core_blocked)
++      drop_count <= 3'd7;
++    else if (drop_count != 3'd0)
++      drop_count <= drop_count - 3'd1;
++  end
++
+   // Move the staging pointers, cleared while the channel is blocked
+   always @(posedge clk_core or negedge rst_core_n) begin
+     if (!rst_core_n) begin
+@@ -195,15 +210,17 @@
+   end
+ 
+   // Page sent, core side
+-  // A die page is open on the channel from its open until its last beat is
+-  // taken, so the open and sent toggles differ while it is out. The flag
+-  // follows them only while the channel is unblocked, because a clk_nand reset
+-  // clears both toggles and the flag must still show the page when the reset
+-  // is seen.
++  // A die page is out on the channel from its open until the core sees its
++  // sent toggle. The toggle keeps its value through a clk_nand reset until
++  // the flush clears it, which the core sees at least three cycles after
++  // chan_reset rises, so the cut is judged one cycle after chan_reset rises,
++  // once every toggle sent before the reset has passed the synchronizer.
+   reg  sent_toggle;
+   wire sent_sync;
+   reg  sent_seen;
+   reg  page_open;
++  reg  cut_judged;
++  wire sent_new = (sent_sync != sent_seen);
+ 
+   sync_bit #(.RESET_VALUE(1'b0)) u_core_sent (
+     .clk   (clk_core),
+@@ -218,12 +235,21 @@
+       page_open <= 1'b0;
+     end else begin
+       sent_seen <= sent_sync;
+-      page_open <= ~core_blocked & (open_ack_seen ^ sent_seen);
++      if (cut_judged)
++        page_open <= 1'b0;
++      else if (open_done)
++        page_open <= 1'b1;
++      else if (sent_new)
++        page_open <= 1'b0;
+     end
+   end
+ 
++  always @(posedge clk_core) begin
++    cut_judged <= chan_reset;
++  end
++
+   // Return a credit per popped word and report the channel state
+-  // A channel that blocks with a die page still open has cut that page.
++  // A channel that blocks with a die page still out has cut that page.
+   always @(posedge clk_core or negedge rst_core_n) begin
+     if (!rst_core_n) begin
+       word_credit <= 1'b0;
+@@ -232,7 +258,7 @@
+     end else begin
+       word_credit <= stage_pop;
+       chan_reset  <= core_blocked;
+-      page_cut    <= core_blocked & ~chan_reset & page_open;
++      page_cut    <= chan_reset & ~cut_judged & page_open & ~sent_new;
+     end
+   end
+ 
+@@ -256,7 +282,8 @@
+     .rd_ready      (head_pop),
+     .rd_data       (head),
+     .rd_blocked    (nand_blocked),
+-    .rd_peer_reset (core_in_reset)
++    .rd_peer_reset (core_in_reset),
++    .rd_flush      (nand_flush)
+   );
+ 
+   // Page open request, clk_nand side
+@@ -303,11 +330,11 @@
+   // A new page opens only once the last beat of the previous one is taken,
+   // so the open and sent toggles never run more than one page apart. A page
+   // completed with zero beats is not reported, because the core half that
+-  // opened it has been reset.
+-  always @(posedge clk_nand or negedge rst_nand_n) begin
+-    if (!rst_nand_n)
+-      sent_toggle <= 1'b0;
+-    else if (nand_blocked)
++  // opened it has been reset. The toggle has no reset of its own and is
++  // cleared with the FIFO pointers, only after the core side has seen the
++  // block, so a reset just after a page's last beat cannot hide that beat.
++  always @(posedge clk_nand) begin
++    if (nand_flush)
+       sent_toggle <= 1'b0;
+     else if (final_sent)
+       sent_toggle <= ~sent_toggle;
 diff -ruN a/rtl/configuration.v b/rtl/configuration.v
---- a/rtl/configuration.v	2026-12-22 08:35:36.838324971 +0000
-+++ b/rtl/configuration.v	2026-12-22 10:04:15.640704585 +0000
+--- a/rtl/configuration.v	2026-12-23 12:28:00.467463393 +0000
++++ b/rtl/configuration.v	2026-12-23 12:28:00.478371271 +0000
 @@ -58,7 +58,9 @@
      assign write_fire = write_ready & cfg_awvalid & cfg_wvalid;
      assign write_address = cfg_awaddr[11:2];
@@ -109,8 +254,8 @@ diff -ruN a/rtl/configuration.v b/rtl/configuration.v
              read_response <= 1'b0;
          end else if (read_fire) begin
 diff -ruN a/rtl/fsa.v b/rtl/fsa.v
---- a/rtl/fsa.v	2026-12-22 08:35:36.838670909 +0000
-+++ b/rtl/fsa.v	2026-12-22 09:36:04.010898367 +0000
+--- a/rtl/fsa.v	2026-12-23 12:28:00.467864976 +0000
++++ b/rtl/fsa.v	2026-12-23 12:28:00.478973971 +0000
 @@ -69,24 +69,27 @@
      localparam ENC_WIDTH = 32;
  
@@ -188,9 +333,24 @@ diff -ruN a/rtl/fsa.v b/rtl/fsa.v
          .test_mode     (test_mode),
          .cfg_awvalid   (cfg_awvalid),
          .cfg_awready   (cfg_awready),
+diff -ruN a/rtl/ingest.v b/rtl/ingest.v
+--- a/rtl/ingest.v	2026-12-23 12:28:00.468067737 +0000
++++ b/rtl/ingest.v	2026-12-23 12:28:36.389917594 +0000
+@@ -42,7 +42,10 @@
+     /* verilator lint_off PINCONNECTEMPTY */
+     .rd_blocked    (),
+     /* verilator lint_on PINCONNECTEMPTY */
+-    .rd_peer_reset (in_reset)
++    .rd_peer_reset (in_reset),
++    /* verilator lint_off PINCONNECTEMPTY */
++    .rd_flush      ()
++    /* verilator lint_on PINCONNECTEMPTY */
+   );
+ 
+   assign word_data = head[63:0];
 diff -ruN a/rtl/reset_capture.v b/rtl/reset_capture.v
 --- a/rtl/reset_capture.v	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/reset_capture.v	2026-12-22 09:23:15.678685850 +0000
++++ b/rtl/reset_capture.v	2026-12-23 12:28:00.479252543 +0000
 @@ -0,0 +1,34 @@
 +// Reset capture synchronizer
 +
@@ -227,8 +387,8 @@ diff -ruN a/rtl/reset_capture.v b/rtl/reset_capture.v
 +
 +endmodule
 diff -ruN a/rtl/stripe_seq.v b/rtl/stripe_seq.v
---- a/rtl/stripe_seq.v	2026-12-22 08:35:36.839459696 +0000
-+++ b/rtl/stripe_seq.v	2026-12-22 09:31:53.551898198 +0000
+--- a/rtl/stripe_seq.v	2026-12-23 12:28:00.468759624 +0000
++++ b/rtl/stripe_seq.v	2026-12-23 12:28:00.479531246 +0000
 @@ -89,7 +89,6 @@
      always @(posedge clk or negedge rst_n) begin
          if (!rst_n) begin
