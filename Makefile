@@ -121,6 +121,7 @@ check-place: $(RESULTS)/3_place.odb
 VIEW_RESULTS = $(ECO1_RESULTS)
 VIEW_WORK    = $(ECO1_WORK)
 VIEW_ORFS    = $(ECO1)
+VIEW_SDC     = $(ECO1_SDC)
 
 views: eco1-gds
 	test -f $(VIEW_WORK)/clock_schedule.tsv || { echo "views: no $(VIEW_WORK)/clock_schedule.tsv, run make signoff first"; exit 1; }
@@ -149,7 +150,7 @@ views: eco1-gds
 	      CORNERS=$$corner FSA_MODE=$$mode FSA_VIEWS=$(VIEWS) || exit 1; \
 	  done; \
 	done
-	cp flow/fsa/func.sdc flow/fsa/shift.sdc $(VIEWS)/
+	cp $(VIEW_SDC)/func.sdc $(VIEW_SDC)/shift.sdc $(VIEWS)/
 	cp $(VIEW_RESULTS)/scan_chains.txt $(VIEWS)/fsa_scan_chains.txt
 	cp $(VIEW_WORK)/clock_schedule.tsv $(VIEWS)/fsa_clock_schedule.tsv
 	cd $(VIEWS) && ls fsa.lef fsa.v fsa_physical.v fsa_slow.lib fsa_slow_min.lib fsa_fast.lib fsa_fast_min.lib \
@@ -160,6 +161,7 @@ views: eco1-gds
 # The Liberty check compares each model with flat timing of the same mode and
 # corner, so flat_ports.tcl runs ahead of it.
 check-views:
+	export FSA_SDC_DIR=$(CURDIR)/$(VIEW_SDC); \
 	status=0; \
 	FSA_RESULTS=$(VIEW_RESULTS) FSA_VIEWS=$(VIEWS) openroad -exit -no_splash -no_init -threads $(NUM_CORES) \
 	  tests/views/lef.tcl || status=1; \
@@ -271,17 +273,21 @@ ECO1_LOGS     := $(WORK)/logs/ihp-sg13g2/fsa/eco1
 ECO1_WORK     := $(WORK)/eco1
 ECO1_PATCHES  := $(wildcard eco/*.patch)
 ECO1_FILES    := flow/fsa/eco_common.tcl flow/fsa/eco_trim.tcl flow/fsa/eco1_edit.tcl flow/fsa/eco1.tcl flow/fsa/eco1_fix.tcl
-ECO1 = $(ORFS) FLOW_VARIANT=eco1 VERILOG_FILES="$(sort $(wildcard $(CURDIR)/$(ECO1_SRC)/rtl/*.v))"
+ECO1_SDC      := $(ECO1_SRC)/flow/fsa
+ECO1 = $(ORFS) FLOW_VARIANT=eco1 VERILOG_FILES="$(sort $(wildcard $(CURDIR)/$(ECO1_SRC)/rtl/*.v))" \
+  SDC_FILE=$(CURDIR)/$(ECO1_SDC)/func.sdc FSA_FUNC_SDC=$(CURDIR)/$(ECO1_SDC)/func.sdc \
+  FSA_SHIFT_SDC=$(CURDIR)/$(ECO1_SDC)/shift.sdc
 
 .PHONY: eco-sources eco1-synth eco1 eco1-final eco1-gds eco1-checks eco1-picture
 
 eco-sources: $(ECO1_SRC)/applied
 
 # Copy the sources and apply the patches
-$(ECO1_SRC)/applied: $(ECO1_PATCHES) $(wildcard rtl/*.v tb/*) $(shell find tests -type f)
+$(ECO1_SRC)/applied: $(ECO1_PATCHES) $(wildcard rtl/*.v tb/*) $(shell find tests -type f) flow/fsa/func.sdc flow/fsa/shift.sdc
 	rm -rf $(ECO1_SRC)
-	mkdir -p $(ECO1_SRC)
+	mkdir -p $(ECO1_SDC)
 	cp -r rtl tb tests $(ECO1_SRC)/
+	cp flow/fsa/func.sdc flow/fsa/shift.sdc $(ECO1_SDC)/
 	for patch in $(ECO1_PATCHES); do \
 	  echo "eco-sources: $$patch"; \
 	  patch -p1 -s -d $(ECO1_SRC) < $$patch || exit 1; \
@@ -293,8 +299,9 @@ eco1-synth: $(ECO1_RESULTS)/1_2_yosys.v
 # Synthesize the patched RTL, for the cones of the change and for equivalence
 # Only the RTL and its patch feed synthesis, so that a change of the
 # testbench or the tests applies the sources again without a new ECO.
-$(ECO1_RESULTS)/1_2_yosys.v: eco/rtl.patch $(RTL) $(SETUP)
-	$(MAKE) --no-print-directory eco-sources
+# The patched sources are an order-only prerequisite, since make expands the
+# file list of the recipe before its first line runs.
+$(ECO1_RESULTS)/1_2_yosys.v: eco/rtl.patch $(RTL) $(SETUP) | $(ECO1_SRC)/applied
 	$(ECO1) clean_synth
 	$(ECO1) synth
 	test -f $@
@@ -303,10 +310,11 @@ eco1: $(ECO1_RESULTS)/5_route.odb
 
 # Make the change on the routed block, then repair what it left over, each
 # session routing only the nets that it touched
-$(ECO1_RESULTS)/5_route.odb: $(RESULTS)/6_final.odb $(ECO1_RESULTS)/1_2_yosys.v $(ECO1_FILES)
+# The change is timed from the start with its own constraints.
+$(ECO1_RESULTS)/5_route.odb: $(RESULTS)/6_final.odb $(ECO1_RESULTS)/1_2_yosys.v $(ECO1_FILES) eco/sdc.patch flow/fsa/func.sdc | $(ECO1_SRC)/applied
 	rm -f $(ECO1_RESULTS)/5_7_eco1.odb $(ECO1_RESULTS)/5_8_fix.odb
 	cp $(RESULTS)/6_final.odb $(ECO1_RESULTS)/5_7_start.odb
-	cp $(RESULTS)/6_final.sdc $(ECO1_RESULTS)/5_7_start.sdc
+	cp $(ECO1_SDC)/func.sdc $(ECO1_RESULTS)/5_7_start.sdc
 	cp $(RESULTS)/scan_chains.txt $(ECO1_RESULTS)/5_7_start_scan_chains.txt
 	$(ECO1) run RUN_SCRIPT=$(CURDIR)/flow/fsa/eco1.tcl RUN_LOG_NAME_STEM=5_7_eco1
 	test -f $(ECO1_RESULTS)/5_7_eco1.odb
@@ -329,6 +337,7 @@ $(ECO1_RESULTS)/6_final.gds: $(ECO1_RESULTS)/6_final.odb
 # Run the project's checks on the changed database, after its sign-off
 # The netlist checks take the patched tests, which know the new reset order.
 eco1-checks: eco1-final
+	export FSA_FUNC_SDC=$(CURDIR)/$(ECO1_SDC)/func.sdc FSA_SHIFT_SDC=$(CURDIR)/$(ECO1_SDC)/shift.sdc; \
 	status=0; \
 	( $(call check_clock,$(ECO1_RESULTS),$(CURDIR)/build/signoff/fsa_eco1,$(ECO1_WORK)) ) || status=1; \
 	( $(call check_netlist,$(ECO1_RESULTS),$(CURDIR)/build/signoff/fsa_eco1,$(ECO1_WORK),$(ECO1_SRC)/tests) ) || status=1; \

@@ -23,13 +23,14 @@ extra_rules = false
 [timing]
 max_slew_ns = 0.87
 
+# the change's own constraints, which make eco-sources writes from eco/sdc.patch
 [[mode]]
 name = "func"
-sdc = ["flow/fsa/func.sdc"]
+sdc = ["build/eco1/src/flow/fsa/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["flow/fsa/shift.sdc"]
+sdc = ["build/eco1/src/flow/fsa/shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

@@ -2,6 +2,10 @@
 
 source $::env(FSA_FLOW_DIR)/eco_common.tcl
 source $::env(FSA_FLOW_DIR)/eco1_edit.tcl
+
+# Load the start database with the change's constraints
+# The port budgets count from the built tree's mean arrival.
+set ::clock_tree_built 1
 eco_load 5_7_start.odb 5_7_start.sdc
 set stem $::env(RESULTS_DIR)/5_7_eco1
 set ::block [ord::get_db_block]
@@ -112,6 +116,63 @@ free_driver $port_net
 set buffer [add_cell eco1_output_bresp1 sg13g2_buf_1 $error]
 connect $buffer A [pin_net $error Q]
 connect $buffer X $port_net
+
+# Mend the channel outputs
+# Each channel drops the words that reach it for seven cycles after a block,
+# through a gate on the encoder's word valid, whose every functional load is
+# in that channel's staging logic. The page-sent toggle loses its clear and
+# the cut is judged from it one cycle later.
+foreach channel {0 1} {
+  set unit u_channel$channel
+  set chan_reset [register $unit.chan_reset]
+  set counter {}
+  foreach bit {0 1 2} {
+    set flop [add_register "$unit.drop_count\[$bit\]" $chan_reset clk_core]
+    insert_after $chan_reset $flop
+    lappend counter $flop
+  }
+  foreach flop $counter bit {0 1 2} {
+    copy_cone [patched_register "$unit.drop_count\[$bit\]"] D $flop D
+  }
+
+  # Gate the word valid while the count runs
+  set valid [register "u_bch_encoder.out_valid\[$channel\]"]
+  set valid_net [pin_net $valid Q]
+  set loads [lsearch -all -inline -not [$valid_net getITerms] [$valid findITerm Q]]
+  set idle [add_cell eco1_${unit}_drop_idle sg13g2_nor3_1 $valid]
+  foreach pin {A B C} flop $counter {
+    connect $idle $pin [pin_net $flop Q]
+  }
+  connect $idle Y [add_net]
+  set gate [add_cell eco1_${unit}_drop_gate sg13g2_and2_1 $valid]
+  connect $gate A $valid_net
+  connect $gate B [pin_net $idle Y]
+  connect $gate X [add_net]
+  set moved 0
+  foreach iterm $loads {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[[$iterm getMTerm] getName] eq "SCD" || [string match sg13g2_antenna* $master]} {
+      continue
+    }
+    move_load $iterm [pin_net $gate X]
+    incr moved
+  }
+  puts "eco1: $moved loads of [$valid_net getName] moved behind the drop gate"
+
+  # Keep the page-sent toggle through a clk_nand reset
+  set sent [register $unit.sent_toggle]
+  tie_high $sent RESET_B
+  copy_cone [patched_register $unit.sent_toggle] D $sent D
+
+  # Judge the cut one cycle after chan_reset rises
+  set page_cut [register $unit.page_cut]
+  set judged [add_register $unit.cut_judged $page_cut clk_core]
+  insert_after $page_cut $judged
+  copy_cone [patched_register $unit.cut_judged] D $judged D
+  foreach name {page_open page_cut} {
+    copy_cone [patched_register $unit.$name] D [register $unit.$name] D
+  }
+}
 
 # Remove the cells that lost their task
 sweep_dead_cells

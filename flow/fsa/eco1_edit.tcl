@@ -101,7 +101,7 @@ proc registers {pattern} {
 }
 
 proc register {base} {
-  set found [registers $base]
+  set found [registers [string map {\[ \\\[ \] \\\] * \\* ? \\?} $base]]
   if {[llength $found] != 1} {
     error "eco1: $base matches [llength $found] registers"
   }

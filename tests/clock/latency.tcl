@@ -83,7 +83,7 @@ if {[catch {
   }
   read_db $database
   set ::clock_tree_built 1
-  read_sdc flow/fsa/func.sdc
+  read_sdc [expr {[info exists ::env(FSA_FUNC_SDC)] ? $::env(FSA_FUNC_SDC) : "flow/fsa/func.sdc"}]
   set_propagated_clock [all_clocks]
   if {[file readable $spef]} {
     set slow_parasitics $spef

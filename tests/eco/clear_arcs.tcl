@@ -39,7 +39,7 @@ if {[catch {
   }
   read_db $database
   set ::clock_tree_built 1
-  read_sdc flow/fsa/func.sdc
+  read_sdc [expr {[info exists ::env(FSA_FUNC_SDC)] ? $::env(FSA_FUNC_SDC) : "flow/fsa/func.sdc"}]
   if {[info exists ::env(FSA_EXTRA_SDC)]} {
     read_sdc $::env(FSA_EXTRA_SDC)
   }

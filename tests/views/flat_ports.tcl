@@ -36,7 +36,7 @@ if {[catch {
   }
   read_verilog $netlist
   link_design fsa
-  read_sdc flow/fsa/$mode.sdc
+  read_sdc [expr {[info exists ::env(FSA_SDC_DIR)] ? $::env(FSA_SDC_DIR) : "flow/fsa"}]/$mode.sdc
   read_spef $spef
   set_propagated_clock [all_clocks]
   rename set_driving_cell {}

@@ -27,7 +27,11 @@ set session view
 if {[info exists ::env(FSA_SDC_SESSION)]} {
   set session $::env(FSA_SDC_SESSION)
 }
-set original_sdc flow/fsa/$mode.sdc
+set sdc_folder flow/fsa
+if {[info exists ::env(FSA_SDC_DIR)]} {
+  set sdc_folder $::env(FSA_SDC_DIR)
+}
+set original_sdc $sdc_folder/$mode.sdc
 set spef $views/fsa_$corner.spef
 set record [file join [file dirname $views] check_views sdc_${mode}_$corner.tcl]
 set tolerance 0.001
