@@ -619,6 +619,81 @@ failed as expected and the patched copy passed.
        testbench leaves the North ports alone before the power-up order ends
        (run 29)
 
+Channel output at a clk_nand reset (release 1.2)
+================================================
+
+Two faults of channel_out, present in releases 1.1 and 1.2 alike, and two
+constraints weaker than their reasons were found after the change above.
+They are mended in the same patch and ECO as functional change 1 (the RTL in
+eco/rtl.patch, the constraints in eco/sdc.patch). The bench cases are later
+parts of ``reset_nand``, which failed with 10 errors on the patched RTL before
+the mend and passes after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 26 22 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - N1
+     - A ``rst_nand_n`` pulse shorter than about 10 ns blocks the channel's
+       core side for about seven cycles. The drain stops only when
+       ``chan_reset`` rises, and a word it issued in the block's first cycle
+       reaches the staging FIFO after the block has ended. It waits in the
+       flushed channel FIFO and leaves ahead of the next die page, so every
+       later die page on that channel is two beats out of step.
+     - serious
+     - The staging FIFO takes no word until seven cycles after the block
+       ends (the issue-to-input latency at W = 32), whatever the block's
+       length. The drain issues again ten cycles after the block at the
+       earliest.
+     - ``reset_nand``, part ``nand_short_pulse``: pulses of 1 to 9 ns at 32
+       phases near beat 201. No beat may leave before the next command is
+       accepted, and the next die page must arrive whole and in order.
+     - fails on the patched RTL of 5f181b0 (three rounds send two
+       stale beats), passes at 1d43e1b
+   * - N2
+     - ``rst_nand_n`` falls 0 to 15 ns after beat 2,104 of a die page is
+       taken. The reset clears the page-sent toggle before the core has
+       sampled it, or the core judges the cut from a flag that has not yet
+       seen the toggle, and the record reports the page drain-failed.
+     - moderate
+     - The toggle has no reset of its own and is cleared with the FIFO's read
+       pointer after the core has seen the block. The core judges the cut one
+       cycle after ``chan_reset`` rises, from a flag set by the open and
+       cleared by a seen toggle.
+     - ``reset_nand``, part ``nand_last_beat``: falls 0 to 15 ns after beat
+       2,104 in steps of 2.5 ns. Record word 2 must read 00030000.
+     - fails at 0 to 12.5 ns on the patched RTL of 5f181b0, passes at
+       1d43e1b
+   * - N3
+     - The ingest read pointer into ``clk_in`` and the channel write pointers
+       into ``clk_nand`` were bounded by 10 ns, the capturing period. They
+       are launched by ``clk_core`` at 8.695 ns and can step at consecutive
+       edges, so bits of two steps could meet at a capturing edge as a code
+       one step from neither.
+     - moderate
+     - Both are bounded by 8.695 ns in the change's constraints, so the bits
+       of a pointer arrive within one launching period of each other.
+     - Sign-off of signoff/fsa_eco1.toml (slack) with eco/sdc.patch.
+     - STATUS_N3
+   * - N4
+     - The integration notes let the ``clk_cfg`` and ``clk_core`` pins differ
+       by 0.15 ns, but release 1.2's worst hold path runs between them
+       (``u_config.last_row_toggle`` to ``u_stripe_seq.last_row_pending``,
+       +0.080 ns at fast with 0.07 ns, run 31) and fails with clk_core 0.15 ns
+       late.
+     - moderate
+     - Paths between the two clocks carry the 0.15 ns on top of the 0.07 ns
+       hold uncertainty (0.22 ns) and the setup uncertainty, in both
+       directions, and the ECO's hold repair meets it.
+     - Sign-off of signoff/fsa_eco1.toml (slack) with eco/sdc.patch.
+     - STATUS_N4
+
 Known weaknesses
 ================
 

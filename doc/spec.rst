@@ -399,6 +399,19 @@ Each channel_out keeps a staging FIFO of eight words, splits each word into two
 the seven parity beats of that codeword. The beats cross to ``clk_nand`` through
 a 33-bit x 16 asynchronous FIFO (data and last).
 
+A channel reset blocks the core side of that FIFO while the flush runs. The
+drain stops issuing one cycle into the block, and a word reaches channel_out
+seven cycles after its issue, so the staging FIFO takes no word from the
+start of the block until seven cycles after its end, whatever its length. The
+drain issues again ten cycles after the block at the earliest.
+
+The ``clk_nand`` half reports each die page taken in full by a toggle at its
+last beat. The toggle has no reset of its own and is cleared with the FIFO's
+read pointer, only after the core side has seen the block. The core judges
+whether the open die page was cut one cycle after its channel reset flag
+rises, by which time every toggle sent before the reset has passed the
+synchronizer.
+
 
 BCH code
 ========
@@ -576,8 +589,10 @@ specification.
        its last word and left beats in the FIFOs, and each job handed to an
        engine while its channel is in reset, ends as a drain failure of its die. A failed job frees its slot, and a failed parity job
        releases every plane that holds data and that it had not yet read. A
-       page whose open had not completed waits for a die again. After the
-       reset ends, later pages drain normally.
+       page whose open had not completed waits for a die again. A die page
+       whose last beat was taken before the fall is not failed. This holds
+       for a pulse of any width. After the reset ends, later pages drain
+       normally.
      - None. The failure is reported in the record.
 
 A core reset disarms the row because the stripe count restarts, and a new stripe
