@@ -118,8 +118,14 @@ except = [
   "clkbuf_leaf_61_clk_core_tap9_out",
   # new clk_cfg sinks: the configuration synchronizer's third stage and the write error flop
   "u_reset_cfg.stage3*", "u_config.write_error*",
+  # old page_open and page_cut logic of both channels, replaced by the cut judged from the surviving sent toggle
+  "_28116_", "_28117_", "_28118_", "_28131_", "_28132_", "_28133_", "place19820", "place19817",
+  # old page-sent toggle logic of both channels, whose clear now comes from the FIFO flush
+  "_47168_", "_47169_", "_47170_", "_47171_", "_47372_", "_47373_", "_47374_", "_47375_", "place19947",
+  # new clk_core sinks of the channel output mend: the drop counts and the cut-judged flops
+  "u_channel*.drop_count*", "u_channel*.cut_judged*",
 ]
-reason = "the listed cells lose their task in the functional change, and the listed sinks are added, removed or re-clocked by it (doc/design_review.rst, C1 to C4)"
+reason = "the listed cells lose their task in the functional change, and the listed sinks are added, removed or re-clocked by it (doc/design_review.rst, C1 to C4 and N1, N2)"
 
 # Size of the change, derived in runs/30-eco1-clean.rst
 # The edit adds 249 cells and removes 22, and no start cell may move. The one

@@ -141,6 +141,16 @@ Release 1.1's first database, run 15c at bb812ee, signed off too, but its
 repair stage was rebuilt by hand and it missed the 90% macro-input margin at
 four pins (runs/15-margins.rst). Run 21 replaces it.
 
+Release 1.1 has two faults in `rtl/channel_out.v` that release 1.2 mends
+(doc/design_review.rst, N1 and N2). A `rst_nand_n` pulse shorter than about
+10 ns can leave a word of the cut die page in the channel path, which then
+leaves ahead of a later die page and puts every later die page on that channel
+two beats out of step. A `rst_nand_n` fall up to about 15 ns after a die
+page's last beat marks that page drain-failed in the record. Its constraints
+also bound the Gray pointers launched by `clk_core` by 10 ns rather than one
+`clk_core` period (N3), and its pin allowance between `clk_cfg` and
+`clk_core` (0.15 ns) rests on run 21's hold slack of 0.166 ns alone (N4).
+
 What changed from release 1.0:
 
 - Margins, derived in the specification (doc/spec.rst, Margins) and carried
