@@ -16,16 +16,16 @@ fsa,timed_endpoints,43160
 fsa,wire_length_um,3.02099e+06
 fsa_eco1,bench_drain_cycles,1052
 fsa_eco1,bench_fill_cycles,512
-fsa_eco1,cell_area_um2,961371
+fsa_eco1,cell_area_um2,965620
 fsa_eco1,core_area_um2,3.78052e+06
 fsa_eco1,die_area_um2,3.89018e+06
-fsa_eco1,excepted_endpoints,950
+fsa_eco1,excepted_endpoints,952
 fsa_eco1,exceptions,32
-fsa_eco1,hold_slack_ns,0.079724
+fsa_eco1,hold_slack_ns,0.080019
 fsa_eco1,max_delays_ns,58.695
 fsa_eco1,period_ns,8.695
-fsa_eco1,power_mw,76.3045
-fsa_eco1,setup_slack_ns,0.896645
-fsa_eco1,synth_cells,33989
-fsa_eco1,timed_endpoints,43027
-fsa_eco1,wire_length_um,3.03552e+06
+fsa_eco1,power_mw,76.3773
+fsa_eco1,setup_slack_ns,0.894356
+fsa_eco1,synth_cells,34148
+fsa_eco1,timed_endpoints,43056
+fsa_eco1,wire_length_um,3.0572e+06

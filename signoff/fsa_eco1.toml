@@ -127,18 +127,20 @@ except = [
 ]
 reason = "the listed cells lose their task in the functional change, and the listed sinks are added, removed or re-clocked by it (doc/design_review.rst, C1 to C4 and N1, N2)"
 
-# Size of the change, derived in runs/30-eco1-clean.rst
-# The edit adds 249 cells and removes 22, and no start cell may move. The one
-# move allowed is u_reset_core.stage1, rebuilt in clk_cfg under its old name.
-# The repair of the changed nets may add up to 26 cells, and the router may
-# move kept nets up to 10% beyond run 30's count.
+# Size of the change, derived in runs/32-channel-mend.rst
+# The edit adds 418 cells and removes 39, with six hold buffers in its first
+# repair, and no start cell may move. The one move allowed is
+# u_reset_core.stage1, rebuilt in clk_cfg under its old name. The second
+# repair adds 147 cells on the changed nets and for the 0.15 ns pin allowance
+# between clk_cfg and clk_core, so 600 leaves about 5% beyond run 32, and the
+# router may move kept nets up to 10% beyond run 32's count.
 [[goal]]
 figure = "cells_added"
-max = 275
+max = 600
 
 [[goal]]
 figure = "cells_removed"
-max = 22
+max = 39
 
 [[goal]]
 figure = "cells_moved"
@@ -146,4 +148,4 @@ max = 1
 
 [[goal]]
 figure = "nets_rerouted"
-max = 550
+max = 1230
