@@ -337,6 +337,7 @@ $(ECO1_RESULTS)/6_final.gds: $(ECO1_RESULTS)/6_final.odb
 # Run the project's checks on the changed database, after its sign-off
 # The netlist checks take the patched tests, which know the new reset order.
 eco1-checks: eco1-final
+	mkdir -p $(ECO1_WORK)
 	export FSA_FUNC_SDC=$(CURDIR)/$(ECO1_SDC)/func.sdc FSA_SHIFT_SDC=$(CURDIR)/$(ECO1_SDC)/shift.sdc; \
 	status=0; \
 	( $(call check_clock,$(ECO1_RESULTS),$(CURDIR)/build/signoff/fsa_eco1,$(ECO1_WORK)) ) || status=1; \
