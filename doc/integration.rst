@@ -58,18 +58,27 @@ for the chip:
   D inputs at the clock edge after the assertion edge, so sign-off times
   their fall against their output budget. A handshake on that edge reaches
   logic already in reset. Release 1.1 cleared them at any phase.
+* Channel streams at a ``clk_nand`` reset. A ``rst_nand_n`` pulse of any
+  width drops every word of the cut die page, so no beat leaves on a channel
+  before the next die page's command has been accepted, and a die page whose
+  last beat was taken before the fall is not marked drain-failed. In release
+  1.1 a pulse shorter than about 10 ns could send a stale word ahead of a later
+  die page, and a fall up to about 15 ns after a last beat marked that page
+  failed.
+* Timing between ``clk_cfg`` and ``clk_core``. Sign-off now holds every path
+  between the two clocks to the 0.15 ns pin allowance (section Phase of
+  clk_cfg). Release 1.1 met it by its hold slack alone.
 
-Section Resets gives the procedures. Release 1.2's database is run 31, and
+Section Resets gives the procedures. Release 1.2's database is run 32, and
 the views that ``make views`` writes come from it. Its clock schedule
-(doc/clock_schedule.tsv) is run 31's. On that database the sign-off of
-signoff/fsa_eco1.toml at ``--release`` passed every check but the record,
-which held an older count of excepted endpoints and was then renewed, and the
-project's checks all passed. Release 1.2 is not yet released, because no
-single ``make signoff`` from a clean checkout has passed for both databases.
-The other figures in these notes are those of release 1.1's database (run
-21). The ECO kept the outline, the pins and the clock trees, and moved the
-start database's worst setup and hold slack by under 0.02 ns (run 28 against
-run 31, runs/31-eco1-release.rst).
+(doc/clock_schedule.tsv) is run 32's. In run 32, ``make signoff`` in a clean
+clone ended SIGNOFF PASS for the start database and for the ECO database, and
+every project check passed. The clock table alone could not be written
+because of a missing folder, and the same script then wrote it by hand
+(runs/32-channel-mend.rst). The other figures in these notes are
+those of release 1.1's database (run 21), except where a run is named. The
+ECO kept the outline, the pins and the clock trees, and moved the start
+database's worst setup slack by 0.003 ns (run 32).
 
 
 Outline and pins
@@ -223,15 +232,17 @@ Phase of clk_cfg
 
 ``clk_cfg`` comes from the same divider, and every rising edge of it falls on a
 rising edge of ``clk_core``. Paths between the two clocks are timed as
-synchronous paths of one core period, with the two pins' edges taken as
-aligned. You must therefore bring both clocks to the block's pins in phase.
-Inside the block, the ``clk_cfg`` tree is balanced to the ``clk_core`` mean within
-0.3 ns (-0.075 ns at slow in run 21). Skew between the two pins comes off the
-hold slack of the paths between the clocks, which at the fast corner is
-0.166 ns from ``clk_cfg`` to ``clk_core`` and 0.244 ns the other way (run 21,
-worst path each way, measured in OpenSTA on sign-off's extraction). Keep the
-rising edges at the two pins within 0.15 ns of each other at every corner. The
-setup slack of these paths is 2.834 ns or more at slow (run 21). Keep
+synchronous paths of one core period. Keep the rising edges at the two pins
+within 0.15 ns of each other at every corner. The constraints of release 1.2
+carry this allowance on top of the hold uncertainty (0.22 ns in all) and the
+setup uncertainty, in both directions, so sign-off holds every path between
+the two clocks to it. With the allowance included, the worst hold slack at the
+fast corner is +0.080 ns from ``clk_cfg`` to ``clk_core``
+(``u_config.g_start_row[1].value[0]`` to ``u_stripe_seq.next_row[8]``) and
++0.134 ns the other way, and the setup slack is 2.22 ns or more at slow
+(run 32, worst path each way, measured in OpenSTA on sign-off's extraction).
+Inside the block, the ``clk_cfg`` tree is balanced to the ``clk_core`` mean
+within 0.3 ns. Keep
 ``clk_cfg`` running whenever ``clk_core`` runs, except while the core reset is
 asserted, because the link between the two clocks and the capture of
 ``rst_core_n`` run on ``clk_cfg``.

@@ -379,3 +379,14 @@ commit.
      - 0.961
      - `31-eco1-release.rst <31-eco1-release.rst>`_
 
+   * - 32
+     - patch 82bb8a3
+     - Clean clone: ``make gds`` at f62eaf3, then ``make signoff`` at 82bb8a3 with the channel output mend and the change's constraints: SIGNOFF PASS fsa and fsa_eco1 (30 passed, record 17 of 17), every project check passed, exit 1 on writing the ECO's clock table
+     - +0.894
+     - 0
+     - +0.080
+     - not read
+     - 0 (sign-off drc and lvs passed)
+     - 39,204
+     - 0.966
+     - `32-channel-mend.rst <32-channel-mend.rst>`_

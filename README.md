@@ -13,7 +13,7 @@ The block is built flat in IHP SG13G2 for 115 MHz, with four clocks (clk_core,
 clk_cfg, clk_in, clk_nand), full scan in eight chains and a scheduled clock skew on
 clk_core. The encoder is 32 bits wide, so the two channels drain in turn.
 
-![Routed block, run 21 (release 1.1)](runs/21-routed.png)
+![Routed block, run 32 (release 1.2)](runs/32-eco1-routed.png)
 
 The page buffers sit along the top and bottom edges, the parity macros back to back
 across the middle, ingest and fill in the west column, and the encoder and channel
@@ -22,28 +22,28 @@ outputs in the east column.
 ## Status
 
 Release 1.2 is functional change 1 made as an ECO on the routed database
-of release 1.1's flow. The patch in `eco/` changes the RTL, the testbench and
-the tests, `flow/fsa/eco1.tcl` and `eco1_fix.tcl` change the routed start
-database, and `signoff/fsa_eco1.toml` judges the result with the release's
-limits and a `[frozen]` table against the start database. `make signoff`
-builds and judges both databases and runs the project's checks on each.
-Run 31 built release 1.2 in run 28's clone, a clean clone of 0817611 whose
-`make gds NUM_CORES=8` had built the start database (runs/28-start-third.rst).
-`make signoff NUM_CORES=8` at 05947af rebuilt the ECO from the patched
-sources, and on the start database it ended SIGNOFF PASS fsa (29 passed) with
-every project check passing. On the ECO database `signoff run
-signoff/fsa_eco1.toml --release` passed 30 checks and failed the record,
-which still held run 30's count of excepted endpoints (954 for 950). The
-record was then renewed from run 31's database. The project's checks on the
-ECO database all passed, and `make views` and `make check-views` ran from it
-(runs/31-eco1-release.rst). In the same `make signoff`, `signoff run signoff/fsa_eco1.toml` then ended
-SIGNOFF PASS fsa_eco1 (30 passed, record 17 of 17 against the renewed
-record), and every project check on the ECO database passed except the
-floorplan step, which the recipe of 05947af ran without the ECO's final block
-(it looked for a `3_place.odb`), so `make signoff` exited 1. The fixed
-recipe (c332c31) passes 95 of 95 on the same database, run by hand. Release 1.2 therefore has no
-single clean-checkout `make signoff` that ends SIGNOFF PASS for both
-databases yet, and it is not released.
+of release 1.1's flow, with the mend of two channel output faults and two
+constraint changes folded into the same change. The patch in `eco/` changes
+the RTL, the testbench, the tests and the constraints, `flow/fsa/eco1.tcl`
+and `eco1_fix.tcl` change the routed start database, and
+`signoff/fsa_eco1.toml` judges the result with the release's limits and a
+`[frozen]` table against the start database. `make signoff` builds and
+judges both databases and runs the project's checks on each.
+
+Run 32 built release 1.2 in a clean clone with an empty build folder: `make
+gds NUM_CORES=8` at f62eaf3 built the start database, and `make signoff
+NUM_CORES=8` at 82bb8a3, which changes no input of the start database's
+stages, built the ECO and judged both databases. It ended SIGNOFF PASS fsa
+(29 passed, record 17 of 17) and SIGNOFF PASS fsa_eco1 (30 passed, record 17
+of 17), and every project check passed on both databases. The ECO's except
+list, goals and record, which a run with `--record` beside it gave from the
+same database, were pulled into the clone before its sign-off. `make signoff`
+still exited 1, because the clock check could not write the ECO's clock
+table into a folder that did not exist yet (fixed in 8a8e64d).
+The same script then wrote that table by hand with all checks passing. A
+second `make signoff` of the same build at 8a8e64d had not ended when this
+record was written
+(runs/32-channel-mend.rst).
 
 The RTL of the start database is frozen at commit d619ac6, and the patched
 RTL is `eco/rtl.patch` on it. Release 1.1 stays 4eb0a51.
@@ -73,49 +73,54 @@ details):
   flush request reaches the ingest synchronizer 6.173 ns after the assertion
   edge (run 30), over the 5.2 ns that six edges allow.
 
-Release 1.2 is built by `make signoff` from commit c332c31 or later.
-On run 31's ECO database:
+- A `rst_nand_n` pulse of any width drops every word of the cut die page, so
+  no beat leaves on a channel before the next die page's command is accepted,
+  and a die page whose last beat was taken before the fall is not marked
+  drain-failed (doc/design_review.rst, N1 and N2).
+- Sign-off holds every path between `clk_cfg` and `clk_core` to the 0.15 ns
+  pin allowance of the integration notes, in both directions, and the Gray
+  pointers launched by `clk_core` are bounded by one `clk_core` period (N3,
+  N4).
 
-- `signoff run signoff/fsa_eco1.toml --release`: 30 passed, the record
-  failed on its excepted endpoints (954 recorded from run 30, 950 measured),
-  and `--record` with the record's checks then renewed the fsa_eco1 rows of
-  `runs/signoff.csv`. Electrical 19 of 19 with the 0.87 ns limit (worst
-  0.795 ns), slack 42 of 42 with the 0.07 ns hold uncertainty, frozen 6 of 6
-  against run 28's database, goals 8 of 8, drc 3 of 3, lvs 11 of 11, equiv
-  with the patched synthesis, gate simulation 24 of 24, coverage 98.5% of
-  lines and 97.1% of branches, mutants 29 of 30 and 18 of 20 (the three
-  survivors proved equivalent by `tests/formal/run.sh` on the patched RTL).
-- The start database (run 28): `signoff run signoff/fsa.toml --release`
-  SIGNOFF PASS fsa, 30 passed, record 17 of 17.
-- The project's checks on the ECO database all passed: floorplan and scan,
-  clock latency and schedule, hold-buffer share, the four-state check from
-  power-up, scan shift through every chain, `in_tready` at a core reset on
-  the netlist and its window on the extraction, shift-mode hold, macro inputs
-  at 90%, the clear-arc run at slow and fast, and the link proof.
-- The ECO's own figures: 262 cells added, 22 removed, 0 resized, 1 moved (the
-  rebuilt `u_reset_core.stage1`), 493 nets rerouted.
-- `make views` built the hand-off views from the ECO database and `make
-  check-views` read each back, all passing: the LEF against the routed block
-  (333 pins, gate antenna areas on 169 signal pins and diffusion areas on
-  150), both netlists at each corner,
-  the five timing models against flat timing (within 0.006 ns with ideal
-  edges, up to 0.149 ns with the drivers at the ports) and the four SDC views
-  (0.000 ns). `doc/clock_schedule.tsv` and its table are renewed from the
-  ECO database, and `doc/integration.rst` gives what changed for the chip.
+Release 1.2 is built by `make signoff` from commit 8a8e64d or later.
+On run 32's ECO database:
+
+- `signoff run signoff/fsa_eco1.toml` (in `make signoff`): SIGNOFF PASS, 30
+  passed. Electrical 19 of 19 with the 0.87 ns limit (worst 0.795 ns), slack
+  42 of 42 with 0.22 ns of hold uncertainty between `clk_cfg` and `clk_core`
+  and 0.07 ns elsewhere, frozen 6 of 6 against the start database, goals 8 of
+  8, record 17 of 17, drc 3 of 3, lvs 11 of 11, equiv with the patched
+  synthesis, gate simulation 24 of 24, coverage 98.5% of lines and 97.3% of
+  branches, mutants 29 of 30 and 18 of 20 (the three survivors are those that
+  `tests/formal/run.sh` proves equivalent on the patched RTL).
+- The start database: `signoff run signoff/fsa.toml` (in `make signoff`)
+  SIGNOFF PASS fsa, 29 passed, record 17 of 17. Its `6_final.v` is the same
+  as run 28's.
+- The project's checks on the ECO database all passed: floorplan and scan (95
+  of 95), clock latency and schedule, hold-buffer share (1.30%), the
+  four-state check from power-up, scan shift through every chain, `in_tready`
+  at a core reset on the netlist and its window on the extraction,
+  shift-mode hold, macro inputs at 90%, the clear-arc run at slow and fast,
+  and the link proof.
+- The ECO's own figures: 575 cells added, 39 removed, 1 resized, 1 moved (the
+  rebuilt `u_reset_core.stage1`), 1,119 nets rerouted.
+- The bench: `reset_nand` gains the parts `nand_short_pulse` and
+  `nand_last_beat`, which failed with 10 errors on the patched RTL before the
+  mend (5f181b0) and pass after it.
+- `make views` built the hand-off views from run 32's ECO database.
+  `make check-views` had not ended when this record was written, so the views
+  of run 32 are not read back yet.
 
 Open in release 1.2:
 
-- No single clean-checkout `make signoff` of release 1.2 has ended SIGNOFF
-  PASS for both databases. Run 31 built the ECO inside `make signoff`, but
-  the start database came from run 28's `make gds` in the same clone, the
-  clone was brought forward during the run, and the ECO database's sign-off
-  ran beside it. The recipe at 05947af also ran the floorplan check on the ECO
-  database without its final block (fixed in c332c31).
-- `--release` for fsa_eco1 has not passed in one run: run 31's failed only on
-  the record, which has been renewed since.
+- No `make signoff` has yet run from a clean checkout to its end with exit
+  status 0 in one invocation: run 32's first invocation failed only at writing
+  the ECO's clock table, and its ECO record and frozen list were pulled into
+  the clone during the run.
+- `--release` was not run for either database in run 32.
 - `in_tready` can stay 1 at up to seven `clk_in` edges after a core reset,
   against six in the RTL without delays, because the flush request reaches
-  the ingest synchronizer 6.173 ns after the assertion edge.
+  the ingest synchronizer 6.173 ns after the assertion edge (run 30).
 - A North or South handshake on the edge after a reset's assertion edge
   reaches logic already in reset; a START_ROW write between the port's fall
   and the assertion edge is answered OKAY and then disarmed; LAST_ROW can be
@@ -123,8 +128,12 @@ Open in release 1.2:
 - The clk_core leaf `clkbuf_leaf_61_clk_core_tap9_out` lost its only sinks,
   the old core reset synchronizer, and keeps its dummy load, since the tree
   is frozen.
-- `doc/integration.rst` gives the release's changes, its status and its
-  clock schedule from run 31, but its other figures are still run 21's.
+- The start database keeps release 1.1's constraints (10 ns Gray pointer
+  bounds, 0.07 ns between `clk_cfg` and `clk_core`); only the ECO database
+  is built and signed off with the change's.
+- `doc/integration.rst` gives the release's changes, its status, the timing
+  between `clk_cfg` and `clk_core` and its clock schedule from run 32, but
+  its other figures are still run 21's.
 - The block still has no spare cells for a metal-only change.
 
 ## Release 1.1
@@ -224,7 +233,9 @@ database fails: 1,869 pins over 0.87 ns and hold -0.016 ns at fast
 
 ## Targets and results
 
-Figures of release 1.2 come from run 31's ECO database: the sign-off of
+The release 1.2 column below still gives run 31's ECO database. Run 32's
+figures, which replace them, are in the Release 1.2 section above and in
+runs/32-channel-mend.rst. Figures of run 31 come from its ECO database: the sign-off of
 `signoff run signoff/fsa_eco1.toml --release` and the project's own scripts
 on its extraction (runs/31-eco1-release.rst). The start database's figures
 come from `signoff run signoff/fsa.toml --release` on run 28 and from the
