@@ -278,7 +278,7 @@ ECO1 = $(ORFS) FLOW_VARIANT=eco1 VERILOG_FILES="$(sort $(wildcard $(CURDIR)/$(EC
   SDC_FILE=$(CURDIR)/$(ECO1_SDC)/func.sdc FSA_FUNC_SDC=$(CURDIR)/$(ECO1_SDC)/func.sdc \
   FSA_SHIFT_SDC=$(CURDIR)/$(ECO1_SDC)/shift.sdc
 
-.PHONY: eco-sources eco1-synth eco1 eco1-final eco1-gds eco1-checks eco1-picture
+.PHONY: eco-sources eco1-synth eco1 eco1-final eco1-gds eco1-checks eco1-picture cross-clock
 
 eco-sources: $(ECO1_SRC)/applied
 
@@ -352,6 +352,18 @@ eco1-checks: eco1-final
 	  FSA_SPEF=$(CURDIR)/build/signoff/fsa_eco1/parasitics/slow_1p08V_125C.spef \
 	  sta -exit -no_splash tests/eco/tready_window.tcl || status=1; \
 	bash eco/formal/run.sh $(ECO1_SRC)/rtl || status=1; \
+	exit $$status
+
+# Report the worst paths between clk_cfg and clk_core each way on the ECO
+# database, setup at slow and hold at fast, on sign-off's extraction
+cross-clock: eco1-final
+	status=0; \
+	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  FSA_ODB=$(ECO1_RESULTS)/6_final.odb FSA_CORNER=$${corner%%_*} \
+	    FSA_SPEF=$(CURDIR)/build/signoff/fsa_eco1/parasitics/$$corner.spef \
+	    FSA_FUNC_SDC=$(CURDIR)/$(ECO1_SDC)/func.sdc \
+	    openroad -exit -no_splash flow/lib/cross_clock.tcl || status=1; \
+	done; \
 	exit $$status
 
 eco1-picture: eco1-gds
