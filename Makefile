@@ -278,7 +278,7 @@ ECO1 = $(ORFS) FLOW_VARIANT=eco1 VERILOG_FILES="$(sort $(wildcard $(CURDIR)/$(EC
   SDC_FILE=$(CURDIR)/$(ECO1_SDC)/func.sdc FSA_FUNC_SDC=$(CURDIR)/$(ECO1_SDC)/func.sdc \
   FSA_SHIFT_SDC=$(CURDIR)/$(ECO1_SDC)/shift.sdc
 
-.PHONY: eco-sources eco1-synth eco1 eco1-final eco1-gds eco1-checks eco1-picture cross-clock
+.PHONY: eco-sources eco1-synth eco1 eco1-final eco1-gds eco1-checks eco1-picture cross-clock clock-pins
 
 eco-sources: $(ECO1_SRC)/applied
 
@@ -363,6 +363,18 @@ cross-clock: eco1-final
 	    FSA_SPEF=$(CURDIR)/build/signoff/fsa_eco1/parasitics/$$corner.spef \
 	    FSA_FUNC_SDC=$(CURDIR)/$(ECO1_SDC)/func.sdc \
 	    openroad -exit -no_splash flow/lib/cross_clock.tcl || status=1; \
+	done; \
+	exit $$status
+
+# Report each clock pin's first cell, load and transition on the ECO
+# database at slow and fast, for the integration notes
+clock-pins: eco1-final
+	status=0; \
+	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  FSA_ODB=$(ECO1_RESULTS)/6_final.odb FSA_CORNER=$${corner%%_*} \
+	    FSA_SPEF=$(CURDIR)/build/signoff/fsa_eco1/parasitics/$$corner.spef \
+	    FSA_FUNC_SDC=$(CURDIR)/$(ECO1_SDC)/func.sdc \
+	    openroad -exit -no_splash flow/lib/clock_pins.tcl || status=1; \
 	done; \
 	exit $$status
 
