@@ -145,6 +145,8 @@ foreach {interface side clock pattern} $interfaces {
   }
 }
 apply_uncertainty $limits
+set sdc_file [expr {[info exists ::env(FSA_SDC_DIR)] ? $::env(FSA_SDC_DIR) : "flow/fsa"}]/$mode.sdc
+puts "liberty: [apply_interclock_uncertainty $sdc_file] uncertainty lines between clocks from $sdc_file"
 set_propagated_clock [all_clocks]
 load_outputs $limits
 apply_budgets $limits $flat_offsets

@@ -137,6 +137,38 @@ proc apply_uncertainty {limits} {
   }
 }
 
+# Apply the uncertainty that the mode's SDC sets between two clocks
+# The flat session reads the SDC, whose set_clock_uncertainty -from -to lines
+# outlast apply_uncertainty, so the model's session must carry them too, or a
+# port that one clock times into the other's registers is compared with
+# different uncertainty. Returns the number of lines applied; a line that
+# names -from or -to and does not parse fails.
+proc apply_interclock_uncertainty {sdc_file} {
+  if {![file readable $sdc_file]} {
+    fail "cannot read $sdc_file"
+    return 0
+  }
+  set channel [open $sdc_file]
+  set applied 0
+  foreach line [split [read $channel] "\n"] {
+    if {![string match "set_clock_uncertainty*" [string trim $line]]} {
+      continue
+    }
+    if {[string first "-from" $line] < 0 && [string first "-to" $line] < 0} {
+      continue
+    }
+    if {![regexp {^\s*set_clock_uncertainty\s+-(setup|hold)\s+([0-9.]+)\s+-from\s+\[get_clocks\s+(\w+)\]\s+-to\s+\[get_clocks\s+(\w+)\]\s*$} \
+        $line -> kind value from to]} {
+      fail "cannot read the uncertainty line: [string trim $line]"
+      continue
+    }
+    set_clock_uncertainty -$kind $value -from [get_clocks $from] -to [get_clocks $to]
+    incr applied
+  }
+  close $channel
+  return $applied
+}
+
 # Set each interface's budget against the mean register clock arrival
 # The budgets count from the mean clock arrival at the block's registers,
 # which is the offset given for each clock.
