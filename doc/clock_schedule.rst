@@ -42,7 +42,7 @@ The table is generated from ``doc/clock_schedule.tsv`` by
 .. include:: clock_schedule_table.rst
 
 Every figure is in ns and comes from run 32's ECO database (release 1.2)
-(``6_final.odb``) timed on sign-off's extraction of that database at each
+(``6_final.odb``; run 33 gave the same table line for line) timed on sign-off's extraction of that database at each
 corner, slow at 1.08 V and 125 C and fast at 1.32 V and -40 C, by
 tests/clock/latency.tcl. The kit's fast SRAM models are characterized at
 -55 C, the nearest it offers. An offset counts from the mean of the

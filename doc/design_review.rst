@@ -680,7 +680,7 @@ the mend and passes after it.
      - Both are bounded by 8.695 ns in the change's constraints, so the bits
        of a pointer arrive within one launching period of each other.
      - Sign-off of signoff/fsa_eco1.toml (slack) with eco/sdc.patch.
-     - met in run 32 (slack 42 of 42 with the 8.695 ns bounds)
+     - met in runs 32 and 33 (slack 42 of 42 with the 8.695 ns bounds; run 33 from one make signoff)
    * - N4
      - The integration notes let the ``clk_cfg`` and ``clk_core`` pins differ
        by 0.15 ns, but release 1.2's worst hold path runs between them
@@ -692,7 +692,7 @@ the mend and passes after it.
        hold uncertainty (0.22 ns) and the setup uncertainty, in both
        directions, and the ECO's hold repair meets it.
      - Sign-off of signoff/fsa_eco1.toml (slack) with eco/sdc.patch.
-     - met in run 32: worst hold at fast +0.080 ns from clk_cfg to clk_core and +0.134 ns the other way with 0.22 ns
+     - met in runs 32 and 33: worst hold at fast +0.080 ns from clk_cfg to clk_core and +0.134 ns the other way with 0.22 ns
 
 Known weaknesses
 ================

@@ -69,16 +69,18 @@ for the chip:
   between the two clocks to the 0.15 ns pin allowance (section Phase of
   clk_cfg). Release 1.1 met it by its hold slack alone.
 
-Section Resets gives the procedures. Release 1.2's database is run 32, and
+Section Resets gives the procedures. Release 1.2's database is run 33, and
 the views that ``make views`` writes come from it. Its clock schedule
-(doc/clock_schedule.tsv) is run 32's. In run 32, ``make signoff`` in a clean
-clone ended SIGNOFF PASS for the start database and for the ECO database, and
-every project check passed. The clock table alone could not be written
-because of a missing folder, and the same script then wrote it by hand
-(runs/32-channel-mend.rst). The other figures in these notes are
-those of release 1.1's database (run 21), except where a run is named. The
-ECO kept the outline, the pins and the clock trees, and moved the start
-database's worst setup slack by 0.003 ns (run 32).
+(doc/clock_schedule.tsv) is the same as run 32's. In run 33, one ``make
+signoff`` in a clean clone with an empty build folder built both databases,
+ended SIGNOFF PASS for the start database and for the ECO database, ran every
+project check with all passing, and exited 0, and ``signoff run --release``
+of each ended SIGNOFF PASS (runs/33-one-signoff.rst). The pins, clocks, port
+timing, power and scan figures in these notes are run 33's. The figures of
+sections Views and Timing models are still those of release 1.1's database
+(run 21), except where a run is named. The ECO kept the outline, the pins and
+the clock trees, and moved the start database's worst setup slack by
+0.003 ns (run 33).
 
 
 Outline and pins
@@ -92,7 +94,7 @@ Outline and pins
      - Interface
      - Pins
      - Layer
-     - Span in run 21 (um)
+     - Span in runs 21 and 33 (um)
    * - North
      - die commands and status
      - ``clk_core``, ``rst_core_n``, ``seq_*`` (45)
@@ -181,49 +183,49 @@ delay from the same edge.
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Sinks (run 21)
+   * - Sinks (run 33)
      - Slow, nominal mean (ns)
      - Slow, derated (ns)
      - Fast, nominal mean (ns)
-   * - clk_core, unscheduled registers (4,964)
-     - 2.345
-     - 2.089 to 2.526
-     - 1.075
+   * - clk_core, unscheduled registers (4,968)
+     - 2.351
+     - 2.079 to 2.555
+     - 1.073
    * - clk_core, macro clock pins (12)
-     - 2.253
-     - 2.090 to 2.404
-     - 1.046
+     - 2.231
+     - 2.097 to 2.379
+     - 1.037
    * - clk_core, read-data registers (384)
-     - 2.377
-     - 2.201 to 2.620
-     - 1.114
-   * - clk_cfg registers (937)
-     - 2.270
-     - 1.825 to 2.444
-     - 0.979
+     - 2.409
+     - 2.197 to 2.593
+     - 1.123
+   * - clk_cfg registers (940)
+     - 2.325
+     - 1.882 to 2.509
+     - 0.997
    * - clk_in registers (1,325)
-     - 0.860
-     - 0.692 to 0.934
-     - 0.357
+     - 0.862
+     - 0.696 to 0.936
+     - 0.358
    * - clk_nand registers (166)
-     - 0.682
-     - 0.631 to 0.793
-     - 0.294
+     - 0.685
+     - 0.630 to 0.773
+     - 0.300
 
-Every ``clk_core`` sink of run 21 lies from 2.089 ns to 2.620 ns with the
-derates, which keeps 0.039 ns of the 2.05 to 2.65 ns window free at the early
-end and 0.030 ns at the late end. The unscheduled mean is 0.005 ns below
+Every ``clk_core`` sink of run 33 lies from 2.079 ns to 2.593 ns with the
+derates, which keeps 0.029 ns of the 2.05 to 2.65 ns window free at the early
+end and 0.057 ns at the late end. The unscheduled mean is 0.001 ns above
 2.35 ns. The figures of every macro clock pin and scheduled group are given in
 the clock schedule and in the plain table ``fsa_clock_schedule.tsv`` that comes
 with the views.
 
 The North budgets below count from the mean arrival at the block's ``clk_core``
-registers, which sign-off puts at 2.347 ns at the slow corner, midway between
-the early and late arrivals (run 21), while the sequencer's registers sit at
-2.35 ns. When the block's registers are the later ones, a block output reaches
-the sequencer that much later against the sequencer's clock, and a sequencer
-output reaches the block that much earlier. When they are the earlier ones,
-as in run 21 by 0.003 ns, both shifts reverse. Count the difference against
+registers, which sign-off puts at 2.355 ns at the slow corner, midway between
+the early and late arrivals (run 33), while the sequencer's registers sit at
+2.35 ns. When the block's registers are the later ones, as in run 33 by
+0.005 ns, a block output reaches the sequencer that much later against the
+sequencer's clock, and a sequencer output reaches the block that much earlier.
+When they are the earlier ones, both shifts reverse. Count the difference against
 the 4.0 ns output budget and the hold of the North inputs when you time these
 paths in the chip.
 
@@ -240,7 +242,7 @@ the two clocks to it. With the allowance included, the worst hold slack at the
 fast corner is +0.080 ns from ``clk_cfg`` to ``clk_core``
 (``u_config.g_start_row[1].value[0]`` to ``u_stripe_seq.next_row[8]``) and
 +0.134 ns the other way, and the setup slack is 2.22 ns or more at slow
-(run 32, worst path each way, measured in OpenSTA on sign-off's extraction).
+(run 33, worst path each way, ``make cross-clock`` on sign-off's extraction).
 Inside the block, the ``clk_cfg`` tree is balanced to the ``clk_core`` mean
 within 0.3 ns. Keep
 ``clk_cfg`` running whenever ``clk_core`` runs, except while the core reset is
@@ -259,26 +261,26 @@ which is listed below.
    :header-rows: 1
    :widths: 16 30 18 36
 
-   * - Pin (run 21)
+   * - Pin (run 33)
      - First cell
      - Load at slow (fF)
      - Transition, slow and fast (ns)
    * - clk_core
      - ``sg13g2_buf_1``
-     - 4.9
-     - 0.034 and 0.014
+     - 5.5
+     - 0.035 and 0.014
    * - clk_cfg
      - ``sg13g2_buf_4``
-     - 6.4
-     - 0.038 and 0.016
+     - 7.1
+     - 0.040 and 0.016
    * - clk_in
      - ``sg13g2_buf_16``
-     - 61.9
-     - 0.205 and 0.076
+     - 62.6
+     - 0.207 and 0.077
    * - clk_nand
      - ``sg13g2_buf_16``
-     - 54.1
-     - 0.180 and 0.068
+     - 54.7
+     - 0.182 and 0.069
 
 The load is the first cell's input and the wire to it from sign-off's
 extraction. The transitions are those that OpenSTA gives at the pins with the
@@ -347,27 +349,27 @@ without a hold check. You can assert and release them from any clock domain.
    :header-rows: 1
    :widths: 46 27 27
 
-   * - Result (run 21, sign-off)
+   * - Result (run 33, sign-off)
      - Slow
      - Fast
    * - output setup slack, worst port
-     - 2.707 ns (``seq_cmd_die[0]``)
-     - 3.658 ns (``seq_cmd_die[0]``)
+     - 2.794 ns (``seq_cmd_die[0]``)
+     - 3.665 ns (``seq_cmd_die[0]``)
    * - output hold slack, worst port
-     - 0.468 ns (``cfg_rdata[16]``)
-     - 0.140 ns (``ch1_data[20]``)
+     - 0.472 ns (``cfg_rvalid``)
+     - 0.139 ns (``ch1_data[20]``)
    * - skew of the clk_core port registers (46)
-     - 0.049 ns
-     - 0.066 ns
-   * - skew of the clk_cfg port registers (78)
-     - 0.349 ns
-     - 0.158 ns
+     - 0.064 ns
+     - 0.098 ns
+   * - skew of the clk_cfg port registers (79)
+     - 0.344 ns
+     - 0.156 ns
    * - skew of the clk_in port registers (1,310)
-     - 0.131 ns
-     - 0.059 ns
+     - 0.129 ns
+     - 0.058 ns
    * - skew of the clk_nand port registers (124)
-     - 0.074 ns
-     - 0.030 ns
+     - 0.051 ns
+     - 0.022 ns
 
 
 Scan ports and test_mode
@@ -574,7 +576,7 @@ The block has one supply, VDD at 1.2 V nominal, and its ground VSS. Their pins
 are TopMetal1 straps 2.2 um wide that run north to south over the full core
 height (y 10.7 to 1599.6 um). Each net repeats every 75.6 um, VSS from
 x = 29.78 um and VDD from x = 67.58 um, so the straps alternate every 37.8 um,
-with 31 of VDD and 32 of VSS (run 21). Inside, Metal5 straps run east to west
+with 31 of VDD and 32 of VSS (runs 21 and 33). Inside, Metal5 straps run east to west
 over the Metal1 rails and the macros' Metal4 supply pins.
 
 You must cross every TopMetal1 strap of both nets with your TopMetal2 straps
@@ -588,43 +590,43 @@ come on top of it.
    :widths: 14 30 56
 
    * - Rail
-     - Static IR drop (run 21)
+     - Static IR drop (run 33)
      - Worst point
    * - VDD
-     - 0.122% (1.47 mV)
-     - clock buffer ``clk_core_macro_root_split1`` at (1190.2, 816.0) um
+     - 0.093% (1.11 mV)
+     - buffer ``place18965`` at (384.5, 816.6) um
    * - VSS
-     - 0.100% (1.20 mV)
-     - clock buffer ``clk_core_macro_root_split0`` at (1193.0, 819.9) um
+     - 0.092% (1.10 mV)
+     - clock buffer ``clk_core_root`` at (1623.6, 1061.8) um
 
 The drop is static, at the typical corner (1.2 V, 25 C) with the power of the
 workload below. The chip must hold every rail within 3%, and the block's own
 sign-off holds it to 3% too. In the chip the drops of the levels add, so the
 drop from your pads to the block's TopMetal1 pins plus the block's own must stay
-within 3%. With the figures of run 21 that leaves 2.88% on VDD and 2.90% on VSS
-for the chip's grid. If you share the 3% out between the levels, the block
+within 3%. With the figures of run 33 that leaves 2.907% on VDD and 2.908% on
+VSS for the chip's grid. If you share the 3% out between the levels, the block
 needs 0.2% of it.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
-   * - Power at the workload (run 21)
+   * - Power at the workload (run 33)
      - mW
    * - clock tree
-     - 37.6
+     - 38.2
    * - registers
      - 28.0
    * - combinational logic
      - 7.1
    * - SRAM macros
-     - 3.2
+     - 3.1
    * - total (leakage 0.016)
-     - 75.9
+     - 76.4
 
 The figure is sign-off's, at the typical corner, for the testbench's sustained
 workload run (360 us), with activity from a simulation without cell delays, so
-glitch power is left out. It is an average VDD current of about 63 mA.
+glitch power is left out. It is an average VDD current of about 64 mA.
 
 
 Test
@@ -642,27 +644,27 @@ first stage of a synchronizer.
 
    * - Chain
      - Clock
-     - Scan flops (run 21)
+     - Scan flops (run 33)
      - Ports
    * - 0
      - clk_core
-     - 1,069
+     - 1,067
      - ``scan_in[0]``, ``scan_out[0]``
    * - 1
      - clk_core
-     - 1,070
+     - 1,072
      - ``scan_in[1]``, ``scan_out[1]``
    * - 2
      - clk_core
-     - 1,069
+     - 1,071
      - ``scan_in[2]``, ``scan_out[2]``
    * - 3
      - clk_core
-     - 1,070
+     - 1,072
      - ``scan_in[3]``, ``scan_out[3]``
    * - 4
      - clk_cfg
-     - 937
+     - 940
      - ``scan_in[4]``, ``scan_out[4]``
    * - 5
      - clk_in
@@ -677,14 +679,14 @@ first stage of a synchronizer.
      - 1,070
      - ``scan_in[7]``, ``scan_out[7]``
 
-The 7,776 flops load in 1,325 shift cycles of the longest chain, 53 us at
+The 7,783 flops load in 1,325 shift cycles of the longest chain, 53 us at
 25 MHz. The flow lists every chain flop by flop in ``scan_chains.txt``. The scan
 shift simulation (``make scan``, and in ``make signoff`` on the routed netlist)
 traces every chain from ``scan_in`` to ``scan_out`` and shifts a pattern
-through it with ``scan_en`` and ``test_mode`` at 1. On run 21's ``6_final.v``
+through it with ``scan_en`` and ``test_mode`` at 1. On run 33's ``6_final.v``
 all eight chains shift the pattern clean. With ``rst_core_n`` low every
 ``clk_core`` chain misses, as it must, and so does the ``clk_cfg`` chain,
-whose link registers to ``clk_core`` take both resets.
+whose first stage of the ``rst_core_n`` capture that port clears.
 
 The eight SRAM macros are in no chain, and their outputs are captured by scan
 flops (the P2 and D2 read-data registers). Their BIST pins are tied off in the

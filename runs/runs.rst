@@ -390,3 +390,15 @@ commit.
      - 39,204
      - 0.966
      - `32-channel-mend.rst <32-channel-mend.rst>`_
+
+   * - 33
+     - patch 82bb8a3
+     - Clean clone of d396b29: one ``make signoff NUM_CORES=8`` from an empty build folder, exit 0: SIGNOFF PASS fsa and fsa_eco1 (30 passed, record 17 of 17), every project check passed; ``--release`` SIGNOFF PASS for both databases
+     - +0.894
+     - 0
+     - +0.080
+     - not read
+     - 0 (sign-off drc and lvs passed)
+     - 39,204
+     - 0.966
+     - `33-one-signoff.rst <33-one-signoff.rst>`_

@@ -13,7 +13,7 @@ The block is built flat in IHP SG13G2 for 115 MHz, with four clocks (clk_core,
 clk_cfg, clk_in, clk_nand), full scan in eight chains and a scheduled clock skew on
 clk_core. The encoder is 32 bits wide, so the two channels drain in turn.
 
-![Routed block, run 32 (release 1.2)](runs/32-eco1-routed.png)
+![Routed block, run 33 (release 1.2)](runs/33-eco1-routed.png)
 
 The page buffers sit along the top and bottom edges, the parity macros back to back
 across the middle, ingest and fill in the west column, and the encoder and channel
@@ -30,20 +30,13 @@ and `eco1_fix.tcl` change the routed start database, and
 `[frozen]` table against the start database. `make signoff` builds and
 judges both databases and runs the project's checks on each.
 
-Run 32 built release 1.2 in a clean clone with an empty build folder: `make
-gds NUM_CORES=8` at f62eaf3 built the start database, and `make signoff
-NUM_CORES=8` at 82bb8a3, which changes no input of the start database's
-stages, built the ECO and judged both databases. It ended SIGNOFF PASS fsa
-(29 passed, record 17 of 17) and SIGNOFF PASS fsa_eco1 (30 passed, record 17
-of 17), and every project check passed on both databases. The ECO's except
-list, goals and record, which a run with `--record` beside it gave from the
-same database, were pulled into the clone before its sign-off. `make signoff`
-still exited 1, because the clock check could not write the ECO's clock
-table into a folder that did not exist yet (fixed in 8a8e64d).
-The same script then wrote that table by hand with all checks passing. A
-second `make signoff` of the same build at 8a8e64d had not ended when this
-record was written
-(runs/32-channel-mend.rst).
+Run 33 built release 1.2 in a clean clone of d396b29 with an empty build
+folder: one `make signoff NUM_CORES=8` built the start database and the ECO
+and judged both, and exited 0 after 5 hours 2 minutes. It ended **SIGNOFF
+PASS fsa** (29 passed, record 17 of 17) and **SIGNOFF PASS fsa_eco1** (30
+passed, frozen 6 of 6, goals 8 of 8, record 17 of 17), and every project check
+passed on both databases. `signoff run --release` of each configuration on
+the same databases also ended SIGNOFF PASS (runs/33-one-signoff.rst).
 
 The RTL of the start database is frozen at commit d619ac6, and the patched
 RTL is `eco/rtl.patch` on it. Release 1.1 stays 4eb0a51.
@@ -82,42 +75,45 @@ details):
   pointers launched by `clk_core` are bounded by one `clk_core` period (N3,
   N4).
 
-Release 1.2 is built by `make signoff` from commit 8a8e64d or later.
-On run 32's ECO database:
+Release 1.2 is built by `make signoff NUM_CORES=8` from commit d396b29 or
+later. On run 33's ECO database:
 
-- `signoff run signoff/fsa_eco1.toml` (in `make signoff`): SIGNOFF PASS, 30
-  passed. Electrical 19 of 19 with the 0.87 ns limit (worst 0.795 ns), slack
-  42 of 42 with 0.22 ns of hold uncertainty between `clk_cfg` and `clk_core`
-  and 0.07 ns elsewhere, frozen 6 of 6 against the start database, goals 8 of
-  8, record 17 of 17, drc 3 of 3, lvs 11 of 11, equiv with the patched
-  synthesis, gate simulation 24 of 24, coverage 98.5% of lines and 97.3% of
-  branches, mutants 29 of 30 and 18 of 20 (the three survivors are those that
+- `signoff run signoff/fsa_eco1.toml` (in `make signoff`) and `signoff run
+  signoff/fsa_eco1.toml --release`: SIGNOFF PASS, 30 passed. Electrical 19 of
+  19 with the 0.87 ns limit (worst 0.795 ns), slack 42 of 42 with 0.22 ns of
+  hold uncertainty between `clk_cfg` and `clk_core` and 0.07 ns elsewhere,
+  frozen 6 of 6 against the start database, goals 8 of 8, record 17 of 17,
+  drc 3 of 3 (the kit's main rules; its extra rules are not run at a release
+  of over 10,000 cells), lvs 11 of 11, equiv with the patched synthesis, gate
+  simulation 24 of 24, coverage 98.5% of lines and 97.3% of branches, mutants
+  29 of 30 and 18 of 20 (the three survivors are those that
   `tests/formal/run.sh` proves equivalent on the patched RTL).
-- The start database: `signoff run signoff/fsa.toml` (in `make signoff`)
-  SIGNOFF PASS fsa, 29 passed, record 17 of 17. Its `6_final.v` is the same
-  as run 28's.
+- The start database: `signoff run signoff/fsa.toml` (in `make signoff`) and
+  `signoff run signoff/fsa.toml --release`: SIGNOFF PASS fsa, 29 passed,
+  record 17 of 17. Its `6_final.v` is the same as runs 28 and 32.
 - The project's checks on the ECO database all passed: floorplan and scan (95
   of 95), clock latency and schedule, hold-buffer share (1.30%), the
   four-state check from power-up, scan shift through every chain, `in_tready`
   at a core reset on the netlist and its window on the extraction,
   shift-mode hold, macro inputs at 90%, the clear-arc run at slow and fast,
   and the link proof.
+- Between `clk_cfg` and `clk_core` (`make cross-clock`): hold +0.080 ns from
+  `clk_cfg` to `clk_core` and +0.134 ns the other way at fast, setup 2.22 ns or
+  more at slow, with the 0.15 ns pin allowance in the uncertainty.
 - The ECO's own figures: 575 cells added, 39 removed, 1 resized, 1 moved (the
   rebuilt `u_reset_core.stage1`), 1,119 nets rerouted.
 - The bench: `reset_nand` gains the parts `nand_short_pulse` and
   `nand_last_beat`, which failed with 10 errors on the patched RTL before the
   mend (5f181b0) and pass after it.
-- `make views` built the hand-off views from run 32's ECO database.
-  `make check-views` had not ended when this record was written, so the views
-  of run 32 are not read back yet.
+- `make views` built the hand-off views from run 33's ECO database. The first
+  `make check-views` failed one check: the shift model at fast differed from
+  flat timing by +0.055 ns at `rst_core_n` hold, because the model's session
+  lacked the SDC's 0.22 ns between `clk_cfg` and `clk_core` that the flat
+  session has. With that mended (325ff7a), `make check-views` read every view
+  back, all passing (runs/33-one-signoff.rst).
 
 Open in release 1.2:
 
-- No `make signoff` has yet run from a clean checkout to its end with exit
-  status 0 in one invocation: run 32's first invocation failed only at writing
-  the ECO's clock table, and its ECO record and frozen list were pulled into
-  the clone during the run.
-- `--release` was not run for either database in run 32.
 - `in_tready` can stay 1 at up to seven `clk_in` edges after a core reset,
   against six in the RTL without delays, because the flush request reaches
   the ingest synchronizer 6.173 ns after the assertion edge (run 30).
@@ -128,12 +124,15 @@ Open in release 1.2:
 - The clk_core leaf `clkbuf_leaf_61_clk_core_tap9_out` lost its only sinks,
   the old core reset synchronizer, and keeps its dummy load, since the tree
   is frozen.
+- In the view check the func model at slow differs from flat timing by
+  +0.150 ns at `seq_cmd_ready` setup with the `sg13g2_buf_2` driver, at the
+  check's 0.150 ns allowance (run 33).
 - The start database keeps release 1.1's constraints (10 ns Gray pointer
   bounds, 0.07 ns between `clk_cfg` and `clk_core`); only the ECO database
   is built and signed off with the change's.
-- `doc/integration.rst` gives the release's changes, its status, the timing
-  between `clk_cfg` and `clk_core` and its clock schedule from run 32, but
-  its other figures are still run 21's.
+- `doc/integration.rst` gives the pins, clocks, port timing, power and scan
+  figures from run 33, but its timing-model and view figures (sections Views
+  and Timing models) are still run 21's.
 - The block still has no spare cells for a metal-only change.
 
 ## Release 1.1
@@ -233,30 +232,29 @@ database fails: 1,869 pins over 0.87 ns and hold -0.016 ns at fast
 
 ## Targets and results
 
-The release 1.2 column below still gives run 31's ECO database. Run 32's
-figures, which replace them, are in the Release 1.2 section above and in
-runs/32-channel-mend.rst. Figures of run 31 come from its ECO database: the sign-off of
+Figures of release 1.2 come from run 33's ECO database: the sign-off of
 `signoff run signoff/fsa_eco1.toml --release` and the project's own scripts
-on its extraction (runs/31-eco1-release.rst). The start database's figures
-come from `signoff run signoff/fsa.toml --release` on run 28 and from the
-project's checks that `make signoff` ran on it in run 31. Release 1.1's come
-from run 21 (runs/21-clean-release.rst). A margin is the block's own target
-inside the specification's limit (doc/spec.rst, Margins).
+on its extraction (runs/33-one-signoff.rst). The start database's figures
+come from `signoff run signoff/fsa.toml --release` on run 33's start database
+and from the project's checks that `make signoff` ran on it in run 33.
+Release 1.1's come from run 21 (runs/21-clean-release.rst). A margin is the
+block's own target inside the specification's limit (doc/spec.rst, Margins).
 
-| Target | Limit | Margin | Release 1.2, ECO run 31 | Start database, runs 28 and 31 | Release 1.1, run 21 |
+| Target | Limit | Margin | Release 1.2, ECO run 33 | Start database, run 33 | Release 1.1, run 21 |
 |---|---|---|---|---|---|
-| clk_core setup at the slow corner | slack 0 or more | none | +0.897 ns (parity read into `u_parity0.prd_data[36]`) | +0.897 ns | +0.820 ns |
-| Hold, func and shift, every corner | slack 0 or more with 0.05 ns uncertainty | 0.02 ns, in 0.07 ns uncertainty | +0.080 ns with 0.07 ns at fast (`u_config.last_row_toggle` to `u_stripe_seq.last_row_pending`) | +0.068 ns | +0.062 ns |
-| Recovery and removal of the reset pair | slack 0 or more | none | recovery +2.709 ns from `u_reset_core.stage3` at slow, worst removal +0.256 ns at fast (`rst_nand_n`) | met | met |
-| Clear arcs of the reset pair into the other domain | slack 0 or more (tests/eco/clear_arcs.tcl) | none | setup +0.336 ns, hold +2.016 ns at slow, met at fast | not applicable | not applicable |
+| clk_core setup at the slow corner | slack 0 or more | none | +0.894 ns (parity read into `u_parity0.prd_data[36]`) | +0.897 ns | +0.820 ns |
+| Hold, func and shift, every corner | slack 0 or more with 0.05 ns uncertainty | 0.02 ns, in 0.07 ns uncertainty; 0.22 ns between `clk_cfg` and `clk_core` in release 1.2 (the 0.15 ns pin allowance on top) | +0.080 ns at fast (`u_config.g_start_row[1].value[0]` to `u_stripe_seq.next_row[8]`, with 0.22 ns) | +0.068 ns (0.07 ns) | +0.062 ns (0.07 ns) |
+| Paths between `clk_cfg` and `clk_core`, each way | slack 0 or more | the 0.15 ns pin allowance in the uncertainty, release 1.2 | hold +0.080 ns cfg to core, +0.134 ns core to cfg at fast; setup 2.22 ns or more at slow (`make cross-clock`) | not judged with the allowance | not judged with the allowance |
+| Recovery and removal of the reset pair | slack 0 or more | none | recovery +2.604 ns from `u_reset_core.stage3` at slow, worst removal +0.255 ns at fast (`rst_nand_n`) | met | met |
+| Clear arcs of the reset pair into the other domain | slack 0 or more (tests/eco/clear_arcs.tcl) | none | setup +0.094 ns, hold +1.929 ns at slow, hold +0.466 ns at fast | not applicable | not applicable |
 | Transition, every pin | Liberty (2.51 ns for the cells at slow) | 0.87 ns, in both SDCs and `max_slew_ns` | 0 pins over 0.87 ns, worst 0.795 ns at slow | 0 pins over, worst 0.795 ns | 0 pins over, worst 0.792 ns |
-| Macro input transition | 0.5952 ns at slow (Liberty) | 90%, tests/margins/macro_slew.tcl | 0.454 ns (76.4%), none of 2,384 over 90%; 58.6% at typical, 55.6% at fast | 0.452 ns (76.0%) | 0.488 ns (81.9%) |
-| clk_core insertion delay | 2.0 to 2.7 ns at every sink | 2.05 to 2.65 ns | 2.077 to 2.588 ns, 5,356 sinks | 2.078 to 2.589 ns, 5,360 sinks | 2.089 to 2.620 ns |
-| Skew, unscheduled clk_core | 0.6 ns | none | 0.246 ns | 0.246 ns | 0.207 ns |
-| Skew, other clocks | 0.5 ns | none | clk_cfg 0.411, clk_in 0.159, clk_nand 0.073 ns | 0.411, 0.159, 0.073 ns | 0.407, 0.161, 0.091 ns |
-| clk_cfg against clk_core mean | within 0.3 ns | none | 2.328 against 2.348 ns | 2.322 against 2.349 ns | 2.270 against 2.345 ns |
-| Skew schedule realized | within 0.15 ns | none | macro pins -0.119 for -0.12 ns (-0.143 to -0.084), read data +0.058 for +0.10 ns (-0.038 to +0.116) | -0.119, +0.058 | -0.091, +0.032 |
-| Hold buffers | under 10% of standard-cell area | none | 1.13% (663 buffers) | 1.12% (659) | 1.17% (685) |
+| Macro input transition | 0.5952 ns at slow (Liberty) | 90%, tests/margins/macro_slew.tcl | 0.452 ns (76.0%), none of 2,384 over 90%; 58.6% at typical, 55.6% at fast | 0.452 ns (76.0%) | 0.488 ns (81.9%) |
+| clk_core insertion delay | 2.0 to 2.7 ns at every sink | 2.05 to 2.65 ns | 2.079 to 2.593 ns, 5,364 sinks | 2.078 to 2.589 ns, 5,360 sinks | 2.089 to 2.620 ns |
+| Skew, unscheduled clk_core | 0.6 ns | none | 0.245 ns | 0.246 ns | 0.207 ns |
+| Skew, other clocks | 0.5 ns | none | clk_cfg 0.408, clk_in 0.159, clk_nand 0.073 ns | 0.411, 0.159, 0.073 ns | 0.407, 0.161, 0.091 ns |
+| clk_cfg against clk_core mean | within 0.3 ns | none | 2.325 against 2.351 ns | 2.322 against 2.349 ns | 2.270 against 2.345 ns |
+| Skew schedule realized | within 0.15 ns | none | macro pins -0.120 for -0.12 ns (-0.144 to -0.085), read data +0.058 for +0.10 ns (-0.038 to +0.119) | -0.119, +0.058 | -0.091, +0.032 |
+| Hold buffers | under 10% of standard-cell area | none | 1.30% (770 buffers) | 1.12% (659) | 1.17% (685) |
 | Slew, capacitance, fanout | Liberty and SDC limits | as above | 0 pins over at every corner | 0 | 0 |
 | Plane-page fill and drain | 512 core and 1,052 channel cycles at most | none | 512 and 1,052 | 512 and 1,052 | 512 and 1,052 |
 | `in_tready` at a core reset | stated in the specification | none | seven `clk_in` edges; six without delays, and the request reaches the synchronizer 6.173 ns after the assertion edge (run 30) | three edges | three edges |
@@ -264,12 +262,12 @@ inside the specification's limit (doc/spec.rst, Margins).
 | Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | none | signals on Metal2 to Metal5, 0 router violations | the same | the same |
 | DRC and LVS | clean, no waiver | none | drc 3 of 3, lvs 11 of 11 (main rules) | the same | the same |
 | Static IR drop | 3% per rail | none | 0.093% | 0.093% | 0.12% VDD, 0.10% VSS |
-| Placed cells | about 31,000 | none | 38,901 | 38,656 | 38,656 |
-| ECO size | goals of signoff/fsa_eco1.toml, runs/30-eco1-clean.rst | none | 262 cells added (at most 275), 22 removed (22), 0 resized, 1 moved (1), 493 nets rerouted (550) | not applicable | not applicable |
-| Line and branch coverage | 90% | none | 98.5% lines, 97.1% branches | 98.4%, 97.4% | 98.4%, 97.4% |
+| Placed cells | about 31,000 | none | 39,204 | 38,656 | 38,656 |
+| ECO size | goals of signoff/fsa_eco1.toml, runs/32-channel-mend.rst | none | 575 cells added (at most 600), 39 removed (39), 1 resized, 1 moved (1), 1,119 nets rerouted (1,230) | not applicable | not applicable |
+| Line and branch coverage | 90% | none | 98.5% lines, 97.3% branches | 98.4%, 97.4% | 98.4%, 97.4% |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | none | 29 of 30, and 18 of 20; the three survivors proved equivalent on the patched RTL (tests/formal/run.sh) | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 |
-| Power at the workload | none | none | 76.3 mW | 76.4 mW | 75.9 mW |
-| Hand-off views | read back | none | all pass, from the ECO database (run 31) | not delivered | all pass |
+| Power at the workload | none | none | 76.4 mW | 76.4 mW | 75.9 mW |
+| Hand-off views | read back | none | all pass at 325ff7a, from the ECO database (run 33) | not delivered | all pass |
 
 ## Tools
 
@@ -308,6 +306,8 @@ left to `make signoff`, which takes hours.
 | `make eco1-checks` | after `make signoff`: the project's checks on the ECO database, the clear-arc run at slow and fast, the `in_tready` window and the link proof |
 | `make views` | after `make signoff`, from the ECO database: GDS, LEF with antenna areas, Liberty at each corner for func and at slow and fast for scan shift, netlists, SPEF, SDC and the clock schedule table in `build/flow/views` |
 | `make check-views` | reads each view back |
+| `make cross-clock` | after `make signoff`: the worst path each way between `clk_cfg` and `clk_core` on the ECO database, setup at slow and hold at fast (a report) |
+| `make clock-pins` | after `make signoff`: each clock pin's first cell, load and transition on the ECO database at slow and fast (a report for the integration notes) |
 | `make schedule` | after `make signoff`: copies the realized skew schedule to `doc/clock_schedule.tsv` and writes the table of `doc/clock_schedule.rst` |
 | `make scan` | the scan shift simulation through every chain |
 | `make signoff` | for the start database and for the ECO database, `signoff run` of `signoff/fsa.toml` and `signoff/fsa_eco1.toml` and the project's own checks: floorplan, clock latency and schedule, hold-buffer share, four-state check, scan shift and `in_tready` at a core reset on the routed netlist, shift-mode hold, macro input transitions; on the ECO database also `make eco1-checks` |
