@@ -81,9 +81,10 @@ Worst paths (sign-off, ECO database):
    output_hold/fast     +0.13938 ns  u_channel1.ch_data[20]/Q to ch1_data[20]
    slew, worst pin      0.7946 ns    _33939_/A1 at slow (at most 0.87)
 
-Paths between ``clk_cfg`` and ``clk_core`` (``make cross-clock``, here run by
-hand with the same script on the extraction of the ``--release`` run of the
-ECO database, which is the sign-off's own extraction step):
+Paths between ``clk_cfg`` and ``clk_core`` (``make cross-clock`` in the clone
+at 817bc44, on the extraction of ``make signoff``'s fsa_eco1 sign-off; the
+same script by hand on the ``--release`` run's extraction gave the same
+figures):
 
 .. code-block:: text
 
@@ -109,8 +110,7 @@ Clock (``tests/clock/latency.tcl`` in ``make eco1-checks``):
    latency: clk_nand  166 sinks, nominal 0.663 to 0.736 ns, mean 0.685 ns, skew 0.073 ns
    latency: all passed
 
-Clock pins (``make clock-pins``, here run by hand with the same script on the
-same extraction as above):
+Clock pins (``make clock-pins`` in the clone at 817bc44, as above):
 
 .. code-block:: text
 
