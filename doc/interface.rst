@@ -931,7 +931,8 @@ started, it fails, which sets the die's drain-failed bit in the record. So
 does a die page whose drain job has issued its last word but whose beats have
 not all been taken on the channel. For a job that starts close to the fall
 either outcome can occur, and the drain-failed bit tells which. The record
-still waits for that die's program status. While
+still waits for that die's program status, and it is not handed over before
+the core has judged the cut, however early the status comes. While
 ``rst_nand_n`` is low no page is opened on either channel.
 
 Page open against a core reset

@@ -49,9 +49,9 @@ command on the North port and starts the drain. The drain reads the page, plane
 0 first, through the BCH encoder into the output FIFO of the channel, which
 crosses to ``clk_nand``. When the stripe's closing page has been filled and both
 parity pipelines are empty, the parity page drains from the parity macros to its
-own die in the same way. Once every page of the stripe has drained and every
-program status has been accepted, the stripe-close record is pushed into the
-record queue, where you read it over AXI4-Lite.
+own die in the same way. Once every page of the stripe has left its channel and
+every program status has been accepted, the stripe-close record is pushed into
+the record queue, where you read it over AXI4-Lite.
 
 
 Units
@@ -526,12 +526,16 @@ first block tag (``in_tuser`` of the first word) of every data page, the program
 status and drain status of every die, and the stripe number since the last core
 reset. The word layout is given in the interface specification.
 
-A record is pushed when all pages of its stripe have drained and all its program
-statuses have been accepted. A push is held until the record queue in
-``clk_cfg`` takes it, and the queue holds four records. Records enter the queue
-in stripe order, so a younger stripe that finishes first waits for the older
-one. While the queue is full, pushes wait, and once both contexts are taken no
-new stripe starts, so a full queue finally stops ingest.
+A record is pushed when all pages of its stripe have drained, every die page
+that started on a channel has been taken there in full or judged cut by a
+``clk_nand`` reset, and all its program statuses have been accepted. A status
+taken just after ``rst_nand_n`` falls therefore cannot push a record without
+the drain-failed bit of a die page that the reset cut. A push is held until
+the record queue in ``clk_cfg`` takes it, and the queue holds four records.
+Records enter the queue in stripe order, so a younger stripe that finishes
+first waits for the older one. While the queue is full, pushes wait, and once
+both contexts are taken no new stripe starts, so a full queue finally stops
+ingest.
 
 
 Resets

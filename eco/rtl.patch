@@ -1,6 +1,6 @@
 diff -ruN a/rtl/afifo.v b/rtl/afifo.v
---- a/rtl/afifo.v	2026-12-23 12:28:00.466788067 +0000
-+++ b/rtl/afifo.v	2026-12-23 12:28:36.389707941 +0000
+--- a/rtl/afifo.v	2026-12-24 00:59:49.739702653 +0000
++++ b/rtl/afifo.v	2026-12-24 00:59:49.743737282 +0000
 @@ -17,7 +17,8 @@
    input  wire             rd_ready,
    output wire [WIDTH-1:0] rd_data,
@@ -20,9 +20,17 @@ diff -ruN a/rtl/afifo.v b/rtl/afifo.v
  
    // Advance or clear the read pointer
 diff -ruN a/rtl/channel_out.v b/rtl/channel_out.v
---- a/rtl/channel_out.v	2026-12-23 12:28:00.467190381 +0000
-+++ b/rtl/channel_out.v	2026-12-23 12:29:11.391916774 +0000
-@@ -36,6 +36,7 @@
+--- a/rtl/channel_out.v	2026-12-24 00:59:49.739804184 +0000
++++ b/rtl/channel_out.v	2026-12-24 00:59:49.743144640 +0000
+@@ -15,6 +15,7 @@
+   input  wire         open_req,
+   output reg          open_done,
+   output reg          page_cut,
++  output wire         page_out,
+   input  wire         clk_nand,
+   input  wire         rst_nand_n,
+   output reg          ch_valid,
+@@ -36,6 +37,7 @@
    wire [32:0] beat_write;
    wire        nand_blocked;
    wire        core_in_reset;
@@ -30,7 +38,7 @@ diff -ruN a/rtl/channel_out.v b/rtl/channel_out.v
    wire        head_valid;
    wire        head_pop;
    wire [32:0] head;
-@@ -45,7 +46,8 @@
+@@ -45,7 +47,8 @@
    reg  [STAGE_BITS:0]      stage_read;
    wire [66*STAGE_DEPTH-1:0] stage_flat;
    wire                     stage_empty = (stage_write == stage_read);
@@ -40,7 +48,7 @@ diff -ruN a/rtl/channel_out.v b/rtl/channel_out.v
    wire [65:0]              stage_head  = stage_flat[66*stage_read[STAGE_BITS-1:0] +: 66];
    wire                     stage_pop;
  
-@@ -64,6 +66,19 @@
+@@ -64,6 +67,19 @@
      end
    endgenerate
  
@@ -60,7 +68,7 @@ diff -ruN a/rtl/channel_out.v b/rtl/channel_out.v
    // Move the staging pointers, cleared while the channel is blocked
    always @(posedge clk_core or negedge rst_core_n) begin
      if (!rst_core_n) begin
-@@ -195,15 +210,17 @@
+@@ -195,15 +211,17 @@
    end
  
    // Page sent, core side
@@ -83,7 +91,7 @@ diff -ruN a/rtl/channel_out.v b/rtl/channel_out.v
  
    sync_bit #(.RESET_VALUE(1'b0)) u_core_sent (
      .clk   (clk_core),
-@@ -218,12 +235,21 @@
+@@ -218,12 +236,23 @@
        page_open <= 1'b0;
      end else begin
        sent_seen <= sent_sync;
@@ -101,13 +109,15 @@ diff -ruN a/rtl/channel_out.v b/rtl/channel_out.v
 +    cut_judged <= chan_reset;
 +  end
 +
++  assign page_out = page_open;
++
    // Return a credit per popped word and report the channel state
 -  // A channel that blocks with a die page still open has cut that page.
 +  // A channel that blocks with a die page still out has cut that page.
    always @(posedge clk_core or negedge rst_core_n) begin
      if (!rst_core_n) begin
        word_credit <= 1'b0;
-@@ -232,7 +258,7 @@
+@@ -232,7 +261,7 @@
      end else begin
        word_credit <= stage_pop;
        chan_reset  <= core_blocked;
@@ -116,7 +126,7 @@ diff -ruN a/rtl/channel_out.v b/rtl/channel_out.v
      end
    end
  
-@@ -256,7 +282,8 @@
+@@ -256,7 +285,8 @@
      .rd_ready      (head_pop),
      .rd_data       (head),
      .rd_blocked    (nand_blocked),
@@ -126,7 +136,7 @@ diff -ruN a/rtl/channel_out.v b/rtl/channel_out.v
    );
  
    // Page open request, clk_nand side
-@@ -303,11 +330,11 @@
+@@ -303,11 +333,11 @@
    // A new page opens only once the last beat of the previous one is taken,
    // so the open and sent toggles never run more than one page apart. A page
    // completed with zero beats is not reported, because the core half that
@@ -144,8 +154,8 @@ diff -ruN a/rtl/channel_out.v b/rtl/channel_out.v
      else if (final_sent)
        sent_toggle <= ~sent_toggle;
 diff -ruN a/rtl/configuration.v b/rtl/configuration.v
---- a/rtl/configuration.v	2026-12-23 12:28:00.467463393 +0000
-+++ b/rtl/configuration.v	2026-12-23 12:28:00.478371271 +0000
+--- a/rtl/configuration.v	2026-12-24 00:59:49.739872822 +0000
++++ b/rtl/configuration.v	2026-12-24 00:59:49.743312445 +0000
 @@ -58,7 +58,9 @@
      assign write_fire = write_ready & cfg_awvalid & cfg_wvalid;
      assign write_address = cfg_awaddr[11:2];
@@ -254,8 +264,8 @@ diff -ruN a/rtl/configuration.v b/rtl/configuration.v
              read_response <= 1'b0;
          end else if (read_fire) begin
 diff -ruN a/rtl/fsa.v b/rtl/fsa.v
---- a/rtl/fsa.v	2026-12-23 12:28:00.467864976 +0000
-+++ b/rtl/fsa.v	2026-12-23 12:28:00.478973971 +0000
+--- a/rtl/fsa.v	2026-12-24 00:59:49.739980334 +0000
++++ b/rtl/fsa.v	2026-12-24 00:59:49.743380152 +0000
 @@ -69,24 +69,27 @@
      localparam ENC_WIDTH = 32;
  
@@ -315,7 +325,31 @@ diff -ruN a/rtl/fsa.v b/rtl/fsa.v
  
      // Ingest
      wire        word_valid;
-@@ -399,7 +391,7 @@
+@@ -337,6 +329,7 @@
+     wire [1:0] open_req;
+     wire [1:0] open_done;
+     wire [1:0] page_cut;
++    wire [1:0] page_out;
+ 
+     channel_out u_channel0 (
+         .clk_core       (clk_core),
+@@ -353,6 +346,7 @@
+         .open_req       (open_req[0]),
+         .open_done      (open_done[0]),
+         .page_cut       (page_cut[0]),
++        .page_out       (page_out[0]),
+         .ch_valid       (ch0_valid),
+         .ch_ready       (ch0_ready),
+         .ch_data        (ch0_data),
+@@ -375,6 +369,7 @@
+         .open_req       (open_req[1]),
+         .open_done      (open_done[1]),
+         .page_cut       (page_cut[1]),
++        .page_out       (page_out[1]),
+         .ch_valid       (ch1_valid),
+         .ch_ready       (ch1_ready),
+         .ch_data        (ch1_data),
+@@ -399,7 +394,7 @@
      ) u_stripe_seq (
          .clk             (clk_core),
          .rst_n           (core_rst_n),
@@ -324,7 +358,15 @@ diff -ruN a/rtl/fsa.v b/rtl/fsa.v
          .seq_rb          (seq_rb),
          .seq_cmd_valid   (seq_cmd_valid),
          .seq_cmd_ready   (seq_cmd_ready),
-@@ -449,7 +441,7 @@
+@@ -433,6 +428,7 @@
+         .open_done       (open_done),
+         .chan_reset      (chan_reset),
+         .page_cut        (page_cut),
++        .page_out        (page_out),
+         .arm_req         (arm_req),
+         .arm_row         (arm_row),
+         .arm_ack         (arm_ack),
+@@ -449,7 +445,7 @@
      configuration u_config (
          .clk           (clk_cfg),
          .rst_n         (cfg_rst_n),
@@ -334,8 +376,8 @@ diff -ruN a/rtl/fsa.v b/rtl/fsa.v
          .cfg_awvalid   (cfg_awvalid),
          .cfg_awready   (cfg_awready),
 diff -ruN a/rtl/ingest.v b/rtl/ingest.v
---- a/rtl/ingest.v	2026-12-23 12:28:00.468067737 +0000
-+++ b/rtl/ingest.v	2026-12-23 12:28:36.389917594 +0000
+--- a/rtl/ingest.v	2026-12-24 00:59:49.740019658 +0000
++++ b/rtl/ingest.v	2026-12-24 00:59:49.743488615 +0000
 @@ -42,7 +42,10 @@
      /* verilator lint_off PINCONNECTEMPTY */
      .rd_blocked    (),
@@ -350,7 +392,7 @@ diff -ruN a/rtl/ingest.v b/rtl/ingest.v
    assign word_data = head[63:0];
 diff -ruN a/rtl/reset_capture.v b/rtl/reset_capture.v
 --- a/rtl/reset_capture.v	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/reset_capture.v	2026-12-23 12:28:00.479252543 +0000
++++ b/rtl/reset_capture.v	2026-12-24 00:59:49.743520976 +0000
 @@ -0,0 +1,34 @@
 +// Reset capture synchronizer
 +
@@ -387,9 +429,17 @@ diff -ruN a/rtl/reset_capture.v b/rtl/reset_capture.v
 +
 +endmodule
 diff -ruN a/rtl/stripe_seq.v b/rtl/stripe_seq.v
---- a/rtl/stripe_seq.v	2026-12-23 12:28:00.468759624 +0000
-+++ b/rtl/stripe_seq.v	2026-12-23 12:28:00.479531246 +0000
-@@ -89,7 +89,6 @@
+--- a/rtl/stripe_seq.v	2026-12-24 00:59:49.740186821 +0000
++++ b/rtl/stripe_seq.v	2026-12-24 00:59:49.743768761 +0000
+@@ -44,6 +44,7 @@
+     input  wire [1:0]   open_done,
+     input  wire [1:0]   chan_reset,
+     input  wire [1:0]   page_cut,
++    input  wire [1:0]   page_out,
+ 
+     input  wire         arm_req,
+     input  wire [23:0]  arm_row,
+@@ -89,7 +90,6 @@
      always @(posedge clk or negedge rst_n) begin
          if (!rst_n) begin
              ready_busy <= 8'd0;
@@ -397,7 +447,7 @@ diff -ruN a/rtl/stripe_seq.v b/rtl/stripe_seq.v
              status_valid <= 1'b0;
              status_die <= 3'd0;
              status_fail <= 1'b0;
-@@ -97,7 +96,6 @@
+@@ -97,7 +97,6 @@
              parity_active <= 2'b11;
          end else begin
              ready_busy <= seq_rb;
@@ -405,7 +455,7 @@ diff -ruN a/rtl/stripe_seq.v b/rtl/stripe_seq.v
              status_valid <= seq_sts_valid & seq_sts_ready;
              if (seq_sts_valid & seq_sts_ready) begin
                  status_die <= seq_sts_die;
-@@ -108,6 +106,17 @@
+@@ -108,6 +107,17 @@
          end
      end
  
@@ -423,7 +473,29 @@ diff -ruN a/rtl/stripe_seq.v b/rtl/stripe_seq.v
      // Link state, cleared by either domain's reset
      reg link_up;
  
-@@ -738,8 +747,9 @@
+@@ -412,6 +422,12 @@
+             wire [7:0] cut0_mask = (page_cut[0] & channel_started[0] & (channel_context[0] == context_index)) ? (8'd1 << channel_die[2:0]) : 8'd0;
+             wire [7:0] cut1_mask = (page_cut[1] & channel_started[1] & (channel_context[1] == context_index)) ? (8'd1 << channel_die[5:3]) : 8'd0;
+ 
++            // A started die page stays out on its channel until its last beat is
++            // taken or its cut is judged, and the record waits for either, so that a
++            // status taken just after a clk_nand reset cannot hand it over before
++            // the drain-failed bit is set.
++            wire [1:0] page_out_here = page_out & channel_started & {channel_context[1] == context_index, channel_context[0] == context_index};
++
+             // Track the stripe
+             always @(posedge clk or negedge rst_n) begin
+                 if (!rst_n) begin
+@@ -523,7 +539,7 @@
+             assign context_closed[context_index] = closed;
+             assign context_parity_sent[context_index] = parity_sent;
+             assign context_first_command[context_index] = first_command;
+-            assign context_complete[context_index] = active & closed & parity_sent & (drain_wait == 8'd0) & (status_wait == 8'd0);
++            assign context_complete[context_index] = active & closed & parity_sent & (drain_wait == 8'd0) & (status_wait == 8'd0) & (page_out_here == 2'b00);
+             assign context_pages[context_index*3 +: 3] = pages;
+             assign context_used[context_index*8 +: 8] = used;
+             assign context_row[context_index*24 +: 24] = row;
+@@ -738,8 +754,9 @@
      // Issue the program command
      // Only the valid bit depends on seq_rb. The die and row follow the check while
      // the command is not yet offered, and the reservation moves to a new die in
@@ -435,7 +507,7 @@ diff -ruN a/rtl/stripe_seq.v b/rtl/stripe_seq.v
          if (!rst_n) begin
              seq_cmd_valid <= 1'b0;
          end else if (recheck_command) begin
-@@ -749,14 +759,20 @@
+@@ -749,14 +766,20 @@
          end
      end
  

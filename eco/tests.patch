@@ -1,7 +1,23 @@
 diff -ruN a/tests/formal/sequencer_core.sv b/tests/formal/sequencer_core.sv
---- a/tests/formal/sequencer_core.sv	2026-12-22 21:01:42.287784186 +0000
-+++ b/tests/formal/sequencer_core.sv	2026-12-22 21:01:42.309128326 +0000
-@@ -313,6 +313,18 @@
+--- a/tests/formal/sequencer_core.sv	2026-12-24 00:55:26.712221492 +0000
++++ b/tests/formal/sequencer_core.sv	2026-12-24 01:10:55.025638368 +0000
+@@ -24,6 +24,7 @@
+     input  wire [1:0]   open_done,
+     input  wire [1:0]   chan_reset,
+     input  wire [1:0]   page_cut,
++    input  wire [1:0]   page_out,
+     input  wire [1:0]   word_credit,
+ 
+     input  wire         arm_req,
+@@ -257,6 +258,7 @@
+         .open_done       (open_done),
+         .chan_reset      (chan_reset),
+         .page_cut        (page_cut),
++        .page_out        (page_out),
+         .arm_req         (arm_req),
+         .arm_row         (arm_row),
+         .arm_ack         (arm_ack),
+@@ -313,6 +315,18 @@
          end
      end
  
@@ -20,9 +36,34 @@ diff -ruN a/tests/formal/sequencer_core.sv b/tests/formal/sequencer_core.sv
      // Hold the link in reset with the core
      // Both come from synchronizers on clk_core, and the link's source is
      // rst_core_n and rst_cfg_n combined, so it never leaves reset first.
+@@ -322,6 +336,24 @@
+         end
+     end
+ 
++    // Open a page on a channel only after its open is reported
++    // The channel sets its page flag at the edge after open_done, the edge at
++    // which the sequencer drops the channel's started job.
++    reg [1:0] past_open_done = 2'b00;
++    reg [1:0] past_page_out = 2'b00;
++
++    always @(posedge clk) begin
++        past_open_done <= open_done;
++        past_page_out <= page_out;
++    end
++
++    always @(*) begin
++        if (started) begin
++            assume (!page_out[0] || past_page_out[0] || past_open_done[0]);
++            assume (!page_out[1] || past_page_out[1] || past_open_done[1]);
++        end
++    end
++
+ `ifndef FREE
+     // Invariants of the unchanged logic
+     // Both copies prove them along with the comparison. They rule out the
 diff -ruN a/tests/tready/run.sh b/tests/tready/run.sh
---- a/tests/tready/run.sh	2026-12-22 21:01:42.288756770 +0000
-+++ b/tests/tready/run.sh	2026-12-22 21:01:42.303854588 +0000
+--- a/tests/tready/run.sh	2026-12-24 00:55:26.712691364 +0000
++++ b/tests/tready/run.sh	2026-12-24 00:55:26.739445573 +0000
 @@ -37,7 +37,11 @@
    design=("$netlist" "$work/cells.v" tests/scan/sg13g2_slgcp_1.v)
  else
@@ -48,8 +89,8 @@ diff -ruN a/tests/tready/run.sh b/tests/tready/run.sh
  [ "$(grep -c '^PHASE' "$work/reset_core.log")" -eq 8 ] || fail "eight core resets expected, see $work/reset_core.log"
  last=$(grep -v '^- ' "$work/reset_core.log" | tail -1)
 diff -ruN a/tests/xcheck/fsa_xcheck_tb.v b/tests/xcheck/fsa_xcheck_tb.v
---- a/tests/xcheck/fsa_xcheck_tb.v	2026-12-22 21:01:42.290466205 +0000
-+++ b/tests/xcheck/fsa_xcheck_tb.v	2026-12-22 21:01:42.304456346 +0000
+--- a/tests/xcheck/fsa_xcheck_tb.v	2026-12-24 00:55:26.713153691 +0000
++++ b/tests/xcheck/fsa_xcheck_tb.v	2026-12-24 00:55:26.739637122 +0000
 @@ -8,10 +8,10 @@
      reg clk_cfg  = 1'b0;
      reg clk_in   = 1'b0;
@@ -130,8 +171,8 @@ diff -ruN a/tests/xcheck/fsa_xcheck_tb.v b/tests/xcheck/fsa_xcheck_tb.v
          end else begin
              $display("XCHECK FAIL");
 diff -ruN a/tests/xcheck/run.sh b/tests/xcheck/run.sh
---- a/tests/xcheck/run.sh	2026-12-22 21:01:42.290587963 +0000
-+++ b/tests/xcheck/run.sh	2026-12-22 21:01:42.304954831 +0000
+--- a/tests/xcheck/run.sh	2026-12-24 00:55:26.713211229 +0000
++++ b/tests/xcheck/run.sh	2026-12-24 00:55:26.739808454 +0000
 @@ -9,9 +9,18 @@
  : "${PDK_ROOT:=/opt/pdk}"
  cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog

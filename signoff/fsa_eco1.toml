@@ -127,16 +127,17 @@ except = [
 ]
 reason = "the listed cells lose their task in the functional change, and the listed sinks are added, removed or re-clocked by it (doc/design_review.rst, C1 to C4 and N1, N2)"
 
-# Size of the change, derived in runs/32-channel-mend.rst
-# The edit adds 418 cells and removes 39, with six hold buffers in its first
-# repair, and no start cell may move. The one move allowed is
-# u_reset_core.stage1, rebuilt in clk_cfg under its old name. The second
-# repair adds 147 cells on the changed nets and for the 0.15 ns pin allowance
-# between clk_cfg and clk_core, so 600 leaves about 5% beyond run 32, and the
-# router may move kept nets up to 10% beyond run 32's count.
+# Size of the change, derived in runs/34-record-hold.rst
+# The edit adds 444 cells and removes 39 start cells, 20 more added than in
+# run 32: the eight gates that hold the record push and 12 more in cones that
+# the new synthesis shapes differently. No start cell may move but
+# u_reset_core.stage1, rebuilt in clk_cfg under its old name. Run 32's second
+# repair added 151 cells, so 625 leaves about 5% beyond 595, and the router
+# may move kept nets up to 10% beyond run 32's 1,119 and the 29 more nets
+# that the edit touches.
 [[goal]]
 figure = "cells_added"
-max = 600
+max = 625
 
 [[goal]]
 figure = "cells_removed"
@@ -148,4 +149,4 @@ max = 1
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1230
+max = 1263

@@ -174,6 +174,49 @@ foreach channel {0 1} {
   }
 }
 
+# Hold the record push while a started die page of its stripe is out
+# The gates act on the two push registers' D inputs, so no start cell is
+# removed. A page counts for the stripe at the push pointer when its channel
+# job started and its channel's context matches.
+set push_pointer [pin_net [register u_stripe_seq.push_pointer] Q]
+set sending [register u_stripe_seq.record_sending]
+set toggle [register u_stripe_seq.record_toggle]
+set page_wait {}
+foreach channel {0 1} {
+  set started [register "u_stripe_seq.channel_started\[$channel\]"]
+  set same [add_cell eco1_record_context$channel sg13g2_xnor2_1 $started]
+  connect $same A [pin_net [register "u_stripe_seq.channel_context\[$channel\]"] Q]
+  connect $same B $push_pointer
+  connect $same Y [add_net]
+  set waiting [add_cell eco1_record_page$channel sg13g2_and3_1 $started]
+  connect $waiting A [pin_net $started Q]
+  connect $waiting B [pin_net [register u_channel$channel.page_open] Q]
+  connect $waiting C [pin_net $same Y]
+  connect $waiting X [add_net]
+  lappend page_wait [pin_net $waiting X]
+}
+set hold [add_cell eco1_record_hold sg13g2_or2_1 $sending]
+connect $hold A [lindex $page_wait 0]
+connect $hold B [lindex $page_wait 1]
+connect $hold X [add_net]
+
+# Keep the toggle while held, and let a held sending flag only fall
+set toggle_gate [add_cell eco1_record_toggle_hold sg13g2_mux2_1 $toggle]
+connect $toggle_gate A0 [pin_net $toggle D]
+connect $toggle_gate A1 [pin_net $toggle Q]
+connect $toggle_gate S [pin_net $hold X]
+connect $toggle_gate X [add_net]
+connect $toggle D [pin_net $toggle_gate X]
+set sending_open [add_cell eco1_record_sending_open sg13g2_nand2b_1 $sending]
+connect $sending_open A_N [pin_net $sending Q]
+connect $sending_open B [pin_net $hold X]
+connect $sending_open Y [add_net]
+set sending_gate [add_cell eco1_record_sending_hold sg13g2_and2_1 $sending]
+connect $sending_gate A [pin_net $sending D]
+connect $sending_gate B [pin_net $sending_open Y]
+connect $sending_gate X [add_net]
+connect $sending D [pin_net $sending_gate X]
+
 # Remove the cells that lost their task
 sweep_dead_cells
 report_edits
