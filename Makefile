@@ -4,6 +4,7 @@ FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 BUILD     ?= build/flow
 SIGNOFF   ?= signoff
+SIGNOFF_CORES ?= 7
 
 WORK          := $(abspath $(BUILD))
 DESIGN_CONFIG := $(CURDIR)/flow/fsa/config.mk
@@ -11,7 +12,7 @@ RESULTS       := $(WORK)/results/ihp-sg13g2/fsa/base
 LOGS          := $(WORK)/logs/ihp-sg13g2/fsa/base
 VIEWS         := $(WORK)/views
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(DESIGN_CONFIG) \
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(DESIGN_CONFIG) \
 	WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES)
 
 # Inputs of each stage that ORFS does not track
@@ -24,7 +25,7 @@ CTS_FILES       = flow/fsa/clock_trunk.tcl flow/fsa/clock_repair.tcl flow/fsa/cl
 ECO_FILES       = flow/fsa/eco_common.tcl flow/fsa/eco_trim.tcl flow/fsa/eco_clock.tcl flow/fsa/eco.tcl \
 	flow/fsa/eco_fix.tcl
 
-.PHONY: all test synth floorplan place check-place report-place cts route eco final gds views check-views check-clock check-netlist check-margins schedule picture signoff model scan clean
+.PHONY: all test synth floorplan place check-place report-place cts route eco final gds views check-views check-clock check-netlist check-margins schedule picture signoff signoff-start signoff-eco1 model scan clean
 
 all: place signoff views model
 
@@ -244,14 +245,23 @@ picture: gds
 
 # Run every check on the start database and on the functional change, and
 # fail at the end if any failed
-signoff: gds eco1-gds eco-sources
+# The start database is judged while the change is built on it, so each
+# sign-off takes SIGNOFF_CORES, and the flow stages keep one make job each.
+signoff:
+	$(MAKE) --no-print-directory -j2 -k signoff-start signoff-eco1
+
+signoff-start: gds
 	status=0; \
-	$(SIGNOFF) run signoff/fsa.toml || status=1; \
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/fsa.toml || status=1; \
 	openroad -exit -no_splash tests/check_floorplan.tcl || status=1; \
 	$(MAKE) --no-print-directory check-clock || status=1; \
 	$(MAKE) --no-print-directory check-netlist || status=1; \
 	$(MAKE) --no-print-directory check-margins || status=1; \
-	$(SIGNOFF) run signoff/fsa_eco1.toml || status=1; \
+	exit $$status
+
+signoff-eco1: eco1-gds eco-sources
+	status=0; \
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/fsa_eco1.toml || status=1; \
 	FSA_RESULTS=$(ECO1_RESULTS) FSA_PLACED_ODB=$(ECO1_RESULTS)/6_final.odb \
 	  openroad -exit -no_splash tests/check_floorplan.tcl || status=1; \
 	$(MAKE) --no-print-directory eco1-checks || status=1; \
