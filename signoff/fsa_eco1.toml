@@ -128,16 +128,16 @@ except = [
 reason = "the listed cells lose their task in the functional change, and the listed sinks are added, removed or re-clocked by it (doc/design_review.rst, C1 to C4 and N1, N2)"
 
 # Size of the change, derived in runs/34-record-hold.rst
-# The edit adds 444 cells and removes 39 start cells, 20 more added than in
-# run 32: the eight gates that hold the record push and 12 more in cones that
-# the new synthesis shapes differently. No start cell may move but
-# u_reset_core.stage1, rebuilt in clk_cfg under its old name. Run 32's second
-# repair added 151 cells, so 625 leaves about 5% beyond 595, and the router
-# may move kept nets up to 10% beyond run 32's 1,119 and the 29 more nets
-# that the edit touches.
+# The edit adds about 446 cells and removes 39 start cells, 22 more added
+# than in run 32: the ten gates that hold the record push and 12 more in
+# cones that the new synthesis shapes differently (run 34). No start cell may
+# move but u_reset_core.stage1, rebuilt in clk_cfg under its old name. Run
+# 32's second repair added 151 cells, so 627 leaves about 5% beyond 597, and
+# the router may move kept nets up to 10% beyond run 32's 1,119 and the 29
+# more nets that the edit touched in run 34.
 [[goal]]
 figure = "cells_added"
-max = 625
+max = 627
 
 [[goal]]
 figure = "cells_removed"

@@ -177,23 +177,37 @@ foreach channel {0 1} {
 # Hold the record push while a started die page of its stripe is out
 # The gates act on the two push registers' D inputs, so no start cell is
 # removed. A page counts for the stripe at the push pointer when its channel
-# job started and its channel's context matches.
-set push_pointer [pin_net [register u_stripe_seq.push_pointer] Q]
+# job started and its channel's context matches. The page flags and the
+# push pointer are taken from their flops' free Q_N pins. Their Q nets have
+# up to eight loads already, and in run 34 the fanout repair split the page
+# flag's with a sg13g2_dlygate4sd3_1 that drove the wire to the sequencer at
+# 1.74 ns.
+set pointer [register u_stripe_seq.push_pointer]
+foreach flop [list $pointer [register u_channel0.page_open] [register u_channel1.page_open]] {
+  if {[[$flop findITerm Q_N] getNet] ne "NULL"} {
+    error "eco1: [$flop getName]/Q_N is already connected"
+  }
+}
+set pointer_low [pin_net $pointer Q_N]
 set sending [register u_stripe_seq.record_sending]
 set toggle [register u_stripe_seq.record_toggle]
 set page_wait {}
 foreach channel {0 1} {
   set started [register "u_stripe_seq.channel_started\[$channel\]"]
-  set same [add_cell eco1_record_context$channel sg13g2_xnor2_1 $started]
+  set same [add_cell eco1_record_context$channel sg13g2_xor2_1 $started]
   connect $same A [pin_net [register "u_stripe_seq.channel_context\[$channel\]"] Q]
-  connect $same B $push_pointer
+  connect $same B $pointer_low
   connect $same Y [add_net]
-  set waiting [add_cell eco1_record_page$channel sg13g2_and3_1 $started]
-  connect $waiting A [pin_net $started Q]
-  connect $waiting B [pin_net [register u_channel$channel.page_open] Q]
-  connect $waiting C [pin_net $same Y]
-  connect $waiting X [add_net]
-  lappend page_wait [pin_net $waiting X]
+  set owned [add_cell eco1_record_owned$channel sg13g2_nand2_1 $started]
+  connect $owned A [pin_net $started Q]
+  connect $owned B [pin_net $same Y]
+  connect $owned Y [add_net]
+  set page [register u_channel$channel.page_open]
+  set waiting [add_cell eco1_record_page$channel sg13g2_nor2_1 $started]
+  connect $waiting A [pin_net $owned Y]
+  connect $waiting B [pin_net $page Q_N]
+  connect $waiting Y [add_net]
+  lappend page_wait [pin_net $waiting Y]
 }
 set hold [add_cell eco1_record_hold sg13g2_or2_1 $sending]
 connect $hold A [lindex $page_wait 0]
