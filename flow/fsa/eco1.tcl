@@ -197,10 +197,10 @@ foreach channel {0 1} {
   set same [add_cell eco1_record_context$channel sg13g2_xor2_1 $started]
   connect $same A [pin_net [register "u_stripe_seq.channel_context\[$channel\]"] Q]
   connect $same B $pointer_low
-  connect $same Y [add_net]
+  connect $same X [add_net]
   set owned [add_cell eco1_record_owned$channel sg13g2_nand2_1 $started]
   connect $owned A [pin_net $started Q]
-  connect $owned B [pin_net $same Y]
+  connect $owned B [pin_net $same X]
   connect $owned Y [add_net]
   set page [register u_channel$channel.page_open]
   set waiting [add_cell eco1_record_page$channel sg13g2_nor2_1 $started]
