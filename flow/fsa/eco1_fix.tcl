@@ -30,13 +30,16 @@ insert_planned_buffers $loaded_drivers eco1_load_relief net
 set_max_fanout 8 [current_design]
 set held_nets [hold_start_nets $::env(RESULTS_DIR)/5_7_start_nets.txt $::env(REPORTS_DIR)/5_7_eco1_rerouted.txt]
 
-# Keep the small buffers out of the electrical repair
+# Keep the small buffers and the delay cells out of the electrical repair
 # repair_design picks its repeaters on its own estimate, and in run 30 a
 # sg13g2_buf_1 drove 860 um of rst_core_n towards the copied configuration
-# cones and read 0.967 ns at slow.
-set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+# cones and read 0.967 ns at slow. Its fanout repair then takes the weakest
+# buffer left, and in run 34 a sg13g2_dlygate4sd3_1 split the page flag and
+# open_done nets of channel 0 and drove their wires at 1.65 ns.
+set weak_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set_dont_use $weak_buffers
 repair_electrical 25 30
-unset_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+unset_dont_use $weak_buffers
 release_nets $held_nets
 repair_timing -setup -setup_margin 0.12 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.1 -verbose
