@@ -41,8 +41,8 @@ The table is generated from ``doc/clock_schedule.tsv`` by
 
 .. include:: clock_schedule_table.rst
 
-Every figure is in ns and comes from run 32's ECO database (release 1.2)
-(``6_final.odb``; run 33 gave the same table line for line) timed on sign-off's extraction of that database at each
+Every figure is in ns and comes from run 35's ECO database (release 1.2,
+``6_final.odb``), timed on sign-off's extraction of that database at each
 corner, slow at 1.08 V and 125 C and fast at 1.32 V and -40 C, by
 tests/clock/latency.tcl. The kit's fast SRAM models are characterized at
 -55 C, the nearest it offers. An offset counts from the mean of the
@@ -50,20 +50,20 @@ unscheduled ``clk_core`` sinks at the same corner, and the derated figures are
 the earliest arrival with the 0.95 early derate and the latest with the 1.05
 late derate.
 
-Run 32 meets the schedule. The ECO left the ``clk_core`` tree as it was, apart
+Run 35 meets the schedule. The ECO left the ``clk_core`` tree as it was, apart
 from the leaf that lost the old core reset synchronizer, and hung its new
-flops on existing leaves. Every ``clk_core`` sink lies between 2.079 and
-2.593 ns with the derates, inside the 2.05 to 2.65 ns that the block keeps for
+flops on existing leaves. Every ``clk_core`` sink lies between 2.080 and
+2.596 ns with the derates, inside the 2.05 to 2.65 ns that the block keeps for
 itself. The unscheduled mean is 2.351 ns, 0.001 ns above the centre, with
 0.245 ns of skew. The macro clock pins sit 0.120 ns before it on average, from
 0.144 to 0.085 ns before it, each within 0.15 ns of its -0.12 ns offset. The
-read-data registers sit +0.058 ns after the mean on average, from -0.038 to
-+0.119 ns, and the latest, ``u_parity0.prd_data[59]``, reads 2.593 ns with
-the late derate. The ``clk_cfg`` mean is 0.026 ns below the ``clk_core`` mean,
+read-data registers sit +0.059 ns after the mean on average, from -0.038 to
++0.121 ns, and the latest, ``u_parity0.prd_data[59]``, reads 2.596 ns with
+the late derate. The ``clk_cfg`` mean is 0.020 ns below the ``clk_core`` mean,
 with the new synchronizer stages and the write error flop on its existing
 leaves. At the fast corner the tree runs about 2.2 times quicker and the
-offsets shrink, so the macro pins sit 0.037 ns before the unscheduled mean. Release 1.1's
-figures (run 21) are in runs/21-clean-release.rst.
+offsets shrink, so the macro pins sit 0.037 ns before the unscheduled mean.
+Release 1.1's figures (run 21) are in runs/21-clean-release.rst.
 
 The fast figures are reported only, because the window and the offsets are
 defined at the slow corner, and hold at fast is judged by the sign-off on these
@@ -72,7 +72,7 @@ same latencies.
 The same figures go to the chip's clock team as a plain table.
 tests/clock/latency.tcl writes it as tab-separated text when ``FSA_TABLE``
 names a file, and ``make check-clock`` writes ``clock_schedule.tsv`` in the
-build folder, which is delivered with the views. The table of run 32 is
+build folder, which is delivered with the views. The table of run 35 is
 committed as ``doc/clock_schedule.tsv``. Its first lines say that it is
 generated, by which script and from which database. It has one row for each
 macro clock pin, each scheduled group, the latest read-data register, the

@@ -624,10 +624,11 @@ Channel output at a clk_nand reset (release 1.2)
 
 Two faults of channel_out, present in releases 1.1 and 1.2 alike, and two
 constraints weaker than their reasons were found after the change above.
-They are mended in the same patch and ECO as functional change 1 (the RTL in
-eco/rtl.patch, the constraints in eco/sdc.patch). The bench cases are later
-parts of ``reset_nand``, which failed with 10 errors on the patched RTL before
-the mend and passes after it.
+A third fault (N5) came with the mend of N2. All are mended in the same patch
+and ECO as functional change 1 (the RTL in eco/rtl.patch, the constraints in
+eco/sdc.patch). The bench cases are later parts of ``reset_nand``. The parts
+for N1 and N2 failed with 10 errors on the patched RTL before their mend, and
+the part for N5 with 8 errors before its own.
 
 .. list-table::
    :header-rows: 1
@@ -680,7 +681,7 @@ the mend and passes after it.
      - Both are bounded by 8.695 ns in the change's constraints, so the bits
        of a pointer arrive within one launching period of each other.
      - Sign-off of signoff/fsa_eco1.toml (slack) with eco/sdc.patch.
-     - met in runs 32 and 33 (slack 42 of 42 with the 8.695 ns bounds; run 33 from one make signoff)
+     - met in runs 32, 33 and 35 (slack 42 of 42 with the 8.695 ns bounds; runs 33 and 35 from one make signoff)
    * - N4
      - The integration notes let the ``clk_cfg`` and ``clk_core`` pins differ
        by 0.15 ns, but release 1.2's worst hold path runs between them
@@ -692,7 +693,25 @@ the mend and passes after it.
        hold uncertainty (0.22 ns) and the setup uncertainty, in both
        directions, and the ECO's hold repair meets it.
      - Sign-off of signoff/fsa_eco1.toml (slack) with eco/sdc.patch.
-     - met in runs 32 and 33: worst hold at fast +0.080 ns from clk_cfg to clk_core and +0.134 ns the other way with 0.22 ns
+     - met in runs 32, 33 and 35: worst hold at fast +0.083 ns from clk_cfg to clk_core and +0.130 ns the other way with 0.22 ns (run 35)
+   * - N5
+     - With the cut judged one cycle after ``chan_reset`` rises (N2), four
+       ``clk_core`` edges after ``rst_nand_n`` falls, a program status taken
+       at the second edge completes the stripe's context, because its drain
+       job has already issued the die page's last word. The record leaves
+       for ``clk_cfg`` before ``page_cut`` sets the drain-failed bit of a die
+       page that the reset cut (word 2 00030000 instead of 00030200).
+     - serious
+     - A context is complete only when no channel holds a started die page
+       of it that is neither taken in full nor judged cut. channel_out
+       brings out its page flag, and the ECO gates the D inputs of
+       ``record_toggle`` and ``record_sending`` with it.
+     - ``reset_nand``, part ``nand_cut_status``: die 1's parity page cut
+       from beat 2,073 at eight ``clk_core`` phases, with the sequencer
+       model reporting die 1's status at the fall. Record word 2 must read
+       00030200.
+     - fails in 4 of 8 rounds on the patched RTL of 63fd8df, passes at
+       9ca65d3. Run 35 signs off the ECO database with the mend
 
 Known weaknesses
 ================

@@ -65,22 +65,28 @@ for the chip:
   1.1 a pulse shorter than about 10 ns could send a stale word ahead of a later
   die page, and a fall up to about 15 ns after a last beat marked that page
   failed.
+* Record after a ``clk_nand`` reset. A stripe's record is not pushed while
+  one of its started die pages is still on a channel and has been neither
+  taken in full nor judged cut, so a program status that the flash command
+  sequencer returns just after ``rst_nand_n`` falls cannot push the record
+  without the cut die's drain-failed bit. A record can therefore follow its
+  last status by a few ``clk_core`` cycles, while the last beat's page-sent
+  signal crosses from ``clk_nand``.
 * Timing between ``clk_cfg`` and ``clk_core``. Sign-off now holds every path
   between the two clocks to the 0.15 ns pin allowance (section Phase of
   clk_cfg). Release 1.1 met it by its hold slack alone.
 
-Section Resets gives the procedures. Release 1.2's database is run 33, and
-the views that ``make views`` writes come from it. Its clock schedule
-(doc/clock_schedule.tsv) is the same as run 32's. In run 33, one ``make
+Section Resets gives the procedures. Release 1.2's database is run 35, and
+the views that ``make views`` writes come from it. Its realized clock
+schedule is doc/clock_schedule.tsv. In run 35, one ``make
 signoff`` in a clean clone with an empty build folder built both databases,
-ended SIGNOFF PASS for the start database and for the ECO database, ran every
-project check with all passing, and exited 0, and ``signoff run --release``
-of each ended SIGNOFF PASS (runs/33-one-signoff.rst). The pins, clocks, port
-timing, power and scan figures in these notes are run 33's. The figures of
-sections Views and Timing models are still those of release 1.1's database
-(run 21), except where a run is named. The ECO kept the outline, the pins and
-the clock trees, and moved the start database's worst setup slack by
-0.003 ns (run 33).
+ended SIGNOFF PASS for the start database and for the ECO database, and ran
+every project check with all passing (runs/35-one-signoff.rst). The pins,
+clocks, port timing, power and scan figures in these notes are run 35's. The
+figures of sections Views and Timing models are still those of release 1.1's
+database (run 21), except where a run is named. The ECO kept the outline, the
+pins and the clock trees, and moved the start database's worst setup slack by
+0.002 ns (run 35).
 
 
 Outline and pins
@@ -183,26 +189,26 @@ delay from the same edge.
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Sinks (run 33)
+   * - Sinks (run 35)
      - Slow, nominal mean (ns)
      - Slow, derated (ns)
      - Fast, nominal mean (ns)
    * - clk_core, unscheduled registers (4,968)
      - 2.351
-     - 2.079 to 2.555
+     - 2.080 to 2.556
      - 1.073
    * - clk_core, macro clock pins (12)
      - 2.231
      - 2.097 to 2.379
      - 1.037
    * - clk_core, read-data registers (384)
-     - 2.409
-     - 2.197 to 2.593
+     - 2.410
+     - 2.197 to 2.596
      - 1.123
    * - clk_cfg registers (940)
-     - 2.325
-     - 1.882 to 2.509
-     - 0.997
+     - 2.331
+     - 1.885 to 2.512
+     - 0.999
    * - clk_in registers (1,325)
      - 0.862
      - 0.696 to 0.936
@@ -212,17 +218,17 @@ delay from the same edge.
      - 0.630 to 0.773
      - 0.300
 
-Every ``clk_core`` sink of run 33 lies from 2.079 ns to 2.593 ns with the
-derates, which keeps 0.029 ns of the 2.05 to 2.65 ns window free at the early
-end and 0.057 ns at the late end. The unscheduled mean is 0.001 ns above
+Every ``clk_core`` sink of run 35 lies from 2.080 ns to 2.596 ns with the
+derates, which keeps 0.030 ns of the 2.05 to 2.65 ns window free at the early
+end and 0.054 ns at the late end. The unscheduled mean is 0.001 ns above
 2.35 ns. The figures of every macro clock pin and scheduled group are given in
 the clock schedule and in the plain table ``fsa_clock_schedule.tsv`` that comes
 with the views.
 
 The North budgets below count from the mean arrival at the block's ``clk_core``
 registers, which sign-off puts at 2.355 ns at the slow corner, midway between
-the early and late arrivals (run 33), while the sequencer's registers sit at
-2.35 ns. When the block's registers are the later ones, as in run 33 by
+the early and late arrivals (run 35), while the sequencer's registers sit at
+2.35 ns. When the block's registers are the later ones, as in run 35 by
 0.005 ns, a block output reaches the sequencer that much later against the
 sequencer's clock, and a sequencer output reaches the block that much earlier.
 When they are the earlier ones, both shifts reverse. Count the difference against
@@ -239,10 +245,10 @@ within 0.15 ns of each other at every corner. The constraints of release 1.2
 carry this allowance on top of the hold uncertainty (0.22 ns in all) and the
 setup uncertainty, in both directions, so sign-off holds every path between
 the two clocks to it. With the allowance included, the worst hold slack at the
-fast corner is +0.080 ns from ``clk_cfg`` to ``clk_core``
-(``u_config.g_start_row[1].value[0]`` to ``u_stripe_seq.next_row[8]``) and
-+0.134 ns the other way, and the setup slack is 2.22 ns or more at slow
-(run 33, worst path each way, ``make cross-clock`` on sign-off's extraction).
+fast corner is +0.083 ns from ``clk_cfg`` to ``clk_core``
+(``u_config.g_start_row[2].value[7]`` to ``u_stripe_seq.next_row[23]``) and
++0.130 ns the other way, and the setup slack is 2.22 ns or more at slow
+(run 35, worst path each way, ``make cross-clock`` on sign-off's extraction).
 Inside the block, the ``clk_cfg`` tree is balanced to the ``clk_core`` mean
 within 0.3 ns. Keep
 ``clk_cfg`` running whenever ``clk_core`` runs, except while the core reset is
@@ -261,7 +267,7 @@ which is listed below.
    :header-rows: 1
    :widths: 16 30 18 36
 
-   * - Pin (run 33)
+   * - Pin (run 35)
      - First cell
      - Load at slow (fF)
      - Transition, slow and fast (ns)
@@ -271,8 +277,8 @@ which is listed below.
      - 0.035 and 0.014
    * - clk_cfg
      - ``sg13g2_buf_4``
-     - 7.1
-     - 0.040 and 0.016
+     - 7.9
+     - 0.042 and 0.017
    * - clk_in
      - ``sg13g2_buf_16``
      - 62.6
@@ -349,21 +355,21 @@ without a hold check. You can assert and release them from any clock domain.
    :header-rows: 1
    :widths: 46 27 27
 
-   * - Result (run 33, sign-off)
+   * - Result (run 35, sign-off)
      - Slow
      - Fast
    * - output setup slack, worst port
-     - 2.794 ns (``seq_cmd_die[0]``)
-     - 3.665 ns (``seq_cmd_die[0]``)
+     - 2.785 ns (``seq_cmd_die[0]``)
+     - 3.661 ns (``seq_cmd_die[0]``)
    * - output hold slack, worst port
-     - 0.472 ns (``cfg_rvalid``)
+     - 0.473 ns (``ch1_data[20]``)
      - 0.139 ns (``ch1_data[20]``)
    * - skew of the clk_core port registers (46)
-     - 0.064 ns
-     - 0.098 ns
+     - 0.065 ns
+     - 0.099 ns
    * - skew of the clk_cfg port registers (79)
-     - 0.344 ns
-     - 0.156 ns
+     - 0.347 ns
+     - 0.157 ns
    * - skew of the clk_in port registers (1,310)
      - 0.129 ns
      - 0.058 ns
@@ -590,7 +596,7 @@ come on top of it.
    :widths: 14 30 56
 
    * - Rail
-     - Static IR drop (run 33)
+     - Static IR drop (run 35)
      - Worst point
    * - VDD
      - 0.093% (1.11 mV)
@@ -603,7 +609,7 @@ The drop is static, at the typical corner (1.2 V, 25 C) with the power of the
 workload below. The chip must hold every rail within 3%, and the block's own
 sign-off holds it to 3% too. In the chip the drops of the levels add, so the
 drop from your pads to the block's TopMetal1 pins plus the block's own must stay
-within 3%. With the figures of run 33 that leaves 2.907% on VDD and 2.908% on
+within 3%. With the figures of run 35 that leaves 2.907% on VDD and 2.908% on
 VSS for the chip's grid. If you share the 3% out between the levels, the block
 needs 0.2% of it.
 
@@ -611,7 +617,7 @@ needs 0.2% of it.
    :header-rows: 1
    :widths: 60 40
 
-   * - Power at the workload (run 33)
+   * - Power at the workload (run 35)
      - mW
    * - clock tree
      - 38.2
@@ -644,7 +650,7 @@ first stage of a synchronizer.
 
    * - Chain
      - Clock
-     - Scan flops (run 33)
+     - Scan flops (run 35)
      - Ports
    * - 0
      - clk_core
@@ -683,7 +689,7 @@ The 7,783 flops load in 1,325 shift cycles of the longest chain, 53 us at
 25 MHz. The flow lists every chain flop by flop in ``scan_chains.txt``. The scan
 shift simulation (``make scan``, and in ``make signoff`` on the routed netlist)
 traces every chain from ``scan_in`` to ``scan_out`` and shifts a pattern
-through it with ``scan_en`` and ``test_mode`` at 1. On run 33's ``6_final.v``
+through it with ``scan_en`` and ``test_mode`` at 1. On run 35's ``6_final.v``
 all eight chains shift the pattern clean. With ``rst_core_n`` low every
 ``clk_core`` chain misses, as it must, and so does the ``clk_cfg`` chain,
 whose first stage of the ``rst_core_n`` capture that port clears.

@@ -402,3 +402,27 @@ commit.
      - 39,204
      - 0.966
      - `33-one-signoff.rst <33-one-signoff.rst>`_
+
+   * - 34
+     - patch 9ca65d3
+     - Run 33's start database: the record hold (N5) by ``make eco1-gds`` and ``signoff run signoff/fsa_eco1.toml`` by hand, three attempts. Attempts 1 and 2 failed electrical (a ``sg13g2_dlygate4sd3_1`` from the fanout repair, 1.744 and 1.649 ns), attempt 3 at 31862ee: SIGNOFF PASS fsa_eco1 (30 passed)
+     - +0.895
+     - 0
+     - +0.083
+     - not read
+     - 0 (sign-off drc and lvs passed)
+     - 39,266
+     - 0.966
+     - `34-record-hold.rst <34-record-hold.rst>`_
+
+   * - 35
+     - patch 9ca65d3
+     - Clean clone of 9231f6a, brought to 31862ee at 03:25 during the start database's routing: one ``make signoff NUM_CORES=8`` from an empty build folder, exit 0 after 4 h 7 min: SIGNOFF PASS fsa (29 passed) and fsa_eco1 (30 passed, record 17 of 17), every project check passed; ECO ``6_final.v`` the same as run 34's
+     - +0.895
+     - 0
+     - +0.083
+     - not read
+     - 0 (sign-off drc and lvs passed)
+     - 39,266
+     - 0.966
+     - `35-one-signoff.rst <35-one-signoff.rst>`_

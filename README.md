@@ -13,7 +13,7 @@ The block is built flat in IHP SG13G2 for 115 MHz, with four clocks (clk_core,
 clk_cfg, clk_in, clk_nand), full scan in eight chains and a scheduled clock skew on
 clk_core. The encoder is 32 bits wide, so the two channels drain in turn.
 
-![Routed block, run 33 (release 1.2)](runs/33-eco1-routed.png)
+![Routed block, run 35 (release 1.2)](runs/35-eco1-routed.png)
 
 The page buffers sit along the top and bottom edges, the parity macros back to back
 across the middle, ingest and fill in the west column, and the encoder and channel
@@ -22,21 +22,23 @@ outputs in the east column.
 ## Status
 
 Release 1.2 is functional change 1 made as an ECO on the routed database
-of release 1.1's flow, with the mend of two channel output faults and two
-constraint changes folded into the same change. The patch in `eco/` changes
-the RTL, the testbench, the tests and the constraints, `flow/fsa/eco1.tcl`
-and `eco1_fix.tcl` change the routed start database, and
+of release 1.1's flow, with the mend of three channel output and record
+faults and two constraint changes folded into the same change. The patch in
+`eco/` changes the RTL, the testbench, the tests and the constraints,
+`flow/fsa/eco1.tcl` and `eco1_fix.tcl` change the routed start database, and
 `signoff/fsa_eco1.toml` judges the result with the release's limits and a
 `[frozen]` table against the start database. `make signoff` builds and
 judges both databases and runs the project's checks on each.
 
-Run 33 built release 1.2 in a clean clone of d396b29 with an empty build
-folder: one `make signoff NUM_CORES=8` built the start database and the ECO
-and judged both, and exited 0 after 5 hours 2 minutes. It ended **SIGNOFF
-PASS fsa** (29 passed, record 17 of 17) and **SIGNOFF PASS fsa_eco1** (30
-passed, frozen 6 of 6, goals 8 of 8, record 17 of 17), and every project check
-passed on both databases. `signoff run --release` of each configuration on
-the same databases also ended SIGNOFF PASS (runs/33-one-signoff.rst).
+Run 35 built release 1.2 in a clean clone with an empty build folder: one
+`make signoff NUM_CORES=8` built the start database and the ECO and judged
+both, and exited 0 after 4 hours 7 minutes. The clone was made at 9231f6a and
+brought to 31862ee while the start database was being routed, before either
+ECO session had run. The two commits differ only in `flow/fsa/eco1_fix.tcl`, the
+ECO's second session (runs/35-one-signoff.rst). It ended **SIGNOFF PASS fsa**
+(29 passed, record 17 of 17) and **SIGNOFF PASS fsa_eco1** (30 passed, frozen
+6 of 6, goals 8 of 8, record 17 of 17), and every project check passed on
+both databases.
 
 The RTL of the start database is frozen at commit d619ac6, and the patched
 RTL is `eco/rtl.patch` on it. Release 1.1 stays 4eb0a51.
@@ -70,47 +72,51 @@ details):
   no beat leaves on a channel before the next die page's command is accepted,
   and a die page whose last beat was taken before the fall is not marked
   drain-failed (doc/design_review.rst, N1 and N2).
+- A stripe's record is not pushed while one of its started die pages is still
+  on a channel and has been neither taken in full nor judged cut, so a
+  program status taken just after `rst_nand_n` falls cannot push the record
+  without the cut die's drain-failed bit (N5).
 - Sign-off holds every path between `clk_cfg` and `clk_core` to the 0.15 ns
   pin allowance of the integration notes, in both directions, and the Gray
   pointers launched by `clk_core` are bounded by one `clk_core` period (N3,
   N4).
 
-Release 1.2 is built by `make signoff NUM_CORES=8` from commit d396b29 or
-later. On run 33's ECO database:
+Release 1.2 is built by `make signoff NUM_CORES=8` from commit 31862ee or
+later. On run 35's ECO database:
 
-- `signoff run signoff/fsa_eco1.toml` (in `make signoff`) and `signoff run
-  signoff/fsa_eco1.toml --release`: SIGNOFF PASS, 30 passed. Electrical 19 of
-  19 with the 0.87 ns limit (worst 0.795 ns), slack 42 of 42 with 0.22 ns of
-  hold uncertainty between `clk_cfg` and `clk_core` and 0.07 ns elsewhere,
-  frozen 6 of 6 against the start database, goals 8 of 8, record 17 of 17,
-  drc 3 of 3 (the kit's main rules; its extra rules are not run at a release
-  of over 10,000 cells), lvs 11 of 11, equiv with the patched synthesis, gate
-  simulation 24 of 24, coverage 98.5% of lines and 97.3% of branches, mutants
-  29 of 30 and 18 of 20 (the three survivors are those that
-  `tests/formal/run.sh` proves equivalent on the patched RTL).
-- The start database: `signoff run signoff/fsa.toml` (in `make signoff`) and
-  `signoff run signoff/fsa.toml --release`: SIGNOFF PASS fsa, 29 passed,
-  record 17 of 17. Its `6_final.v` is the same as runs 28 and 32.
+- `signoff run signoff/fsa_eco1.toml` (in `make signoff`): SIGNOFF PASS, 30
+  passed. Electrical 19 of 19 with the 0.87 ns limit (worst 0.795 ns), slack
+  42 of 42 with 0.22 ns of hold uncertainty between `clk_cfg` and `clk_core`
+  and 0.07 ns elsewhere, frozen 6 of 6 against the start database, goals 8 of
+  8, record 17 of 17, drc 3 of 3 (the kit's main rules; its extra rules are
+  not run at a release of over 10,000 cells), lvs 11 of 11, equiv with the
+  patched synthesis, gate simulation 24 of 24, coverage 98.5% of lines and
+  97.3% of branches, mutants 29 of 30 and 18 of 20 (the three survivors are
+  those that `tests/formal/run.sh` proves equivalent on the patched RTL).
+- The start database: `signoff run signoff/fsa.toml` (in `make signoff`):
+  SIGNOFF PASS fsa, 29 passed, record 17 of 17. Its `6_final.v` is the same
+  as runs 28, 32 and 33.
 - The project's checks on the ECO database all passed: floorplan and scan (95
   of 95), clock latency and schedule, hold-buffer share (1.30%), the
   four-state check from power-up, scan shift through every chain, `in_tready`
   at a core reset on the netlist and its window on the extraction,
   shift-mode hold, macro inputs at 90%, the clear-arc run at slow and fast,
   and the link proof.
-- Between `clk_cfg` and `clk_core` (`make cross-clock`): hold +0.080 ns from
-  `clk_cfg` to `clk_core` and +0.134 ns the other way at fast, setup 2.22 ns or
+- Between `clk_cfg` and `clk_core` (`make cross-clock`): hold +0.083 ns from
+  `clk_cfg` to `clk_core` and +0.130 ns the other way at fast, setup 2.22 ns or
   more at slow, with the 0.15 ns pin allowance in the uncertainty.
-- The ECO's own figures: 575 cells added, 39 removed, 1 resized, 1 moved (the
-  rebuilt `u_reset_core.stage1`), 1,119 nets rerouted.
-- The bench: `reset_nand` gains the parts `nand_short_pulse` and
+- The ECO's own figures: 611 cells added, 39 removed, 2 resized, 1 moved (the
+  rebuilt `u_reset_core.stage1`), 1,200 nets rerouted.
+- The bench: `reset_nand` has the parts `nand_short_pulse` and
   `nand_last_beat`, which failed with 10 errors on the patched RTL before the
-  mend (5f181b0) and pass after it.
-- `make views` built the hand-off views from run 33's ECO database. The first
-  `make check-views` failed one check: the shift model at fast differed from
-  flat timing by +0.055 ns at `rst_core_n` hold, because the model's session
-  lacked the SDC's 0.22 ns between `clk_cfg` and `clk_core` that the flat
-  session has. With that mended (325ff7a), `make check-views` read every view
-  back, all passing (runs/33-one-signoff.rst).
+  mend of N1 and N2 (5f181b0), and `nand_cut_status`, which failed in 4 of 8
+  rounds before the mend of N5 (63fd8df). All pass now.
+- `make views` built the hand-off views from run 34's ECO database, whose
+  `6_final.v` has the same checksum as run 35's, and `make check-views` read
+  every view back, all passing: LEF 13 of 13, netlists 6 of 6, the five
+  timing models against flat timing (within 0.006 ns with ideal edges, up to
+  +0.150 ns with the `sg13g2_buf_2` driver) and the SDC views
+  (runs/35-one-signoff.rst).
 
 Open in release 1.2:
 
@@ -126,13 +132,18 @@ Open in release 1.2:
   is frozen.
 - In the view check the func model at slow differs from flat timing by
   +0.150 ns at `seq_cmd_ready` setup with the `sg13g2_buf_2` driver, at the
-  check's 0.150 ns allowance (run 33).
+  check's 0.150 ns allowance (runs 33 and 34).
 - The start database keeps release 1.1's constraints (10 ns Gray pointer
   bounds, 0.07 ns between `clk_cfg` and `clk_core`); only the ECO database
   is built and signed off with the change's.
 - `doc/integration.rst` gives the pins, clocks, port timing, power and scan
-  figures from run 33, but its timing-model and view figures (sections Views
+  figures from run 35, but its timing-model and view figures (sections Views
   and Timing models) are still run 21's.
+- Run 35's clone was brought from 9231f6a to 31862ee during the run, which
+  changes only the ECO's second session, so no `make signoff` has yet run
+  from a clean checkout of 31862ee or later without such a step. Its start
+  database has run 33's `6_final.v`, and its ECO database run 34's.
+- `signoff run --release` was not run on run 35's databases.
 - The block still has no spare cells for a metal-only change.
 
 ## Release 1.1
@@ -232,28 +243,29 @@ database fails: 1,869 pins over 0.87 ns and hold -0.016 ns at fast
 
 ## Targets and results
 
-Figures of release 1.2 come from run 33's ECO database: the sign-off of
-`signoff run signoff/fsa_eco1.toml --release` and the project's own scripts
-on its extraction (runs/33-one-signoff.rst). The start database's figures
-come from `signoff run signoff/fsa.toml --release` on run 33's start database
-and from the project's checks that `make signoff` ran on it in run 33.
+Figures of release 1.2 come from run 35's ECO database: the sign-off of
+`signoff run signoff/fsa_eco1.toml` in `make signoff` and the project's own
+scripts on its extraction (runs/35-one-signoff.rst). The start database's
+figures come from `signoff run signoff/fsa.toml` on run 35's start database,
+whose `6_final.v` is run 33's, and from the project's checks that `make
+signoff` ran on it in runs 33 and 35.
 Release 1.1's come from run 21 (runs/21-clean-release.rst). A margin is the
 block's own target inside the specification's limit (doc/spec.rst, Margins).
 
-| Target | Limit | Margin | Release 1.2, ECO run 33 | Start database, run 33 | Release 1.1, run 21 |
+| Target | Limit | Margin | Release 1.2, ECO run 35 | Start database, runs 33 and 35 | Release 1.1, run 21 |
 |---|---|---|---|---|---|
-| clk_core setup at the slow corner | slack 0 or more | none | +0.894 ns (parity read into `u_parity0.prd_data[36]`) | +0.897 ns | +0.820 ns |
-| Hold, func and shift, every corner | slack 0 or more with 0.05 ns uncertainty | 0.02 ns, in 0.07 ns uncertainty; 0.22 ns between `clk_cfg` and `clk_core` in release 1.2 (the 0.15 ns pin allowance on top) | +0.080 ns at fast (`u_config.g_start_row[1].value[0]` to `u_stripe_seq.next_row[8]`, with 0.22 ns) | +0.068 ns (0.07 ns) | +0.062 ns (0.07 ns) |
-| Paths between `clk_cfg` and `clk_core`, each way | slack 0 or more | the 0.15 ns pin allowance in the uncertainty, release 1.2 | hold +0.080 ns cfg to core, +0.134 ns core to cfg at fast; setup 2.22 ns or more at slow (`make cross-clock`) | not judged with the allowance | not judged with the allowance |
-| Recovery and removal of the reset pair | slack 0 or more | none | recovery +2.604 ns from `u_reset_core.stage3` at slow, worst removal +0.255 ns at fast (`rst_nand_n`) | met | met |
-| Clear arcs of the reset pair into the other domain | slack 0 or more (tests/eco/clear_arcs.tcl) | none | setup +0.094 ns, hold +1.929 ns at slow, hold +0.466 ns at fast | not applicable | not applicable |
+| clk_core setup at the slow corner | slack 0 or more | none | +0.895 ns (parity read into `u_parity0.prd_data[39]`) | +0.897 ns | +0.820 ns |
+| Hold, func and shift, every corner | slack 0 or more with 0.05 ns uncertainty | 0.02 ns, in 0.07 ns uncertainty; 0.22 ns between `clk_cfg` and `clk_core` in release 1.2 (the 0.15 ns pin allowance on top) | +0.083 ns at fast (`u_config.g_start_row[2].value[7]` to `u_stripe_seq.next_row[23]`, with 0.22 ns) | +0.068 ns (0.07 ns) | +0.062 ns (0.07 ns) |
+| Paths between `clk_cfg` and `clk_core`, each way | slack 0 or more | the 0.15 ns pin allowance in the uncertainty, release 1.2 | hold +0.083 ns cfg to core, +0.130 ns core to cfg at fast; setup 2.22 ns or more at slow (`make cross-clock`) | not judged with the allowance | not judged with the allowance |
+| Recovery and removal of the reset pair | slack 0 or more | none | recovery +2.804 ns from `u_reset_core.stage3` at slow, worst removal +0.255 ns at fast (`rst_nand_n`) | met | met |
+| Clear arcs of the reset pair into the other domain | slack 0 or more (tests/eco/clear_arcs.tcl) | none | setup +0.124 ns, hold +1.902 ns at slow, hold +0.459 ns at fast | not applicable | not applicable |
 | Transition, every pin | Liberty (2.51 ns for the cells at slow) | 0.87 ns, in both SDCs and `max_slew_ns` | 0 pins over 0.87 ns, worst 0.795 ns at slow | 0 pins over, worst 0.795 ns | 0 pins over, worst 0.792 ns |
 | Macro input transition | 0.5952 ns at slow (Liberty) | 90%, tests/margins/macro_slew.tcl | 0.452 ns (76.0%), none of 2,384 over 90%; 58.6% at typical, 55.6% at fast | 0.452 ns (76.0%) | 0.488 ns (81.9%) |
-| clk_core insertion delay | 2.0 to 2.7 ns at every sink | 2.05 to 2.65 ns | 2.079 to 2.593 ns, 5,364 sinks | 2.078 to 2.589 ns, 5,360 sinks | 2.089 to 2.620 ns |
+| clk_core insertion delay | 2.0 to 2.7 ns at every sink | 2.05 to 2.65 ns | 2.080 to 2.596 ns, 5,364 sinks | 2.078 to 2.589 ns, 5,360 sinks | 2.089 to 2.620 ns |
 | Skew, unscheduled clk_core | 0.6 ns | none | 0.245 ns | 0.246 ns | 0.207 ns |
 | Skew, other clocks | 0.5 ns | none | clk_cfg 0.408, clk_in 0.159, clk_nand 0.073 ns | 0.411, 0.159, 0.073 ns | 0.407, 0.161, 0.091 ns |
-| clk_cfg against clk_core mean | within 0.3 ns | none | 2.325 against 2.351 ns | 2.322 against 2.349 ns | 2.270 against 2.345 ns |
-| Skew schedule realized | within 0.15 ns | none | macro pins -0.120 for -0.12 ns (-0.144 to -0.085), read data +0.058 for +0.10 ns (-0.038 to +0.119) | -0.119, +0.058 | -0.091, +0.032 |
+| clk_cfg against clk_core mean | within 0.3 ns | none | 2.331 against 2.351 ns | 2.322 against 2.349 ns | 2.270 against 2.345 ns |
+| Skew schedule realized | within 0.15 ns | none | macro pins -0.120 for -0.12 ns (-0.144 to -0.085), read data +0.059 for +0.10 ns (-0.038 to +0.121) | -0.119, +0.058 | -0.091, +0.032 |
 | Hold buffers | under 10% of standard-cell area | none | 1.30% (770 buffers) | 1.12% (659) | 1.17% (685) |
 | Slew, capacitance, fanout | Liberty and SDC limits | as above | 0 pins over at every corner | 0 | 0 |
 | Plane-page fill and drain | 512 core and 1,052 channel cycles at most | none | 512 and 1,052 | 512 and 1,052 | 512 and 1,052 |
@@ -262,12 +274,12 @@ block's own target inside the specification's limit (doc/spec.rst, Margins).
 | Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | none | signals on Metal2 to Metal5, 0 router violations | the same | the same |
 | DRC and LVS | clean, no waiver | none | drc 3 of 3, lvs 11 of 11 (main rules) | the same | the same |
 | Static IR drop | 3% per rail | none | 0.093% | 0.093% | 0.12% VDD, 0.10% VSS |
-| Placed cells | about 31,000 | none | 39,204 | 38,656 | 38,656 |
-| ECO size | goals of signoff/fsa_eco1.toml, runs/32-channel-mend.rst | none | 575 cells added (at most 600), 39 removed (39), 1 resized, 1 moved (1), 1,119 nets rerouted (1,230) | not applicable | not applicable |
+| Placed cells | about 31,000 | none | 39,266 | 38,656 | 38,656 |
+| ECO size | goals of signoff/fsa_eco1.toml, runs/34-record-hold.rst | none | 611 cells added (at most 627), 39 removed (39), 2 resized, 1 moved (1), 1,200 nets rerouted (1,263) | not applicable | not applicable |
 | Line and branch coverage | 90% | none | 98.5% lines, 97.3% branches | 98.4%, 97.4% | 98.4%, 97.4% |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | none | 29 of 30, and 18 of 20; the three survivors proved equivalent on the patched RTL (tests/formal/run.sh) | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 |
 | Power at the workload | none | none | 76.4 mW | 76.4 mW | 75.9 mW |
-| Hand-off views | read back | none | all pass at 325ff7a, from the ECO database (run 33) | not delivered | all pass |
+| Hand-off views | read back | none | all pass, from run 34's ECO database (the same netlist as run 35's) | not delivered | all pass |
 
 ## Tools
 
