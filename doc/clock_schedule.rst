@@ -41,7 +41,7 @@ The table is generated from ``doc/clock_schedule.tsv`` by
 
 .. include:: clock_schedule_table.rst
 
-Every figure is in ns and comes from run 35's ECO database (release 1.2,
+Every figure is in ns and comes from run 36's ECO database (release 1.2,
 ``6_final.odb``), timed on sign-off's extraction of that database at each
 corner, slow at 1.08 V and 125 C and fast at 1.32 V and -40 C, by
 tests/clock/latency.tcl. The kit's fast SRAM models are characterized at
@@ -50,7 +50,7 @@ unscheduled ``clk_core`` sinks at the same corner, and the derated figures are
 the earliest arrival with the 0.95 early derate and the latest with the 1.05
 late derate.
 
-Run 35 meets the schedule. The ECO left the ``clk_core`` tree as it was, apart
+Run 36 meets the schedule. The ECO left the ``clk_core`` tree as it was, apart
 from the leaf that lost the old core reset synchronizer, and hung its new
 flops on existing leaves. Every ``clk_core`` sink lies between 2.080 and
 2.596 ns with the derates, inside the 2.05 to 2.65 ns that the block keeps for
@@ -72,7 +72,7 @@ same latencies.
 The same figures go to the chip's clock team as a plain table.
 tests/clock/latency.tcl writes it as tab-separated text when ``FSA_TABLE``
 names a file, and ``make check-clock`` writes ``clock_schedule.tsv`` in the
-build folder, which is delivered with the views. The table of run 35 is
+build folder, which is delivered with the views. The table of run 36, the same as run 35's, is
 committed as ``doc/clock_schedule.tsv``. Its first lines say that it is
 generated, by which script and from which database. It has one row for each
 macro clock pin, each scheduled group, the latest read-data register, the

@@ -681,7 +681,7 @@ the part for N5 with 8 errors before its own.
      - Both are bounded by 8.695 ns in the change's constraints, so the bits
        of a pointer arrive within one launching period of each other.
      - Sign-off of signoff/fsa_eco1.toml (slack) with eco/sdc.patch.
-     - met in runs 32, 33 and 35 (slack 42 of 42 with the 8.695 ns bounds; runs 33 and 35 from one make signoff)
+     - met in runs 32, 33, 35 and 36 (slack 42 of 42 with the 8.695 ns bounds; runs 33, 35 and 36 from one make signoff)
    * - N4
      - The integration notes let the ``clk_cfg`` and ``clk_core`` pins differ
        by 0.15 ns, but release 1.2's worst hold path runs between them
@@ -693,7 +693,7 @@ the part for N5 with 8 errors before its own.
        hold uncertainty (0.22 ns) and the setup uncertainty, in both
        directions, and the ECO's hold repair meets it.
      - Sign-off of signoff/fsa_eco1.toml (slack) with eco/sdc.patch.
-     - met in runs 32, 33 and 35: worst hold at fast +0.083 ns from clk_cfg to clk_core and +0.130 ns the other way with 0.22 ns (run 35)
+     - met in runs 32, 33, 35 and 36: worst hold at fast +0.083 ns from clk_cfg to clk_core and +0.130 ns the other way with 0.22 ns (run 36)
    * - N5
      - With the cut judged one cycle after ``chan_reset`` rises (N2), four
        ``clk_core`` edges after ``rst_nand_n`` falls, a program status taken
@@ -711,7 +711,7 @@ the part for N5 with 8 errors before its own.
        model reporting die 1's status at the fall. Record word 2 must read
        00030200.
      - fails in 4 of 8 rounds on the patched RTL of 63fd8df, passes at
-       9ca65d3. Run 35 signs off the ECO database with the mend
+       9ca65d3. Runs 35 and 36 sign off the ECO database with the mend
 
 Known weaknesses
 ================

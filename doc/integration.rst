@@ -76,17 +76,17 @@ for the chip:
   between the two clocks to the 0.15 ns pin allowance (section Phase of
   clk_cfg). Release 1.1 met it by its hold slack alone.
 
-Section Resets gives the procedures. Release 1.2's database is run 35, and
+Section Resets gives the procedures. Release 1.2's database is run 36's, and
 the views that ``make views`` writes come from it. Its realized clock
-schedule is doc/clock_schedule.tsv. In run 35, one ``make
-signoff`` in a clean clone with an empty build folder built both databases,
-ended SIGNOFF PASS for the start database and for the ECO database, and ran
-every project check with all passing (runs/35-one-signoff.rst). The pins,
-clocks, port timing, power and scan figures in these notes are run 35's. The
-figures of sections Views and Timing models are still those of release 1.1's
-database (run 21), except where a run is named. The ECO kept the outline, the
-pins and the clock trees, and moved the start database's worst setup slack by
-0.002 ns (run 35).
+schedule is doc/clock_schedule.tsv. In run 36, one ``make signoff`` in a
+clean clone of b2f50e8 with an empty build folder built both databases, ended
+SIGNOFF PASS for the start database and for the ECO database, and ran every
+project check with all passing (runs/36-clean-signoff.rst). Its databases
+have the same netlists as run 35's. The figures in these notes are run 36's
+where no other run is named, and those of sections Views and Timing models
+come from ``make views`` and ``make check-views`` in run 36's build folder.
+The ECO kept the outline, the pins and the clock trees, and moved the start
+database's worst setup slack by 0.002 ns (run 36).
 
 
 Outline and pins
@@ -189,7 +189,7 @@ delay from the same edge.
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Sinks (run 35)
+   * - Sinks (run 36)
      - Slow, nominal mean (ns)
      - Slow, derated (ns)
      - Fast, nominal mean (ns)
@@ -218,7 +218,7 @@ delay from the same edge.
      - 0.630 to 0.773
      - 0.300
 
-Every ``clk_core`` sink of run 35 lies from 2.080 ns to 2.596 ns with the
+Every ``clk_core`` sink of run 36 lies from 2.080 ns to 2.596 ns with the
 derates, which keeps 0.030 ns of the 2.05 to 2.65 ns window free at the early
 end and 0.054 ns at the late end. The unscheduled mean is 0.001 ns above
 2.35 ns. The figures of every macro clock pin and scheduled group are given in
@@ -227,8 +227,8 @@ with the views.
 
 The North budgets below count from the mean arrival at the block's ``clk_core``
 registers, which sign-off puts at 2.355 ns at the slow corner, midway between
-the early and late arrivals (run 35), while the sequencer's registers sit at
-2.35 ns. When the block's registers are the later ones, as in run 35 by
+the early and late arrivals (run 36), while the sequencer's registers sit at
+2.35 ns. When the block's registers are the later ones, as in run 36 by
 0.005 ns, a block output reaches the sequencer that much later against the
 sequencer's clock, and a sequencer output reaches the block that much earlier.
 When they are the earlier ones, both shifts reverse. Count the difference against
@@ -248,7 +248,7 @@ the two clocks to it. With the allowance included, the worst hold slack at the
 fast corner is +0.083 ns from ``clk_cfg`` to ``clk_core``
 (``u_config.g_start_row[2].value[7]`` to ``u_stripe_seq.next_row[23]``) and
 +0.130 ns the other way, and the setup slack is 2.22 ns or more at slow
-(run 35, worst path each way, ``make cross-clock`` on sign-off's extraction).
+(run 36, worst path each way, ``make cross-clock`` on sign-off's extraction).
 Inside the block, the ``clk_cfg`` tree is balanced to the ``clk_core`` mean
 within 0.3 ns. Keep
 ``clk_cfg`` running whenever ``clk_core`` runs, except while the core reset is
@@ -267,7 +267,7 @@ which is listed below.
    :header-rows: 1
    :widths: 16 30 18 36
 
-   * - Pin (run 35)
+   * - Pin (run 36)
      - First cell
      - Load at slow (fF)
      - Transition, slow and fast (ns)
@@ -355,7 +355,7 @@ without a hold check. You can assert and release them from any clock domain.
    :header-rows: 1
    :widths: 46 27 27
 
-   * - Result (run 35, sign-off)
+   * - Result (run 36, sign-off)
      - Slow
      - Fast
    * - output setup slack, worst port
@@ -596,7 +596,7 @@ come on top of it.
    :widths: 14 30 56
 
    * - Rail
-     - Static IR drop (run 35)
+     - Static IR drop (run 36)
      - Worst point
    * - VDD
      - 0.093% (1.11 mV)
@@ -609,7 +609,7 @@ The drop is static, at the typical corner (1.2 V, 25 C) with the power of the
 workload below. The chip must hold every rail within 3%, and the block's own
 sign-off holds it to 3% too. In the chip the drops of the levels add, so the
 drop from your pads to the block's TopMetal1 pins plus the block's own must stay
-within 3%. With the figures of run 35 that leaves 2.907% on VDD and 2.908% on
+within 3%. With the figures of run 36 that leaves 2.907% on VDD and 2.908% on
 VSS for the chip's grid. If you share the 3% out between the levels, the block
 needs 0.2% of it.
 
@@ -617,7 +617,7 @@ needs 0.2% of it.
    :header-rows: 1
    :widths: 60 40
 
-   * - Power at the workload (run 35)
+   * - Power at the workload (run 36)
      - mW
    * - clock tree
      - 38.2
@@ -650,7 +650,7 @@ first stage of a synchronizer.
 
    * - Chain
      - Clock
-     - Scan flops (run 35)
+     - Scan flops (run 36)
      - Ports
    * - 0
      - clk_core
@@ -689,7 +689,7 @@ The 7,783 flops load in 1,325 shift cycles of the longest chain, 53 us at
 25 MHz. The flow lists every chain flop by flop in ``scan_chains.txt``. The scan
 shift simulation (``make scan``, and in ``make signoff`` on the routed netlist)
 traces every chain from ``scan_in`` to ``scan_out`` and shifts a pattern
-through it with ``scan_en`` and ``test_mode`` at 1. On run 35's ``6_final.v``
+through it with ``scan_en`` and ``test_mode`` at 1. On run 36's ``6_final.v``
 all eight chains shift the pattern clean. With ``rst_core_n`` low every
 ``clk_core`` chain misses, as it must, and so does the ``clk_cfg`` chain,
 whose first stage of the ``rst_core_n`` capture that port clears.
@@ -729,7 +729,8 @@ Views
 ``make views`` after ``make signoff``, because the views include the schedule
 table that sign-off's clock check writes. It stops when that table is missing
 or older than the final database. The views are never committed. Each figure
-below is from run 21.
+below is from run 36, whose ``make views`` and ``make check-views`` ran on
+release 1.2's ECO database in the run's own build folder.
 
 .. list-table::
    :header-rows: 1
@@ -738,7 +739,7 @@ below is from run 21.
    * - View
      - File
      - Corner and mode
-     - Checked by (run 21)
+     - Checked by (run 36)
    * - layout with metal fill
      - ``fsa.gds``
      - all
@@ -805,8 +806,8 @@ below is from run 21.
      - not read back
 
 The SPEF files hold the same extraction as sign-off's, with the capacitance
-unit scaled for the corner. Both netlists keep the antenna diodes (274 in
-run 21), because some extracted nets run through their pins. The flow's own
+unit scaled for the corner. Both netlists keep the antenna diodes (307 in
+run 36), because some extracted nets run through their pins. The flow's own
 ``6_final.v`` leaves them out, and in run 11 37 nets were then only partly
 annotated.
 
@@ -844,10 +845,12 @@ block is made, so its diffusion is declared on that layer. OpenROAD's
 ``check_antennas`` takes each area on any layer, so it counts that diffusion on
 the lower layers as well. The wire area is summed shape by shape, so it is an
 upper bound. The antenna diodes on port nets inside the block are not declared,
-so protect your own wire into each input as if the block had none. In run 21,
-168 inputs carry a gate area of up to 1.451 um2 (``clk_nand``) and 150 outputs
-a diffusion area of up to 2.827 um2 (``seq_cmd_die[2]``), and the 13 unread
-inputs carry none.
+so protect your own wire into each input as if the block had none. In run 36,
+168 inputs carry a gate area of up to 1.451 um2 (``clk_in`` and ``clk_nand``)
+and 150 outputs a diffusion area of up to 2.827 um2 (``seq_cmd_die[0]`` to
+``[2]``), and the 13 unread inputs carry none. Five outputs also carry a gate
+area, because the block reads them inside: ``cfg_awready``, ``ch0_valid``,
+``ch0_abort``, ``ch1_valid`` and ``ch1_abort``.
 ``tests/views/lef.tcl`` reads the abstract with OpenROAD's LEF reader, writes
 the macro out again with the database's LEF writer, and compares every value
 with a sum over the routed net, allowing only the rounding of the two files.
@@ -869,8 +872,10 @@ early view:
 
 The model keeps only the latest clock-to-output of each output. The early view
 moves each clock-to-output table down to the earliest arrival, so that hold at
-the outputs is timed right. Without it, the hold slack of ``in_tready`` reads
-0.334 ns too good at slow (run 21). The SRAMs have slow, typical and fast
+the outputs is timed right. Without it, hold at an output reads too good by
+the spread between its latest and its earliest clock-to-output. In run 36 the
+early view moves 278 tables at each functional corner and 294 at each shift
+corner. The SRAMs have slow, typical and fast
 views, so no figure rests on a typical-only view. Their fast view is at
 -55 C, against -40 C for the cells.
 
@@ -885,42 +890,45 @@ each input delay and subtract it from each output delay.
    :header-rows: 1
    :widths: 28 24 24 24
 
-   * - Mean register clock arrival from an ideal edge at the pin (run 21)
+   * - Mean register clock arrival from an ideal edge at the pin (run 36)
      - Slow (ns)
      - Fast (ns)
      - Typical (ns)
    * - clk_core
-     - 2.318
-     - 1.069
-     - 1.532
+     - 2.323
+     - 1.067
+     - 1.529
    * - clk_cfg
-     - 2.231
-     - 0.966
-     - 1.418
+     - 2.287
+     - 0.984
+     - 1.448
    * - clk_in
      - 0.621
      - 0.279
      - 0.403
    * - clk_nand
-     - 0.466
-     - 0.223
-     - 0.310
+     - 0.467
+     - 0.228
+     - 0.314
 
 ``tests/views/liberty.tcl`` puts each model in a wrapper and applies the
 specification's port budgets with these offsets. It then compares the worst
 port slack of each interface, for input and output, setup and hold, with flat
 timing of the delivered netlist and SPEF under the same budgets. With ideal
 input edges, as the models are written, all agree within 0.006 ns at every
-corner (run 21). With the specification's ``sg13g2_buf_2`` on the inputs, the
-model's input setup slack reads up to 0.080 ns better (the ingest inputs)
-and its input hold slack up to 0.031 ns worse (the sequencer inputs) than flat
-timing at slow (0.018 and 0.008 ns at fast, 0.042 and 0.018 ns at typical).
-The model's setup and hold margins are scalars taken with an ideal edge, and
-the long port wires of inputs such as ``seq_cmd_ready`` see slow edges from
-that driver. Outputs agree within 0.005 ns in both cases. The check also
-compares each port, so that an arc off an interface's worst path is checked
-too. Port by port, the largest difference with the driver is the setup slack
-of ``seq_cmd_ready`` at slow, 0.131 ns better in the model (run 21).
+corner (run 36). With the specification's ``sg13g2_buf_2`` on the inputs, the
+model's input setup slack reads up to 0.111 ns better (the configuration
+inputs) and its input hold slack up to 0.051 ns worse (the sequencer inputs)
+than flat timing at slow (0.028 and 0.008 ns at fast, 0.059 and 0.025 ns at
+typical). The model's setup and hold margins are scalars taken with an ideal
+edge, and the long port wires of inputs such as ``seq_cmd_ready`` see slow
+edges from that driver. Outputs agree within 0.006 ns in both cases. The
+check also compares each port, so that an arc off an interface's worst path
+is checked too. Port by port, the largest difference with the driver is the
+setup slack of ``seq_cmd_ready`` at slow, 0.150 ns better in the model (run
+36). That is the check's allowance, so keep 0.15 ns of setup margin at
+``seq_cmd_ready`` when you time the slow model with that driver, or drive the
+pin with a sharper edge.
 
 ``fsa_shift_slow.lib`` and ``fsa_shift_fast.lib`` are written in the same way
 from ``shift.sdc``, each in a session of its own, with ``scan_en`` and
@@ -931,12 +939,16 @@ side, and each scan port against its chain's clock. Chains 0 to 3 and 7 run on
 setup and hold arcs, which stand for the registers' recovery and removal
 checks. ``scan_en`` and ``test_mode`` have no arcs, so hold both at 1 when you
 time shift with these models. With ideal input edges every port agrees with
-flat timing in shift mode within 0.006 ns at both corners (run 21). With
-``sg13g2_buf_2`` on the inputs, the recovery margin of ``rst_core_n`` reads
-0.134 ns better and its removal margin 0.135 ns worse than flat timing at
-slow, because the driver gives that pin's 0.10 pF wire a 0.36 ns edge. The
-check allows 0.25 ns there, against 0.15 ns in functional mode. Drive the reset
-pins with a sharper edge, or keep that much margin at the top.
+flat timing in shift mode within 0.006 ns at both corners (run 36). With
+``sg13g2_buf_2`` on the inputs, the interfaces' worst input slacks differ by
+up to 0.079 ns in setup and 0.051 ns in hold at slow (0.018 and 0.008 ns at
+fast), and the largest difference of any port is again the setup slack of
+``seq_cmd_ready`` at slow, 0.150 ns better in the model (run 36). The reset
+pins are timed in this mode as well, and their long port wires see slow edges
+from that driver, so the check allows 0.25 ns in shift against 0.15 ns in
+functional mode. It prints only the largest difference, so the reset pins'
+own figures are not given here. Drive the reset pins with a sharper edge, or
+keep 0.25 ns of recovery and removal margin at the top.
 
 Constraints
 -----------
@@ -952,7 +964,7 @@ Liberty and SPEF, sources the mode's SDC as sign-off does, and writes the
 constraints that the timer then holds with ``write_sdc``. Each view therefore
 names its reference pins and propagates its clocks, and needs only the netlist
 and the Liberty of its corner. Its ``set_units`` line gives ns and pF. The
-reference register of a clock moves with the corner (in run 21 all four clocks
+reference register of a clock moves with the corner (in run 36 all four clocks
 take another register at fast than at slow), so read the view of the corner
 that you time.
 
@@ -960,35 +972,35 @@ that you time.
 corner's SPEF, and fails on any warning from the reader. It then compares the
 worst setup and hold slack, the setup and hold TNS and the slack of every
 endpoint with a session that sources the original SDC on the routed database,
-and fails on any difference above 0.001 ns. All four views of run 21 agree with
+and fails on any difference above 0.001 ns. All four views of run 36 agree with
 the original within 0.0001 ns at every endpoint:
 
 .. list-table::
    :header-rows: 1
    :widths: 28 18 18 18 18
 
-   * - View (run 21)
+   * - View (run 36)
      - Worst setup (ns)
      - Worst hold (ns)
      - Setup TNS (ns)
      - Endpoints, setup and hold
    * - ``fsa_func_slow.sdc``
-     - 0.820
-     - 0.184
+     - 0.895
+     - 0.206
      - 0.000
-     - 21,573 and 21,507
+     - 21,529 and 21,457
    * - ``fsa_func_fast.sdc``
-     - 3.422
-     - 0.075
+     - 3.661
+     - 0.083
      - 0.000
-     - 21,573 and 21,507
+     - 21,529 and 21,457
    * - ``fsa_shift_slow.sdc``
-     - 22.491
-     - 0.184
+     - 22.149
+     - 0.206
      - 0.000
-     - 21,583 and 21,535
+     - 21,527 and 21,479
    * - ``fsa_shift_fast.sdc``
-     - 26.444
-     - 0.062
+     - 26.332
+     - 0.083
      - 0.000
-     - 21,583 and 21,535
+     - 21,527 and 21,479

@@ -426,3 +426,15 @@ commit.
      - 39,266
      - 0.966
      - `35-one-signoff.rst <35-one-signoff.rst>`_
+
+   * - 36
+     - patch 9ca65d3
+     - Clean clone of b2f50e8, untouched during the run: one ``make signoff NUM_CORES=8`` from an empty build folder, exit 0 after 3 h 54 min: SIGNOFF PASS fsa (29 passed) and fsa_eco1 (30 passed), every project check passed; both databases the same as run 35's; views, cross-clock, clock pins and ``--release`` of both passed in its build folder
+     - +0.895
+     - 0
+     - +0.083
+     - not read
+     - 0 (sign-off drc and lvs passed)
+     - 39,266
+     - 0.966
+     - `36-clean-signoff.rst <36-clean-signoff.rst>`_

@@ -13,7 +13,7 @@ The block is built flat in IHP SG13G2 for 115 MHz, with four clocks (clk_core,
 clk_cfg, clk_in, clk_nand), full scan in eight chains and a scheduled clock skew on
 clk_core. The encoder is 32 bits wide, so the two channels drain in turn.
 
-![Routed block, run 35 (release 1.2)](runs/35-eco1-routed.png)
+![Routed block, run 36 (release 1.2)](runs/36-eco1-routed.png)
 
 The page buffers sit along the top and bottom edges, the parity macros back to back
 across the middle, ingest and fill in the west column, and the encoder and channel
@@ -30,15 +30,14 @@ faults and two constraint changes folded into the same change. The patch in
 `[frozen]` table against the start database. `make signoff` builds and
 judges both databases and runs the project's checks on each.
 
-Run 35 built release 1.2 in a clean clone with an empty build folder: one
-`make signoff NUM_CORES=8` built the start database and the ECO and judged
-both, and exited 0 after 4 hours 7 minutes. The clone was made at 9231f6a and
-brought to 31862ee while the start database was being routed, before either
-ECO session had run. The two commits differ only in `flow/fsa/eco1_fix.tcl`, the
-ECO's second session (runs/35-one-signoff.rst). It ended **SIGNOFF PASS fsa**
-(29 passed, record 17 of 17) and **SIGNOFF PASS fsa_eco1** (30 passed, frozen
-6 of 6, goals 8 of 8, record 17 of 17), and every project check passed on
-both databases.
+Run 36 built release 1.2 in a clean clone of b2f50e8 with an empty build
+folder: one `make signoff NUM_CORES=8`, with nothing in the clone changed
+during the run, built the start database and the ECO and judged both, and
+exited 0 after 3 hours 54 minutes (07:06 to 11:01) (runs/36-clean-signoff.rst). It ended **SIGNOFF
+PASS fsa** (29 passed, record 17 of 17) and **SIGNOFF PASS fsa_eco1** (30
+passed, frozen 6 of 6, goals 8 of 8, record 17 of 17), and every project
+check passed on both databases. Both databases have the `6_final.v` of run
+35. `signoff run --release` then passed on both databases of run 36 as well.
 
 The RTL of the start database is frozen at commit d619ac6, and the patched
 RTL is `eco/rtl.patch` on it. Release 1.1 stays 4eb0a51.
@@ -81,8 +80,8 @@ details):
   pointers launched by `clk_core` are bounded by one `clk_core` period (N3,
   N4).
 
-Release 1.2 is built by `make signoff NUM_CORES=8` from commit 31862ee or
-later. On run 35's ECO database:
+Release 1.2 is built by `make signoff NUM_CORES=8` from commit b2f50e8 or
+later. On run 36's ECO database:
 
 - `signoff run signoff/fsa_eco1.toml` (in `make signoff`): SIGNOFF PASS, 30
   passed. Electrical 19 of 19 with the 0.87 ns limit (worst 0.795 ns), slack
@@ -102,7 +101,8 @@ later. On run 35's ECO database:
   at a core reset on the netlist and its window on the extraction,
   shift-mode hold, macro inputs at 90%, the clear-arc run at slow and fast,
   and the link proof.
-- Between `clk_cfg` and `clk_core` (`make cross-clock`): hold +0.083 ns from
+- Between `clk_cfg` and `clk_core` (`make cross-clock` in run 36's build
+  folder): hold +0.083 ns from
   `clk_cfg` to `clk_core` and +0.130 ns the other way at fast, setup 2.22 ns or
   more at slow, with the 0.15 ns pin allowance in the uncertainty.
 - The ECO's own figures: 611 cells added, 39 removed, 2 resized, 1 moved (the
@@ -111,12 +111,14 @@ later. On run 35's ECO database:
   `nand_last_beat`, which failed with 10 errors on the patched RTL before the
   mend of N1 and N2 (5f181b0), and `nand_cut_status`, which failed in 4 of 8
   rounds before the mend of N5 (63fd8df). All pass now.
-- `make views` built the hand-off views from run 34's ECO database, whose
-  `6_final.v` has the same checksum as run 35's, and `make check-views` read
-  every view back, all passing: LEF 13 of 13, netlists 6 of 6, the five
-  timing models against flat timing (within 0.006 ns with ideal edges, up to
-  +0.150 ns with the `sg13g2_buf_2` driver) and the SDC views
-  (runs/35-one-signoff.rst).
+- `make views` built the hand-off views in run 36's build folder, and `make
+  check-views` read every view back, all passing: LEF 13 of 13, netlists 6
+  of 6, the five timing models against flat timing (within 0.006 ns with
+  ideal edges, up to +0.150 ns with the `sg13g2_buf_2` driver) and the SDC
+  views (runs/36-clean-signoff.rst).
+- `signoff run --release` on each of run 36's databases, each with its own
+  `--out`: SIGNOFF PASS fsa (29 passed) and SIGNOFF PASS fsa_eco1 (30
+  passed).
 
 Open in release 1.2:
 
@@ -132,18 +134,10 @@ Open in release 1.2:
   is frozen.
 - In the view check the func model at slow differs from flat timing by
   +0.150 ns at `seq_cmd_ready` setup with the `sg13g2_buf_2` driver, at the
-  check's 0.150 ns allowance (runs 33 and 34).
+  check's 0.150 ns allowance (runs 33, 34 and 36).
 - The start database keeps release 1.1's constraints (10 ns Gray pointer
   bounds, 0.07 ns between `clk_cfg` and `clk_core`); only the ECO database
   is built and signed off with the change's.
-- `doc/integration.rst` gives the pins, clocks, port timing, power and scan
-  figures from run 35, but its timing-model and view figures (sections Views
-  and Timing models) are still run 21's.
-- Run 35's clone was brought from 9231f6a to 31862ee during the run, which
-  changes only the ECO's second session, so no `make signoff` has yet run
-  from a clean checkout of 31862ee or later without such a step. Its start
-  database has run 33's `6_final.v`, and its ECO database run 34's.
-- `signoff run --release` was not run on run 35's databases.
 - The block still has no spare cells for a metal-only change.
 
 ## Release 1.1
@@ -243,16 +237,17 @@ database fails: 1,869 pins over 0.87 ns and hold -0.016 ns at fast
 
 ## Targets and results
 
-Figures of release 1.2 come from run 35's ECO database: the sign-off of
+Figures of release 1.2 come from run 36's ECO database: the sign-off of
 `signoff run signoff/fsa_eco1.toml` in `make signoff` and the project's own
-scripts on its extraction (runs/35-one-signoff.rst). The start database's
-figures come from `signoff run signoff/fsa.toml` on run 35's start database,
-whose `6_final.v` is run 33's, and from the project's checks that `make
-signoff` ran on it in runs 33 and 35.
+scripts on its extraction (runs/36-clean-signoff.rst). Run 35 gave the same
+figures. The start database's figures come from `signoff run
+signoff/fsa.toml` on run 36's start database, whose `6_final.v` is that of
+runs 33 and 35, and from the project's checks that `make signoff` ran on it
+in runs 33, 35 and 36.
 Release 1.1's come from run 21 (runs/21-clean-release.rst). A margin is the
 block's own target inside the specification's limit (doc/spec.rst, Margins).
 
-| Target | Limit | Margin | Release 1.2, ECO run 35 | Start database, runs 33 and 35 | Release 1.1, run 21 |
+| Target | Limit | Margin | Release 1.2, ECO run 36 | Start database, runs 33, 35 and 36 | Release 1.1, run 21 |
 |---|---|---|---|---|---|
 | clk_core setup at the slow corner | slack 0 or more | none | +0.895 ns (parity read into `u_parity0.prd_data[39]`) | +0.897 ns | +0.820 ns |
 | Hold, func and shift, every corner | slack 0 or more with 0.05 ns uncertainty | 0.02 ns, in 0.07 ns uncertainty; 0.22 ns between `clk_cfg` and `clk_core` in release 1.2 (the 0.15 ns pin allowance on top) | +0.083 ns at fast (`u_config.g_start_row[2].value[7]` to `u_stripe_seq.next_row[23]`, with 0.22 ns) | +0.068 ns (0.07 ns) | +0.062 ns (0.07 ns) |
@@ -279,7 +274,7 @@ block's own target inside the specification's limit (doc/spec.rst, Margins).
 | Line and branch coverage | 90% | none | 98.5% lines, 97.3% branches | 98.4%, 97.4% | 98.4%, 97.4% |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | none | 29 of 30, and 18 of 20; the three survivors proved equivalent on the patched RTL (tests/formal/run.sh) | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 |
 | Power at the workload | none | none | 76.4 mW | 76.4 mW | 75.9 mW |
-| Hand-off views | read back | none | all pass, from run 34's ECO database (the same netlist as run 35's) | not delivered | all pass |
+| Hand-off views | read back | none | all pass, in run 36's build folder | not delivered | all pass |
 
 ## Tools
 
