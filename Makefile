@@ -24,8 +24,9 @@ PLACE_FILES     = flow/fsa/pins.tcl flow/fsa/macro_nets.tcl flow/fsa/scan_stitch
 CTS_FILES       = flow/fsa/clock_trunk.tcl flow/fsa/clock_repair.tcl flow/fsa/clock_schedule.tcl flow/fsa/clock_offsets.tcl
 ECO_FILES       = flow/fsa/eco_common.tcl flow/fsa/eco_trim.tcl flow/fsa/eco_clock.tcl flow/fsa/eco.tcl \
 	flow/fsa/eco_fix.tcl
+DIODE_FILES     = flow/fsa/eco_common.tcl flow/fsa/macro_diodes.tcl flow/fsa/diodes.tcl
 
-.PHONY: all test synth floorplan place check-place report-place cts route eco final gds views check-views check-clock check-netlist check-margins schedule picture signoff signoff-start signoff-eco1 model scan clean
+.PHONY: all test synth floorplan place check-place report-place cts route eco final gds views check-views check-clock check-netlist check-margins antenna eco1-antenna schedule picture signoff signoff-start signoff-eco1 model scan clean
 
 all: place signoff views model
 
@@ -82,7 +83,7 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/4_cts.odb flow/fsa/global_route.tcl
 
 # Trim the clock, repair timing, then trim and repair what is left, each
 # against the extracted block
-$(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(ECO_FILES)
+$(RESULTS)/5_6_fix.odb: $(RESULTS)/5_3_fillcell.odb $(ECO_FILES)
 	rm -f $(RESULTS)/5_4_clock.odb $(RESULTS)/5_5_eco.odb $(RESULTS)/5_6_fix.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/fsa/eco_clock.tcl RUN_LOG_NAME_STEM=5_4_clock
 	test -f $(RESULTS)/5_4_clock.odb
@@ -90,8 +91,14 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(ECO_FILES)
 	test -f $(RESULTS)/5_5_eco.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/fsa/eco_fix.tcl RUN_LOG_NAME_STEM=5_6_fix
 	test -f $(RESULTS)/5_6_fix.odb
-	cp $(RESULTS)/5_6_fix.odb $(RESULTS)/5_route.odb
-	cp $(RESULTS)/5_6_fix.sdc $(RESULTS)/5_route.sdc
+
+# Put antenna diodes at the macros last, routing only their nets
+$(RESULTS)/5_route.odb: $(RESULTS)/5_6_fix.odb $(DIODE_FILES)
+	rm -f $(RESULTS)/5_7_diodes.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/fsa/diodes.tcl RUN_LOG_NAME_STEM=5_7_diodes
+	test -f $(RESULTS)/5_7_diodes.odb
+	cp $(RESULTS)/5_7_diodes.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_7_diodes.sdc $(RESULTS)/5_route.sdc
 
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 	$(ORFS) clean_finish
@@ -252,20 +259,37 @@ signoff:
 
 signoff-start: gds
 	status=0; \
+	mkdir -p $(WORK)/antenna; \
+	$(MAKE) --no-print-directory antenna > $(WORK)/antenna/base.log 2>&1 & antenna=$$!; \
 	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/fsa.toml || status=1; \
 	openroad -exit -no_splash tests/check_floorplan.tcl || status=1; \
 	$(MAKE) --no-print-directory check-clock || status=1; \
 	$(MAKE) --no-print-directory check-netlist || status=1; \
 	$(MAKE) --no-print-directory check-margins || status=1; \
+	wait $$antenna || status=1; \
+	cat $(WORK)/antenna/base.log; \
 	exit $$status
 
 signoff-eco1: eco1-gds eco-sources
 	status=0; \
+	mkdir -p $(WORK)/antenna; \
+	$(MAKE) --no-print-directory eco1-antenna > $(WORK)/antenna/eco1.log 2>&1 & antenna=$$!; \
 	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/fsa_eco1.toml || status=1; \
 	FSA_RESULTS=$(ECO1_RESULTS) FSA_PLACED_ODB=$(ECO1_RESULTS)/6_final.odb \
 	  openroad -exit -no_splash tests/check_floorplan.tcl || status=1; \
 	$(MAKE) --no-print-directory eco1-checks || status=1; \
+	wait $$antenna || status=1; \
+	cat $(WORK)/antenna/eco1.log; \
 	exit $$status
+
+# Check the antenna ratios on the GDS, with the macros' own wires and gates
+# check_antennas and the kit's deck both count a diode that only a higher
+# metal joins, so each database is read again by a strict copy of the deck.
+antenna: gds
+	bash tests/antenna/run.sh $(RESULTS)/6_final.gds fsa $(WORK)/antenna/base
+
+eco1-antenna: eco1-gds
+	bash tests/antenna/run.sh $(ECO1_RESULTS)/6_final.gds fsa $(WORK)/antenna/eco1
 
 check-margins: final
 	$(call check_margins,$(RESULTS),$(CURDIR)/build/signoff/fsa)
@@ -282,7 +306,8 @@ ECO1_RESULTS  := $(WORK)/results/ihp-sg13g2/fsa/eco1
 ECO1_LOGS     := $(WORK)/logs/ihp-sg13g2/fsa/eco1
 ECO1_WORK     := $(WORK)/eco1
 ECO1_PATCHES  := $(wildcard eco/*.patch)
-ECO1_FILES    := flow/fsa/eco_common.tcl flow/fsa/eco_trim.tcl flow/fsa/eco1_edit.tcl flow/fsa/eco1.tcl flow/fsa/eco1_fix.tcl
+ECO1_FILES    := flow/fsa/eco_common.tcl flow/fsa/eco_trim.tcl flow/fsa/eco1_edit.tcl flow/fsa/eco1.tcl flow/fsa/eco1_fix.tcl \
+  flow/fsa/macro_diodes.tcl
 ECO1_SDC      := $(ECO1_SRC)/flow/fsa
 ECO1 = $(ORFS) FLOW_VARIANT=eco1 VERILOG_FILES="$(sort $(wildcard $(CURDIR)/$(ECO1_SRC)/rtl/*.v))" \
   SDC_FILE=$(CURDIR)/$(ECO1_SDC)/func.sdc FSA_FUNC_SDC=$(CURDIR)/$(ECO1_SDC)/func.sdc \
@@ -396,6 +421,7 @@ test:
 	bash tb/run.sh
 	bash tests/xcheck/run.sh
 	bash tests/afifo/run.sh
+	bash tests/antenna/selftest.sh
 
 # Shift a pattern through every scan chain of the newest netlist
 scan:

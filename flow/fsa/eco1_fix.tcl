@@ -3,6 +3,7 @@
 source $::env(FSA_FLOW_DIR)/eco_common.tcl
 source $::env(FSA_FLOW_DIR)/eco_trim.tcl
 source $::env(FSA_FLOW_DIR)/eco1_edit.tcl
+source $::env(FSA_FLOW_DIR)/macro_diodes.tcl
 eco_load 5_7_eco1.odb 5_7_eco1.sdc
 set stem $::env(RESULTS_DIR)/5_8_fix
 set ::block [ord::get_db_block]
@@ -43,6 +44,9 @@ unset_dont_use $weak_buffers
 release_nets $held_nets
 repair_timing -setup -setup_margin 0.12 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.1 -verbose
+
+# Add diodes where the repairs gave a macro pin a new net
+add_macro_diodes eco1_diode
 set held [hold_resized $start $before]
 close_edits $before 5_8_fix
 release_held $held
