@@ -1393,6 +1393,67 @@ module fsa_tb;
       end
   endfunction
 
+  // write channel checks at the South port
+  int writes_taken = 0;
+  int write_responses = 0;
+  int responses_owed = 0;
+  bit write_checks_paused = 1'b1;
+  int cfg_high_edges = 0;
+  logic write_ready_before = 1'b0;
+  bit response_waiting = 1'b0;
+
+  // A write that the port takes while a clk_cfg reset reaches it gets no
+  // response, so the checks pause from the fall of rst_cfg_n until the port
+  // is idle at least four edges after the rise.
+  always @(negedge rst_cfg_n) begin
+    write_checks_paused = 1'b1;
+    cfg_high_edges = 0;
+  end
+
+  always @(posedge clk_cfg) begin
+    bit address_taken;
+    bit data_taken;
+    bit response_taken;
+    address_taken = cfg_awvalid && cfg_awready === 1'b1;
+    data_taken = cfg_wvalid && cfg_wready === 1'b1;
+    response_taken = cfg_bvalid === 1'b1 && cfg_bready;
+    cfg_high_edges = rst_cfg_n ? cfg_high_edges + 1 : 0;
+
+    // resume once the port is idle after a clk_cfg reset
+    if (write_checks_paused) begin
+      if (cfg_high_edges >= 4 && {cfg_awready, cfg_wready, cfg_bvalid} === 3'b000) begin
+        write_checks_paused = 1'b0;
+        responses_owed = 0;
+      end
+    end else begin
+      // take address and data together
+      if (address_taken && !data_taken)
+        error($sformatf("write address %03h taken without its data", cfg_awaddr));
+      if (data_taken && !address_taken)
+        error($sformatf("write data %08h taken without its address", cfg_wdata));
+      if (cfg_awready === 1'b1 && write_ready_before === 1'b1)
+        error("cfg_awready high for a second cycle");
+
+      // hold each response until cfg_bready, and give one per write
+      if (response_waiting && cfg_bvalid !== 1'b1)
+        error("cfg_bvalid fell before cfg_bready");
+      if (cfg_bvalid === 1'b1 && responses_owed == 0)
+        error("cfg_bvalid high with no write waiting for its response");
+      if (response_taken && responses_owed > 0) begin
+        responses_owed--;
+        write_responses++;
+      end
+      if (address_taken && data_taken) begin
+        if (responses_owed > 0)
+          error($sformatf("write to %03h taken with %0d write response outstanding", cfg_awaddr, responses_owed));
+        responses_owed++;
+        writes_taken++;
+      end
+    end
+    write_ready_before = write_checks_paused ? 1'b0 : cfg_awready;
+    response_waiting = !write_checks_paused && cfg_bvalid === 1'b1 && !cfg_bready;
+  end
+
   // record collector
   bit collector_enable = 1'b1;
   bit collector_busy = 1'b0;

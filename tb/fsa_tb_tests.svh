@@ -594,13 +594,157 @@
     end_run(300.0);
   endtask
 
+  // planned writes, each channel offered after its own delay in clk_cfg cycles
+  logic [11:0] plan_address [$];
+  logic [31:0] plan_data [$];
+  logic [3:0] plan_strobe [$];
+  int plan_address_delay [$];
+  int plan_data_delay [$];
+  int plan_response_delay [$];
+
+  function automatic void plan_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe,
+                                     int address_delay, int data_delay, int response_delay);
+    plan_address.push_back(address);
+    plan_data.push_back(data);
+    plan_strobe.push_back(strobe);
+    plan_address_delay.push_back(address_delay);
+    plan_data_delay.push_back(data_delay);
+    plan_response_delay.push_back(response_delay);
+  endfunction
+
+  // Offer each planned write as soon as the previous one is taken, whether or
+  // not its response has been taken, and raise cfg_bready for the oldest
+  // response only after its delay from that write's handshake.
+  task automatic run_write_plan(string name);
+    int count;
+    int issue;
+    int start;
+    int cycle;
+    int answered;
+    int index;
+    int writes_before;
+    int responses_before;
+    bit address_done;
+    bit data_done;
+    int owed [$];
+    int owed_cycle [$];
+    count = plan_address.size();
+    issue = 0;
+    start = 0;
+    cycle = 0;
+    answered = 0;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    $display("%0t ns: %0d writes, %s", $time, count, name);
+    axi_acquire();
+    writes_before = writes_taken;
+    responses_before = write_responses;
+    @(negedge clk_cfg);
+    while (answered < count && cycle < 40 * count) begin
+      // drive the channels for this cycle
+      cfg_awvalid = issue < count && !address_done && cycle >= start + plan_address_delay[issue];
+      cfg_wvalid = issue < count && !data_done && cycle >= start + plan_data_delay[issue];
+      if (issue < count) begin
+        cfg_awaddr = plan_address[issue];
+        cfg_wdata = plan_data[issue];
+        cfg_wstrb = plan_strobe[issue];
+      end
+      cfg_bready = owed.size() > 0 && cycle >= owed_cycle[0] + plan_response_delay[owed[0]];
+      @(posedge clk_cfg);
+
+      // take the oldest response and follow its register
+      if (cfg_bvalid && cfg_bready && owed.size() > 0) begin
+        index = owed.pop_front();
+        void'(owed_cycle.pop_front());
+        answered++;
+        if (cfg_bresp !== 2'b00)
+          error($sformatf("planned write %0d to %03h answered %b", index, plan_address[index], cfg_bresp));
+        for (int lane = 0; lane < 4; lane++)
+          if (plan_strobe[index][lane]) begin
+            if (plan_address[index] == REG_CTRL)
+              ctrl_register[8 * lane +: 8] = plan_data[index][8 * lane +: 8];
+            if (plan_address[index] == REG_START_ROW)
+              start_row_register[8 * lane +: 8] = plan_data[index][8 * lane +: 8];
+          end
+        ctrl_register &= 32'h0000_0001;
+        start_row_register &= 32'h00FF_FFFF;
+        if (plan_address[index] == REG_START_ROW)
+          arm_row(start_row_register[23:0]);
+      end
+
+      // note the handshakes, and move to the next write once both are made
+      if (cfg_awvalid && cfg_awready)
+        address_done = 1'b1;
+      if (cfg_wvalid && cfg_wready)
+        data_done = 1'b1;
+      if (address_done && data_done) begin
+        owed.push_back(issue);
+        owed_cycle.push_back(cycle);
+        issue++;
+        start = cycle + 1;
+        address_done = 1'b0;
+        data_done = 1'b0;
+      end
+      @(negedge clk_cfg);
+      cycle++;
+    end
+    cfg_awvalid = 1'b0;
+    cfg_wvalid = 1'b0;
+    cfg_bready = 1'b0;
+    axi_busy = 1'b0;
+
+    // every write taken once and answered once
+    if (answered != count)
+      error($sformatf("%s: %0d of %0d writes answered after %0d clk_cfg cycles, %0d offered in full", name, answered,
+                      count, cycle, issue));
+    if (writes_taken - writes_before != count || write_responses - responses_before != count)
+      error($sformatf("%s: %0d writes and %0d responses at the port for %0d writes", name, writes_taken - writes_before,
+                      write_responses - responses_before, count));
+    plan_address.delete();
+    plan_data.delete();
+    plan_strobe.delete();
+    plan_address_delay.delete();
+    plan_data_delay.delete();
+    plan_response_delay.delete();
+
+    // check the register effect
+    expect_register(REG_CTRL, 32'hFFFF_FFFF, ctrl_register, {"CTRL after ", name});
+    expect_register(REG_START_ROW, 32'hFFFF_FFFF, start_row_register, {"START_ROW after ", name});
+  endtask
+
+  // writes with the address and data apart, and with responses held back
+  task automatic test_write_order();
+    // data ahead of the address, then the address ahead of the data
+    plan_write(REG_CTRL, 32'd0, 4'hF, 3, 0, 0);
+    plan_write(REG_START_ROW, 32'h00A1_B2C3, 4'hF, 5, 0, 2);
+    plan_write(REG_START_ROW, 32'h0044_5566, 4'b0010, 0, 4, 0);
+    plan_write(REG_CTRL, 32'd1, 4'hF, 0, 2, 1);
+    run_write_plan("address and data apart");
+
+    // the next write offered while cfg_bready holds back the response
+    plan_write(REG_CTRL, 32'd0, 4'hF, 0, 0, 6);
+    plan_write(REG_START_ROW, 32'h0012_3400, 4'b0110, 0, 0, 5);
+    plan_write(REG_START_ROW, 32'h00FF_FF78, 4'b0001, 0, 1, 3);
+    plan_write(REG_CTRL, 32'd1, 4'hF, 2, 0, 4);
+    run_write_plan("responses held back");
+
+    // both at once, with the data of the next write ahead of its address
+    plan_write(REG_START_ROW, 32'h0000_2EE0, 4'hF, 0, 0, 3);
+    plan_write(REG_CTRL, 32'd0, 4'hF, 3, 0, 2);
+    plan_write(REG_CTRL, 32'd1, 4'hF, 0, 3, 0);
+    run_write_plan("data ahead with responses held back");
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
       "fill_rate": test_fill_rate();
       "reset_in": test_reset_in();
       "reset_nand": test_reset_nand();
-      "reset_cfg": test_reset_cfg();
+      "reset_cfg": begin
+        test_reset_cfg();
+        test_write_order();
+      end
       "reset_core": test_reset_core();
       "core_planes": test_core_planes();
       "r1_flush": test_r1_flush();
