@@ -24,7 +24,7 @@ PLACE_FILES     = flow/fsa/pins.tcl flow/fsa/macro_nets.tcl flow/fsa/scan_stitch
 CTS_FILES       = flow/fsa/clock_trunk.tcl flow/fsa/clock_repair.tcl flow/fsa/clock_schedule.tcl flow/fsa/clock_offsets.tcl
 ECO_FILES       = flow/fsa/eco_common.tcl flow/fsa/eco_trim.tcl flow/fsa/eco_clock.tcl flow/fsa/eco.tcl \
 	flow/fsa/eco_fix.tcl
-DIODE_FILES     = flow/fsa/eco_common.tcl flow/fsa/macro_diodes.tcl flow/fsa/diodes.tcl flow/fsa/diodes_fix.tcl
+DIODE_FILES     = flow/fsa/eco_common.tcl flow/fsa/macro_diodes.tcl flow/fsa/diodes.tcl
 
 .PHONY: all test synth floorplan place check-place report-place cts route eco final gds views check-views check-clock check-netlist check-margins antenna eco1-antenna schedule picture signoff signoff-start signoff-eco1 model scan clean
 
@@ -92,16 +92,27 @@ $(RESULTS)/5_6_fix.odb: $(RESULTS)/5_3_fillcell.odb $(ECO_FILES)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/fsa/eco_fix.tcl RUN_LOG_NAME_STEM=5_6_fix
 	test -f $(RESULTS)/5_6_fix.odb
 
-# Put antenna diodes at the macros last, routing only their nets, then
-# buffer the macro inputs that their new routes left slow
-$(RESULTS)/5_route.odb: $(RESULTS)/5_6_fix.odb $(DIODE_FILES)
-	rm -f $(RESULTS)/5_7_diodes.odb $(RESULTS)/5_8_sharp.odb
+# Put antenna diodes at the macros last, routing only their nets
+$(RESULTS)/5_7_diodes.odb: $(RESULTS)/5_6_fix.odb $(DIODE_FILES)
+	rm -f $(RESULTS)/5_7_diodes.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/fsa/diodes.tcl RUN_LOG_NAME_STEM=5_7_diodes
 	test -f $(RESULTS)/5_7_diodes.odb
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/fsa/diodes_fix.tcl RUN_LOG_NAME_STEM=5_8_sharp
+
+# Buffer the macro inputs that the new routes left slow, twice, since the
+# first round's routes can move a kept net
+$(RESULTS)/5_8_sharp.odb: $(RESULTS)/5_7_diodes.odb flow/fsa/diodes_fix.tcl
+	rm -f $(RESULTS)/5_8_sharp.odb
+	FSA_SHARP_FROM=5_7_diodes FSA_SHARP_TO=5_8_sharp FSA_SHARP_NAME=sharp \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/fsa/diodes_fix.tcl RUN_LOG_NAME_STEM=5_8_sharp
 	test -f $(RESULTS)/5_8_sharp.odb
-	cp $(RESULTS)/5_8_sharp.odb $(RESULTS)/5_route.odb
-	cp $(RESULTS)/5_8_sharp.sdc $(RESULTS)/5_route.sdc
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_8_sharp.odb
+	rm -f $(RESULTS)/5_9_sharp.odb
+	FSA_SHARP_FROM=5_8_sharp FSA_SHARP_TO=5_9_sharp FSA_SHARP_NAME=sharp2 \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/fsa/diodes_fix.tcl RUN_LOG_NAME_STEM=5_9_sharp
+	test -f $(RESULTS)/5_9_sharp.odb
+	cp $(RESULTS)/5_9_sharp.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_9_sharp.sdc $(RESULTS)/5_route.sdc
 
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 	$(ORFS) clean_finish
