@@ -713,6 +713,67 @@ the part for N5 with 8 errors before its own.
      - fails in 4 of 8 rounds on the patched RTL of 63fd8df, passes at
        9ca65d3. Runs 35 and 36 sign off the ECO database with the mend
 
+Antenna ratios at the macros and the write channel (release 1.2)
+================================================================
+
+Two faults passed every check of releases 1.1 and 1.2. The antenna fault is
+in the layout of both databases and is mended in the flow, without an RTL
+change. The second is a gap in the testbench: a wrong write handshake in
+``configuration.v`` passed every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 26 22 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - N6
+     - An SRAM input's own wire takes up to 41% of the antenna limit, and
+       ``check_antennas`` sees neither that wire nor the macro's gates. It
+       also counts a diode or driver that only a higher metal joins. On the
+       GDS of run 37, which has the netlist of run 36,
+       ``u_parity0.u_high.u_macro/A_ADDR[5]`` (net ``net21789``) reads
+       260.8 against 200 once Metal3 is made and 266.7 from Metal4 on, with
+       the macro's wires and gates counted.
+     - serious
+     - A diode is placed beside every macro input and every gate that a macro
+       output drives (a tie cell beside a tied input counts), in a stage of
+       its own after the last repair of the start database
+       (flow/fsa/diodes.tcl), and again by the ECO's repair where it gives a
+       macro pin a new net.
+     - ``make antenna`` and ``make eco1-antenna`` (in ``make signoff``): a
+       copy of the kit's antenna deck that counts a diode only on the layers
+       that join it, on each GDS with the macros. tests/antenna/selftest.sh
+       (in ``make test``) must fail a macro pin with a long Metal4 wire, pass
+       it with a diode at the pin, and fail a Metal3 wire whose diode joins
+       only on Metal4, which the kit's own deck passes.
+     - fails on run 37's start database (10 markers at that pin), passes on
+       both databases of runs 38 (start only), 39 and 40. The ECO database of
+       run 40 misses two size goals and one record item (signoff/pending)
+   * - N7
+     - With ``write_ready`` taken from ``cfg_awvalid | cfg_wvalid`` in
+       ``configuration.v``, the port raises ``cfg_awready`` while only the
+       write data is offered, and takes a second write while the first
+       response waits for ``cfg_bready``, which loses a response. Every run
+       of the testbench passed.
+     - moderate
+     - The testbench checks the write channel at every ``clk_cfg`` edge:
+       address and data taken at the same edge, ``cfg_awready`` high for one
+       cycle, ``cfg_bvalid`` held until ``cfg_bready`` and only for a waiting
+       write, and no write taken while a response is outstanding.
+     - ``reset_cfg``, part ``write_order``: address and data offered up to
+       five cycles apart, and the next write offered while ``cfg_bready``
+       holds back the previous response for three to six cycles. Each write
+       must get exactly one OKAY response, and CTRL and START_ROW must read
+       back as written.
+     - every run fails on that change, on the base and on the patched RTL
+       (first error ``cfg_awready high for a second cycle``), and passes on
+       the design (6167cb5)
+
 Known weaknesses
 ================
 

@@ -72,19 +72,25 @@ for the chip:
   without the cut die's drain-failed bit. A record can therefore follow its
   last status by a few ``clk_core`` cycles, while the last beat's page-sent
   signal crosses from ``clk_nand``.
+* Antenna diodes. Every macro input and every gate that a macro output
+  drives has an antenna diode beside it, or a tie cell where the input is
+  tied, so the antenna ratios hold with the SRAMs' own wires and gates
+  counted. The start database of release 1.1's flow had
+  ``u_parity0.u_high.u_macro/A_ADDR[5]`` at 266.7 against 200 from Metal4 on
+  (run 37). This changes no port.
 * Timing between ``clk_cfg`` and ``clk_core``. Sign-off now holds every path
   between the two clocks to the 0.15 ns pin allowance (section Phase of
   clk_cfg). Release 1.1 met it by its hold slack alone.
 
-Section Resets gives the procedures. Release 1.2's database is run 36's, and
-the views that ``make views`` writes come from it. Its realized clock
-schedule is doc/clock_schedule.tsv. In run 36, one ``make signoff`` in a
-clean clone of b2f50e8 with an empty build folder built both databases, ended
-SIGNOFF PASS for the start database and for the ECO database, and ran every
-project check with all passing (runs/36-clean-signoff.rst). Its databases
-have the same netlists as run 35's. The figures in these notes are run 36's
+Section Resets gives the procedures. Release 1.2's database is run 40's,
+and the views that ``make views`` writes come from it. It is built by run
+36's flow with the antenna diodes added after the start database's last
+repair (runs/37-antenna-diodes.rst). The figures in these notes are run 36's
 where no other run is named, and those of sections Views and Timing models
 come from ``make views`` and ``make check-views`` in run 36's build folder.
+The views, the clock pin report and the cross-clock report were not made
+again from run 40's database, and its sign-off figures are in the README.
+Its realized clock schedule is doc/clock_schedule.tsv (run 36).
 The ECO kept the outline, the pins and the clock trees, and moved the start
 database's worst setup slack by 0.002 ns (run 36).
 

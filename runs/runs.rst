@@ -438,3 +438,47 @@ commit.
      - 39,266
      - 0.966
      - `36-clean-signoff.rst <36-clean-signoff.rst>`_
+   * - 37
+     - d619ac6
+     - Clean clone of de59675: ``make gds NUM_CORES=8``, start database only, ``6_final.v`` the same as run 36's; the strict antenna check fails with 10 markers at ``u_parity0.u_high.u_macro/A_ADDR[5]`` (266.7 against 200 from Metal4)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - 38,656
+     - 0.959
+     - `37-antenna-diodes.rst <37-antenna-diodes.rst>`_
+   * - 38
+     - d619ac6
+     - Run 37's ``5_6_fix.odb`` with the diode stage in one session: 1,114 diodes, strict antenna check passed; five parity address inputs at 0.641 to 0.788 ns, and a second extraction in the same session gave every path about 0.5 ns more
+     - +0.850 (flow's extraction)
+     - 0
+     - +0.074
+     - not read
+     - 0 (router)
+     - not read
+     - not read
+     - `37-antenna-diodes.rst <37-antenna-diodes.rst>`_
+   * - 39
+     - patch 9ca65d3
+     - Diode stage in two sessions and ``make signoff``: SIGNOFF PASS fsa, SIGNOFF FAIL fsa_eco1 (goals, record), strict antenna passed on both, macro input margin missed on the start database (0.537 ns for 0.536)
+     - +0.843
+     - 0
+     - +0.080
+     - not read
+     - 0 (sign-off drc and lvs passed)
+     - 40,495
+     - 0.974
+     - `37-antenna-diodes.rst <37-antenna-diodes.rst>`_
+   * - 40
+     - patch 9ca65d3
+     - Run 39's first diode round, a second round and ``make signoff``: SIGNOFF PASS fsa (29 passed), SIGNOFF FAIL fsa_eco1 (28 passed; goals ``cells_added`` 663 and ``nets_rerouted`` 1,321, record ``excepted_endpoints`` 950, in signoff/pending); strict antenna and every project check passed on both
+     - +0.844
+     - 0
+     - +0.081
+     - not read
+     - 0 (sign-off drc and lvs passed)
+     - 40,518
+     - 0.974
+     - `37-antenna-diodes.rst <37-antenna-diodes.rst>`_
