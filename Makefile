@@ -26,7 +26,7 @@ ECO_FILES       = flow/fsa/eco_common.tcl flow/fsa/eco_trim.tcl flow/fsa/eco_clo
 	flow/fsa/eco_fix.tcl
 DIODE_FILES     = flow/fsa/eco_common.tcl flow/fsa/macro_diodes.tcl flow/fsa/diodes.tcl
 
-.PHONY: all test synth floorplan place check-place report-place cts route eco final gds views check-views check-clock check-netlist check-margins antenna eco1-antenna schedule picture signoff signoff-start signoff-eco1 model scan clean
+.PHONY: all test synth floorplan place check-place report-place cts route eco final gds views check-views check-clock check-netlist check-margins check-ends antenna eco1-antenna schedule picture signoff signoff-start signoff-eco1 model scan clean
 
 all: place signoff views model
 
@@ -280,6 +280,7 @@ signoff-start: gds
 	$(MAKE) --no-print-directory check-clock || status=1; \
 	$(MAKE) --no-print-directory check-netlist || status=1; \
 	$(MAKE) --no-print-directory check-margins || status=1; \
+	$(MAKE) --no-print-directory check-ends || status=1; \
 	wait $$antenna || status=1; \
 	cat $(WORK)/antenna/base.log; \
 	exit $$status
@@ -307,6 +308,21 @@ eco1-antenna: eco1-gds
 
 check-margins: final
 	$(call check_margins,$(RESULTS),$(CURDIR)/build/signoff/fsa)
+
+# Check that every constrained path ends at a register, a clock gate, a macro
+# or an output port, in both modes. The first argument is the results folder,
+# the second the folder that holds the constraints.
+define check_ends
+	status=0; \
+	for mode in func shift; do \
+	  FSA_ODB=$(1)/6_final.odb FSA_SDC=$(2)/$$mode.sdc FSA_MODE=$$mode \
+	    openroad -exit -no_splash tests/sdc/path_ends.tcl || status=1; \
+	done; \
+	exit $$status
+endef
+
+check-ends: final
+	$(call check_ends,$(RESULTS),$(CURDIR)/flow/fsa)
 
 check-netlist: final
 	$(call check_netlist,$(RESULTS),$(CURDIR)/build/signoff/fsa,$(WORK),tests)
@@ -392,6 +408,7 @@ eco1-checks: eco1-final
 	( $(call check_clock,$(ECO1_RESULTS),$(CURDIR)/build/signoff/fsa_eco1,$(ECO1_WORK)) ) || status=1; \
 	( $(call check_netlist,$(ECO1_RESULTS),$(CURDIR)/build/signoff/fsa_eco1,$(ECO1_WORK),$(ECO1_SRC)/tests) ) || status=1; \
 	( $(call check_margins,$(ECO1_RESULTS),$(CURDIR)/build/signoff/fsa_eco1) ) || status=1; \
+	( $(call check_ends,$(ECO1_RESULTS),$(CURDIR)/$(ECO1_SDC)) ) || status=1; \
 	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
 	  FSA_ODB=$(ECO1_RESULTS)/6_final.odb FSA_CORNER=$${corner%%_*} \
 	    FSA_SPEF=$(CURDIR)/build/signoff/fsa_eco1/parasitics/$$corner.spef \

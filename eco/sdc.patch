@@ -1,6 +1,6 @@
 diff -ruN a/flow/fsa/func.sdc b/flow/fsa/func.sdc
---- a/flow/fsa/func.sdc	2026-12-23 12:41:12.372868994 +0000
-+++ b/flow/fsa/func.sdc	2026-12-23 12:41:12.518416692 +0000
+--- a/flow/fsa/func.sdc	2026-12-25 22:33:58.767921654 +0000
++++ b/flow/fsa/func.sdc	2026-12-25 22:34:04.893100726 +0000
 @@ -16,6 +16,13 @@
  # Hold takes the specification's 0.05 ns and a 0.02 ns margin for the
  # chip's flat timing, so that sign-off holds the block to 0.07 ns.
@@ -42,18 +42,27 @@ diff -ruN a/flow/fsa/func.sdc b/flow/fsa/func.sdc
  set_false_path -hold -from [get_clocks clk_core] -to [get_cells {u_channel*.u_fifo.*rd_wr*stage1* u_channel*.u_nand_open.stage1*}]
  set_max_delay 8.695 -ignore_clock_latency -from [get_clocks clk_nand] -to [get_cells {u_channel*.u_fifo.*wr_rd*stage1* u_channel*.u_core_open_ack.stage1* u_channel*.u_core_sent.stage1*}]
  set_false_path -hold -from [get_clocks clk_nand] -to [get_cells {u_channel*.u_fifo.*wr_rd*stage1* u_channel*.u_core_open_ack.stage1* u_channel*.u_core_sent.stage1*}]
-@@ -127,7 +137,7 @@
+@@ -127,12 +137,12 @@
  # Each reset port is asserted asynchronously and released through reset
  # synchronizers, so it gets a bound of one period of the fastest clock that it
  # resets in place of an input delay, and no hold check. rst_core_n and
--# rst_cfg_n also reach the clk_core link synchronizer.
-+# rst_cfg_n each clear only the first stage of a clk_cfg synchronizer.
- set_max_delay 8.695 -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
- set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_in_n rst_nand_n}]
- set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n rst_in_n rst_nand_n}]
+-# rst_cfg_n also reach the clk_core link synchronizer. Each exception names
+-# the synchronizers' clear pins, so that it covers them alone and not the
+-# antenna diodes on the reset nets, nor the test-mode multiplexer inputs that
+-# the case analysis of test_mode stops.
++# rst_cfg_n each clear only the first stage of a clk_cfg synchronizer. Each
++# exception names the synchronizers' clear pins, so that it covers them alone
++# and not the antenna diodes on the reset nets, nor the test-mode multiplexer
++# inputs that the case analysis of test_mode stops.
+ set_max_delay 8.695 -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}] \
+-  -to [get_pins {u_reset_core.stage*/RESET_B u_reset_cfg.stage*/RESET_B u_reset_link_core.stage*/RESET_B u_reset_link_cfg.stage*/RESET_B}]
++  -to [get_pins {u_reset_core.stage1*/RESET_B u_reset_cfg.stage1*/RESET_B}]
+ set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_in_n rst_nand_n}] \
+   -to [get_pins {u_reset_in.stage*/RESET_B u_reset_nand.stage*/RESET_B}]
+ set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n rst_in_n rst_nand_n}] -to [get_pins {u_reset_*.stage*/RESET_B}]
 diff -ruN a/flow/fsa/shift.sdc b/flow/fsa/shift.sdc
---- a/flow/fsa/shift.sdc	2026-12-23 12:41:12.372918898 +0000
-+++ b/flow/fsa/shift.sdc	2026-12-23 12:41:24.552797416 +0000
+--- a/flow/fsa/shift.sdc	2026-12-25 22:33:58.768032091 +0000
++++ b/flow/fsa/shift.sdc	2026-12-25 22:33:58.773196602 +0000
 @@ -12,6 +12,10 @@
  set_clock_uncertainty -setup 1.2 [all_clocks]
  # Hold carries the same 0.02 ns margin as in functional mode.

@@ -127,7 +127,12 @@ set_false_path -hold -from [get_cells {u_channel*.u_fifo.storage*}] -to [get_clo
 # Each reset port is asserted asynchronously and released through reset
 # synchronizers, so it gets a bound of one period of the fastest clock that it
 # resets in place of an input delay, and no hold check. rst_core_n and
-# rst_cfg_n also reach the clk_core link synchronizer.
-set_max_delay 8.695 -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_in_n rst_nand_n}]
-set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n rst_in_n rst_nand_n}]
+# rst_cfg_n also reach the clk_core link synchronizer. Each exception names
+# the synchronizers' clear pins, so that it covers them alone and not the
+# antenna diodes on the reset nets, nor the test-mode multiplexer inputs that
+# the case analysis of test_mode stops.
+set_max_delay 8.695 -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}] \
+  -to [get_pins {u_reset_core.stage*/RESET_B u_reset_cfg.stage*/RESET_B u_reset_link_core.stage*/RESET_B u_reset_link_cfg.stage*/RESET_B}]
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_in_n rst_nand_n}] \
+  -to [get_pins {u_reset_in.stage*/RESET_B u_reset_nand.stage*/RESET_B}]
+set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n rst_in_n rst_nand_n}] -to [get_pins {u_reset_*.stage*/RESET_B}]

@@ -80,8 +80,12 @@ proc plan_macro_diodes {} {
 # Add the planned diodes that are not there yet
 # Each diode is put at its point and legalized by close_edits. A diode of the
 # net within 20 um counts as beside the pin, which takes in those that an
-# earlier run of this step or repair_antennas placed.
-proc add_macro_diodes {prefix} {
+# earlier run of this step or repair_antennas placed. With a dict of net names
+# as scope, only the pins on those nets are looked at: a stage that routes
+# only the nets that it changed leaves the others' wires and diodes as the
+# earlier stage made them, and a diode that legalization put over 20 um from
+# its pin would otherwise get another at every later stage.
+proc add_macro_diodes {prefix {scope all}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set reach [expr {20 * $dbu}]
@@ -91,10 +95,15 @@ proc add_macro_diodes {prefix} {
   }
   set plan [plan_macro_diodes]
   set added 0
+  set outside 0
   set index 0
   set report [open $::env(REPORTS_DIR)/${prefix}_diodes.txt w]
   foreach item $plan {
     lassign $item net x y name
+    if {$scope ne "all" && ![dict exists $scope [$net getName]]} {
+      incr outside
+      continue
+    }
     if {[diode_beside $net $x $y $reach]} {
       continue
     }
@@ -109,6 +118,6 @@ proc add_macro_diodes {prefix} {
     incr added
   }
   close $report
-  puts "diodes: [llength $plan] macro inputs and macro-driven gates, $added diodes added, listed in ${prefix}_diodes.txt"
+  puts "diodes: [llength $plan] macro inputs and macro-driven gates, $outside on nets outside the scope, $added diodes added, listed in ${prefix}_diodes.txt"
   return $added
 }
