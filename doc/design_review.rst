@@ -752,8 +752,8 @@ change. The second is a gap in the testbench: a wrong write handshake in
        it with a diode at the pin, and fail a Metal3 wire whose diode joins
        only on Metal4, which the kit's own deck passes.
      - fails on run 37's start database (10 markers at that pin), passes on
-       both databases of runs 38 (start only), 39 and 40. The ECO database of
-       run 40 misses two size goals and one record item (signoff/pending)
+       both databases of runs 38 (start only), 39, 40 and 43. Run 43 signs
+       off both databases
    * - N7
      - With ``write_ready`` taken from ``cfg_awvalid | cfg_wvalid`` in
        ``configuration.v``, the port raises ``cfg_awready`` while only the
@@ -774,6 +774,57 @@ change. The second is a gap in the testbench: a wrong write handshake in
        (first error ``cfg_awready high for a second cycle``), and passes on
        the design (6167cb5)
 
+Exception coverage and the ECO's size (release 1.2)
+===================================================
+
+Two sign-off misses of run 40's ECO database came from the flow and the
+constraints, not from the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 26 22 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - N8
+     - The reset exceptions were written with ``-from`` alone, so they also
+       covered every antenna diode on the reset nets and every test-mode
+       multiplexer input that the case analysis of ``test_mode`` stops. The
+       excepted endpoints moved with each diode that a router put there, and
+       run 40's ECO database read 950 against the recorded 952 because run
+       36's had one more diode (``ANTENNA_307``) on the ``rst_core_n``
+       repeater chain.
+     - minor
+     - The reset exceptions name the synchronizers' clear pins with ``-to``,
+       in both databases' constraints.
+     - ``make check-ends`` (in ``make signoff``, tests/sdc/path_ends.tcl):
+       every constrained path must end at a register, a clock gate, a macro
+       input or an output port, in both modes.
+     - fails on run 40's databases with the old constraints (10 and 17
+       pins), passes with the new ones (run 41) and on both databases of
+       run 43
+   * - N9
+     - The ECO's repair added a diode at 18 parity macro inputs that it had
+       not touched, because their start diodes were legalized over 20 um
+       from the pin. The diode stage also moves kept wires beside the
+       ``clk_core`` trunk, so ``clk_core`` arrives 9 ps earlier at fast, and
+       the ECO's hold repair to 0.1 ns took 158 buffers against 106. The ECO
+       missed its goals (663 cells added for 627, 1,321 nets rerouted for
+       1,263).
+     - minor
+     - The ECO places diodes only on the nets that it touched or whose wires
+       its router moved, and repairs hold to 0.09 ns, since sign-off read
+       the repaired endpoints of run 40 at most 0.019 ns under the flow's
+       margin.
+     - ``signoff run signoff/fsa_eco1.toml`` (goals and frozen)
+     - run 40 missed both goals, run 42 met them on run 40's start
+       database (599 cells added, 1,151 nets rerouted), and run 43 signs
+       off with the same figures
+
 Known weaknesses
 ================
 
@@ -787,7 +838,7 @@ These were found while building and testing the design and are not fixed.
   is derived from the RTL's synchronizer chain, and ``reset_core`` checks six
   edges at eight phases in a simulation without delays. On the ECO database
   the request reaches the synchronizer's first flop, with its setup time,
-  6.173 ns (run 30) after the assertion edge (tests/eco/tready_window.tcl), over
+  6.008 ns (run 43) after the assertion edge (tests/eco/tready_window.tcl), over
   the 5.2 ns that six edges allow, so a seventh edge can come. Seven hold up
   to 15.2 ns.
 * A North or South output keeps its value until the clock edge after the
@@ -838,8 +889,9 @@ These were found while building and testing the design and are not fixed.
 * Hold at the fast corner keeps 0.062 ns beyond the 0.07 ns uncertainty in
   run 21, at the shift-mode removal check of ``rst_cfg_n`` at
   ``u_reset_link_core.stage2``. Release 1.2 removes that flop, and its worst
-  hold in run 31 is +0.080 ns at fast, from ``u_config.last_row_toggle`` to
-  ``u_stripe_seq.last_row_pending``, with removal at +0.256 ns.
+  hold in run 43 is +0.065 ns at fast beyond 0.22 ns of uncertainty, from
+  ``u_config.arm_toggle`` to ``u_stripe_seq.armed``, with removal at
+  +0.255 ns.
 * The read-data registers sit +0.032 ns after the unscheduled mean on average
   in run 21, against +0.10 ns planned, because a delay cell is taken back
   where it would take its group's latest register past 2.47 ns. Each group is

@@ -400,7 +400,7 @@ the setup window together stay under 5.2 ns. A larger *d* can add a seventh
 edge, which stays the limit up to 15.2 ns. In a simulation without delays *d*
 is 0, and ``in_tready`` stays 1 at three to six edges, by the phases of
 ``clk_cfg`` and ``clk_in``. On the routed block of
-release 1.2 *d* is 6.173 ns (run 30) at the slow corner, through the core reset's
+release 1.2 *d* is 6.008 ns (run 43) at the slow corner, through the core reset's
 tree and the clear of the ingest side's idle flag, so the bound is seven
 edges.
 

@@ -1156,7 +1156,7 @@ The following points are not settled by this specification or its models.
   FIFO's synchronizer has seen it, so a chip that must lose no word holds
   ``in_tvalid`` at 0 around the assertion, as the integration notes say. The
   RTL without delays gives six, which the testbench checks. On the routed
-  block the flush request reaches the synchronizer 6.173 ns (run 30) after
+  block the flush request reaches the synchronizer 6.008 ns (run 43) after
   the assertion edge, over the 5.2 ns that six edges allow, so the bound is
   seven.
 * A START_ROW write answered OKAY between the fall of ``rst_core_n`` and the

@@ -7,9 +7,10 @@ corner with 5% derates and 3% setup uncertainty, from the stage named. Hold is
 the worst hold slack at that stage, before the clock tree when the stage is
 placement. Area is standard-cell area without the macros (1.203 mm2).
 
-runs/signoff.csv holds the main figures that ``signoff run --record`` wrote for
-run 24's database (run 25), against which the ``record`` check compares every
-later run. Release 1.1 (run 21) was judged against the record of its own
+runs/signoff.csv holds the main figures that ``signoff run --record`` wrote,
+against which the ``record`` check compares every later run. Its
+``excepted_endpoints`` and ``timed_endpoints`` rows were renewed in run 41,
+when the reset exceptions came to name their clear pins. Release 1.1 (run 21) was judged against the record of its own
 commit.
 
 .. list-table::
@@ -482,3 +483,36 @@ commit.
      - 40,518
      - 0.974
      - `37-antenna-diodes.rst <37-antenna-diodes.rst>`_
+   * - 41
+     - patch 9ca65d3
+     - Run 36's ECO again (clone of de59675, ``make eco1`` on run 37's start database): 158 hold endpoints, 106 hold buffers, and ``ANTENNA_307`` on the ``rst_core_n`` repeater chain, the pin behind the record's 952 excepted endpoints
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - `41-eco-goals.rst <41-eco-goals.rst>`_
+   * - 42
+     - patch 9ca65d3
+     - The mended ECO (a9a520c) on run 40's start database, ``make eco1-gds`` and ``signoff run signoff/fsa_eco1.toml``: goals met (599 cells added, 1,151 nets rerouted), excepted endpoints 916; failed only on the stale rows of run 40's ``signoff/pending``
+     - +0.841
+     - 0
+     - +0.065
+     - not read
+     - 0 (sign-off drc and lvs passed)
+     - 40,436
+     - 0.973
+     - `41-eco-goals.rst <41-eco-goals.rst>`_
+   * - 43
+     - patch 9ca65d3
+     - ``make signoff NUM_CORES=8`` from a clean clone of a9a520c: SIGNOFF PASS fsa (29 passed) and SIGNOFF PASS fsa_eco1 (30 passed, goals 8 of 8, record 17 of 17); strict antenna and every project check passed on both; then ``make views``, ``make check-views``, ``make clock-pins``, ``make cross-clock`` and ``signoff run --release`` on both
+     - +0.841
+     - 0
+     - +0.065
+     - not read
+     - 0 (sign-off drc and lvs passed)
+     - 40,436
+     - 0.973
+     - `41-eco-goals.rst <41-eco-goals.rst>`_

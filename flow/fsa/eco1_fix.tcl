@@ -44,28 +44,18 @@ unset_dont_use $weak_buffers
 release_nets $held_nets
 repair_timing -setup -setup_margin 0.12 -repair_tns 100 -verbose
 
-# Repair hold to 0.09 ns on the session's extraction
-# Run 40 showed how far sign-off's extraction of the routed change reads from
-# this one: the endpoints that the repair left alone within 0.006 ns at the
-# 1st percentile, and the repaired ones at most 0.019 ns below the margin
-# (0.081 ns at sign-off for 0.1). A margin of 0.09 ns keeps sign-off's hold
-# slack at the constraints' own 0.07 ns. Most endpoints near the margin are
-# record paths from clk_core to clk_cfg, which the change's 0.22 ns of
-# uncertainty between the two clocks holds to 0.06 to 0.10 ns. The start
-# database's diode stage moves kept wires beside the clk_core trunk, whose
-# root net then reads 5 fF less on the fast extraction, so clk_core arrives
-# 9 ps earlier at every register. At the margin of 0.1 ns that put 245
-# endpoints under it in run 40 against 145 in run 34, for 158 hold buffers
-# against 106.
+# Repair hold to 0.09 ns
+# Sign-off's extraction of the routed change reads the repaired endpoints up
+# to 0.025 ns below this session's, so the margin leaves about 0.065 ns at
+# sign-off. Most endpoints near it are record paths from clk_core to
+# clk_cfg, which the 0.22 ns of uncertainty between the two clocks holds to
+# 0.06 to 0.10 ns before the repair.
 repair_timing -hold -hold_margin 0.09 -verbose
 
 # Add diodes where the change gave a macro pin a new net or a new route
 # The scope is every net that this session touched and every net that
 # session 1 touched or whose wires its router moved. The other macro nets
-# keep the start database's wires and diodes, on which the strict antenna
-# check of the start GDS passed. Without the scope, run 40 put 18 more diodes
-# on parity macro nets that the change left alone, because their start
-# diodes were legalized over 20 um from the pin.
+# keep the start database's wires and diodes.
 set scope [dict create]
 foreach net [touched_nets $before] {
   dict set scope [$net getName] 1

@@ -81,10 +81,9 @@ proc plan_macro_diodes {} {
 # Each diode is put at its point and legalized by close_edits. A diode of the
 # net within 20 um counts as beside the pin, which takes in those that an
 # earlier run of this step or repair_antennas placed. With a dict of net names
-# as scope, only the pins on those nets are looked at: a stage that routes
-# only the nets that it changed leaves the others' wires and diodes as the
-# earlier stage made them, and a diode that legalization put over 20 um from
-# its pin would otherwise get another at every later stage.
+# as scope, only the pins on those nets are looked at, because a diode that
+# legalization put over 20 um from its pin would otherwise get another at
+# every later stage.
 proc add_macro_diodes {prefix {scope all}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]

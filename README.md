@@ -13,7 +13,7 @@ The block is built flat in IHP SG13G2 for 115 MHz, with four clocks (clk_core,
 clk_cfg, clk_in, clk_nand), full scan in eight chains and a scheduled clock skew on
 clk_core. The encoder is 32 bits wide, so the two channels drain in turn.
 
-![Routed block, run 40 (release 1.2)](runs/40-eco1-routed.png)
+![Routed block, run 43 (release 1.2)](runs/43-eco1-routed.png)
 
 The page buffers sit along the top and bottom edges, the parity macros back to back
 across the middle, ingest and fill in the west column, and the encoder and channel
@@ -27,29 +27,20 @@ faults and two constraint changes folded into the same change. The patch in
 `eco/` changes the RTL, the testbench, the tests and the constraints,
 `flow/fsa/eco1.tcl` and `eco1_fix.tcl` change the routed start database, and
 `signoff/fsa_eco1.toml` judges the result with the release's limits and a
-`[frozen]` table against the start database. `make signoff` builds and
-judges both databases and runs the project's checks on each.
+`[frozen]` table against the start database. The flow puts an antenna diode
+beside every macro input and every gate that a macro output drives, after
+the start database's last repair (doc/design_review.rst, N6). `make signoff`
+builds and judges both databases, runs the project's checks on each and
+reads both GDS files with a strict copy of the kit's antenna deck.
 
-Since 06972c2 the flow puts an antenna diode beside every macro input and
-every gate that a macro output drives, after the start database's last
-repair, and `make signoff` reads both GDS files with a strict copy of the
-kit's antenna deck (doc/design_review.rst, N6). Run 40 built both databases
-with it (runs/37-antenna-diodes.rst). Its start database reused run 37's
-routed and repaired block (`5_6_fix.odb`, from a clean clone of de59675,
-whose flow up to that stage is unchanged) and run 39's first diode sessions,
-and one `make signoff NUM_CORES=8` then built the rest and judged both
-databases. It ended **SIGNOFF PASS fsa** (29 passed, record 17 of 17) and
-**SIGNOFF FAIL fsa_eco1** (28 passed) on two goals and one record item:
-1,321 nets rerouted against at most 1,263, 663 cells added against at most
-627, and 950 excepted endpoints against the recorded 952. These three stand in
-`signoff/pending`, and with them listed the ECO database's sign-off ends
-SIGNOFF OPEN (run 40). The strict antenna check passed on both databases,
-and every other project check passed on both.
-
-Release 1.2 is therefore not signed off. Run 36 (runs/36-clean-signoff.rst),
-one untouched `make signoff` from a clean clone of b2f50e8, signed off both
-databases of the flow before the antenna diodes, whose start database breaks
-the antenna rule at one SRAM input (run 37).
+Release 1.2 is signed off. Run 43, one untouched `make signoff NUM_CORES=8`
+from a clean clone of a9a520c with an empty build folder, ended **SIGNOFF
+PASS fsa** and **SIGNOFF PASS fsa_eco1**, and every project check passed on
+both databases, the strict antenna check included
+(runs/41-eco-goals.rst). `signoff run --release` then passed on both. The
+hand-off views, `doc/clock_schedule.tsv` and the figures of
+doc/integration.rst come from run 43's ECO database. Later commits change
+only comments and documents.
 
 The RTL of the start database is frozen at commit d619ac6, and the patched
 RTL is `eco/rtl.patch` on it. Release 1.1 stays 4eb0a51.
@@ -75,9 +66,9 @@ details):
   in reset is answered SLVERR (`cfg_bresp` = 2) and leaves START_ROW unchanged,
   so `cfg_bresp[1]` is no longer constant.
 - `in_tready` can stay 1 at up to seven `clk_in` edges after `rst_core_n`
-  falls (three in release 1.1): six without delays, and the routed block's
-  flush request reaches the ingest synchronizer 6.173 ns after the assertion
-  edge (run 30), over the 5.2 ns that six edges allow.
+  falls (three in release 1.1), six without delays. On the routed block the
+  flush request reaches the ingest synchronizer later than six edges allow
+  (Targets and results).
 
 - A `rst_nand_n` pulse of any width drops every word of the cut die page, so
   no beat leaves on a channel before the next die page's command is accepted,
@@ -92,40 +83,42 @@ details):
   pointers launched by `clk_core` are bounded by one `clk_core` period (N3,
   N4).
 
-Release 1.2 is built by `make signoff NUM_CORES=8` from commit 943b49f or
-later. On run 40's ECO database:
+Release 1.2 is built by `make signoff NUM_CORES=8` from commit a9a520c or
+later. On run 43's databases:
 
-- `signoff run signoff/fsa_eco1.toml` (in `make signoff`): SIGNOFF FAIL, 28
-  passed, failed goals (`cells_added` 663 against at most 627,
-  `nets_rerouted` 1,321 against at most 1,263) and record
-  (`excepted_endpoints` 950 against 952). Electrical 19 of 19 with the 0.87
-  ns limit (worst 0.794 ns), slack 42 of 42 with 0.22 ns of hold uncertainty
-  between `clk_cfg` and `clk_core` and 0.07 ns elsewhere, frozen 6 of 6
-  against the start database, antenna, drc 3 of 3 (the kit's main rules; its
-  extra rules are not run at a release of over 10,000 cells), lvs 11 of 11,
-  equiv with the patched synthesis, gate simulation 24 of 24, coverage 98.5%
-  of lines and 97.3% of branches, mutants 29 of 30 and 18 of 20 (the
-  survivors are those that `tests/formal/run.sh` proves equivalent on the
-  patched RTL).
-- The start database: `signoff run signoff/fsa.toml` (in `make signoff`):
-  SIGNOFF PASS fsa, 29 passed, record 17 of 17. Its netlist is run 36's with
-  the diodes, buffers and upsized drivers of the diode stage.
+- `signoff run signoff/fsa_eco1.toml` (in `make signoff`): **SIGNOFF PASS
+  fsa_eco1**, 30 passed. Electrical 19 of 19 with the 0.87 ns limit (worst
+  0.794 ns), slack 42 of 42 with 0.22 ns of hold uncertainty between
+  `clk_cfg` and `clk_core` and 0.07 ns elsewhere, frozen 6 of 6 against the
+  start database, goals 8 of 8, record 17 of 17, antenna, drc 3 of 3 (the
+  kit's main rules; its extra rules are not run at a release of over 10,000
+  cells), lvs 11 of 11, equiv with the patched synthesis, gate simulation 24
+  of 24, coverage 98.5% of lines and 97.3% of branches, mutants 29 of 30 and
+  18 of 20 (the survivors are those that `tests/formal/run.sh` proves
+  equivalent on the patched RTL).
+- `signoff run signoff/fsa.toml` (in `make signoff`): **SIGNOFF PASS fsa**,
+  29 passed, record 17 of 17.
+- `signoff run --release` on both configurations in the same build folder:
+  **SIGNOFF PASS fsa** (29 passed) and **SIGNOFF PASS fsa_eco1** (30
+  passed), with nothing open.
 - The strict antenna check (`make antenna`, `make eco1-antenna`): no marker
-  in 31 rules on either GDS (about 13 minutes each). On run 37's start
-  database, which has run 36's netlist, it found 10 markers at
-  `u_parity0.u_high.u_macro/A_ADDR[5]`.
-- The project's checks on the ECO database all passed: floorplan and scan (95
-  of 95), clock latency and schedule, hold-buffer share (1.37%), the
-  four-state check from power-up, scan shift through every chain, `in_tready`
-  at a core reset on the netlist and its window on the extraction,
-  shift-mode hold, macro inputs at 90%, the clear-arc run at slow and fast,
-  and the link proof. On the start database every check passed as well.
-- Between `clk_cfg` and `clk_core` (`make cross-clock` in run 40's build
-  folder): hold +0.081 ns from `clk_cfg` to `clk_core` and +0.129 ns the
-  other way at fast, setup 2.22 ns or more at slow, with the 0.15 ns pin
-  allowance in the uncertainty.
-- The ECO's own figures: 663 cells added, 39 removed, 2 resized, 1 moved (the
-  rebuilt `u_reset_core.stage1`), 1,321 nets rerouted.
+  in 31 rules on either GDS (1,023 s and 969 s at 4 threads).
+- The project's checks passed on both databases: floorplan and scan,
+  clock latency and schedule, hold-buffer share, the four-state check from
+  power-up, scan shift through every chain, `in_tready` at a core reset on
+  the netlist, shift-mode hold, macro inputs at 90%, constrained paths ending
+  at registers, clock gates, macros or ports (`make check-ends`), and on the
+  ECO database the `in_tready` window, the clear-arc run at slow and fast
+  and the link proof.
+- `make views` built the hand-off views from the ECO database, and `make
+  check-views` read each back, all passing: the LEF against the routed block
+  (333 pins, antenna areas on the signal pins against their nets), both
+  netlists with each corner's SPEF, the func models at slow, fast and typical
+  and the shift models at slow and fast against flat timing (within 0.007 ns
+  with ideal edges, up to +0.149 ns with the `sg13g2_buf_2` driver at
+  `seq_cmd_ready` setup), and the four SDC views against the original
+  constraints. `make clock-pins` and `make cross-clock` ran on the same
+  extraction.
 - The bench: `reset_nand` has the parts `nand_short_pulse` and
   `nand_last_beat`, which failed with 10 errors on the patched RTL before the
   mend of N1 and N2 (5f181b0), and `nand_cut_status`, which failed in 4 of 8
@@ -133,15 +126,11 @@ later. On run 40's ECO database:
   `write_order`, and every run checks the configuration write channel, which
   fail in all 12 runs when `write_ready` takes `cfg_wvalid` alone (N7). All
   pass now.
-- `make views`, `make check-views`, `make clock-pins` and `signoff run
-  --release` were not run on run 40's databases. They passed on run 36's
-  (runs/36-clean-signoff.rst).
 
 Open in release 1.2:
 
 - `in_tready` can stay 1 at up to seven `clk_in` edges after a core reset,
-  against six in the RTL without delays, because the flush request reaches
-  the ingest synchronizer 6.173 ns after the assertion edge (run 30).
+  against six in the RTL without delays.
 - A North or South handshake on the edge after a reset's assertion edge
   reaches logic already in reset; a START_ROW write between the port's fall
   and the assertion edge is answered OKAY and then disarmed; LAST_ROW can be
@@ -149,24 +138,18 @@ Open in release 1.2:
 - The clk_core leaf `clkbuf_leaf_61_clk_core_tap9_out` lost its only sinks,
   the old core reset synchronizer, and keeps its dummy load, since the tree
   is frozen.
-- In the view check the func model at slow differs from flat timing by
-  +0.150 ns at `seq_cmd_ready` setup with the `sg13g2_buf_2` driver, at the
-  check's 0.150 ns allowance (runs 33, 34 and 36).
+- In the view check the func and shift models at slow differ from flat
+  timing by +0.149 ns at `seq_cmd_ready` setup with the `sg13g2_buf_2`
+  driver, against the check's 0.150 ns allowance.
 - The start database keeps release 1.1's constraints (10 ns Gray pointer
-  bounds, 0.07 ns between `clk_cfg` and `clk_core`); only the ECO database
-  is built and signed off with the change's.
+  bounds, 0.07 ns between `clk_cfg` and `clk_core`), apart from the reset
+  exceptions, which name their clear pins in both databases. Only the ECO
+  database is built and signed off with the change's constraints.
 - The block still has no spare cells for a metal-only change.
-- The ECO database misses two of its own size goals and one record item
-  (`signoff/pending`): 663 cells added against at most 627 and 1,321 nets
-  rerouted against at most 1,263, since the diodes move the ECO's repair,
-  and 950 excepted endpoints against the recorded 952, whose cause is not
-  found yet.
-- About 20 parity macro inputs get their diode more than 20 um from the pin,
-  because the rows at the pins are full, so each later diode round adds
-  another (18 in the ECO's repair of run 40). The strict antenna check
-  passes with them.
-- The hand-off views, the clock pin report and the figures of
-  doc/integration.rst are run 36's, from the database before the diodes.
+- 19 parity macro inputs have their diode more than 20 um from the pin,
+  because the rows at the pins are full. Each of the start database's two
+  slow-input rounds adds another diode at 18 of them, and the strict antenna
+  check passes with them.
 
 ## Release 1.1
 
@@ -270,42 +253,43 @@ database fails: 1,869 pins over 0.87 ns and hold -0.016 ns at fast
 
 ## Targets and results
 
-Figures of release 1.2 come from run 40's ECO database: the sign-off of
-`signoff run signoff/fsa_eco1.toml` in `make signoff` and the project's own
-scripts on its extraction (runs/37-antenna-diodes.rst). The start database's
-figures come from `signoff run signoff/fsa.toml` and the project's checks on
-run 40's start database. Release 1.1's come from run 21
+Figures of release 1.2 come from run 43's ECO database: the sign-off of
+`signoff run signoff/fsa_eco1.toml` in `make signoff`, the project's own
+scripts on its extraction and `make cross-clock` (runs/41-eco-goals.rst). The
+start database's figures come from `signoff run signoff/fsa.toml` and the
+project's checks on run 43's start database. Release 1.1's come from run 21
 (runs/21-clean-release.rst). A margin is the block's own target inside the
 specification's limit (doc/spec.rst, Margins).
 
-| Target | Limit | Margin | Release 1.2, ECO run 40 | Start database, run 40 | Release 1.1, run 21 |
+| Target | Limit | Margin | Release 1.2, ECO run 43 | Start database, run 43 | Release 1.1, run 21 |
 |---|---|---|---|---|---|
-| clk_core setup at the slow corner | slack 0 or more | none | +0.844 ns | +0.839 ns | +0.820 ns |
-| Hold, func and shift, every corner | slack 0 or more with 0.05 ns uncertainty | 0.02 ns, in 0.07 ns uncertainty; 0.22 ns between `clk_cfg` and `clk_core` in release 1.2 (the 0.15 ns pin allowance on top) | +0.081 ns at fast (`u_config.g_start_row[1].value[2]` to `u_stripe_seq.next_row[10]`, with 0.22 ns) | +0.076 ns (0.07 ns) | +0.062 ns (0.07 ns) |
-| Paths between `clk_cfg` and `clk_core`, each way | slack 0 or more | the 0.15 ns pin allowance in the uncertainty, release 1.2 | hold +0.081 ns cfg to core, +0.129 ns core to cfg at fast; setup 2.22 ns or more at slow (`make cross-clock`) | not judged with the allowance | not judged with the allowance |
-| Recovery and removal of the reset pair | slack 0 or more | none | recovery +2.698 ns from `u_reset_core.stage3` at slow (`make cross-clock`); removal +0.255 ns at fast in run 36, not read in run 40 | met | met |
-| Clear arcs of the reset pair into the other domain | slack 0 or more (tests/eco/clear_arcs.tcl) | none | setup +0.090 ns, hold +1.934 ns at slow, hold +0.474 ns at fast | not applicable | not applicable |
+| clk_core setup at the slow corner | slack 0 or more | none | +0.841 ns | +0.839 ns | +0.820 ns |
+| Hold, func and shift, every corner | slack 0 or more with 0.05 ns uncertainty | 0.02 ns, in 0.07 ns uncertainty; 0.22 ns between `clk_cfg` and `clk_core` in release 1.2 (the 0.15 ns pin allowance on top) | +0.065 ns at fast (`u_config.arm_toggle` to `u_stripe_seq.armed`, with 0.22 ns) | +0.076 ns (0.07 ns) | +0.062 ns (0.07 ns) |
+| Paths between `clk_cfg` and `clk_core`, each way | slack 0 or more | the 0.15 ns pin allowance in the uncertainty, release 1.2 | hold +0.065 ns cfg to core, +0.121 ns core to cfg at fast; setup 2.24 ns or more at slow (`make cross-clock`) | not judged with the allowance | not judged with the allowance |
+| Recovery and removal of the reset pair | slack 0 or more | none | recovery +2.720 ns from `u_reset_core.stage3` at slow, removal +0.255 ns at fast | met | met |
+| Clear arcs of the reset pair into the other domain | slack 0 or more (tests/eco/clear_arcs.tcl) | none | setup +0.088 ns, hold +1.934 ns at slow, hold +0.473 ns at fast | not applicable | not applicable |
 | Transition, every pin | Liberty (2.51 ns for the cells at slow) | 0.87 ns, in both SDCs and `max_slew_ns` | 0 pins over 0.87 ns, worst 0.794 ns at slow | 0 pins over, worst 0.794 ns | 0 pins over, worst 0.792 ns |
-| Macro input transition | 0.5952 ns at slow (Liberty) | 90%, tests/margins/macro_slew.tcl | 0.433 ns (72.7%), none of 2,384 over 90%; 55.7% at typical, 48.4% at fast | 0.419 ns (70.4%) | 0.488 ns (81.9%) |
+| Macro input transition | 0.5952 ns at slow (Liberty) | 90%, tests/margins/macro_slew.tcl | 0.419 ns (70.4%), none of 2,384 over 90%; 55.7% at typical, 48.4% at fast | 0.419 ns (70.4%) | 0.488 ns (81.9%) |
 | clk_core insertion delay | 2.0 to 2.7 ns at every sink | 2.05 to 2.65 ns | 2.073 to 2.586 ns, 5,364 sinks | 2.071 to 2.584 ns, 5,360 sinks | 2.089 to 2.620 ns |
 | Skew, unscheduled clk_core | 0.6 ns | none | 0.235 ns | 0.235 ns | 0.207 ns |
-| Skew, other clocks | 0.5 ns | none | clk_cfg 0.406, clk_in 0.159, clk_nand 0.073 ns | 0.411, 0.159, 0.073 ns | 0.407, 0.161, 0.091 ns |
+| Skew, other clocks | 0.5 ns | none | clk_cfg 0.408, clk_in 0.159, clk_nand 0.073 ns | 0.411, 0.159, 0.073 ns | 0.407, 0.161, 0.091 ns |
 | clk_cfg against clk_core mean | within 0.3 ns | none | 2.330 against 2.341 ns | 2.322 against 2.340 ns | 2.270 against 2.345 ns |
 | Skew schedule realized | within 0.15 ns | none | macro pins -0.117 for -0.12 ns (-0.147 to -0.098), read data +0.057 for +0.10 ns (-0.034 to +0.122) | -0.116, +0.057 | -0.091, +0.032 |
-| Hold buffers | under 10% of standard-cell area | none | 1.37% (820 buffers) | 1.11% (659) | 1.17% (685) |
+| Hold buffers | under 10% of standard-cell area | none | 1.27% (756 buffers) | 1.11% (659) | 1.17% (685) |
 | Slew, capacitance, fanout | Liberty and SDC limits | as above | 0 pins over at every corner | 0 | 0 |
 | Plane-page fill and drain | 512 core and 1,052 channel cycles at most | none | 512 and 1,052 | 512 and 1,052 | 512 and 1,052 |
-| `in_tready` at a core reset | stated in the specification | none | seven `clk_in` edges; six without delays, and the request reaches the synchronizer 6.591 ns after the assertion edge | three edges | three edges |
+| `in_tready` at a core reset | stated in the specification | none | seven `clk_in` edges; six without delays, and the request reaches the synchronizer 6.008 ns after the assertion edge | three edges | three edges |
 | Outline | 3:2 at 53% starting utilization, die_area_um2 3,890,000 to 3,890,400 | none | die 2415.84 x 1610.28 um (3,890,179 um2), unchanged | the same | the same |
 | Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | none | signals on Metal2 to Metal5, 0 router violations | the same | the same |
 | DRC and LVS | clean, no waiver | none | drc 3 of 3, lvs 11 of 11 (main rules) | the same | the same |
+| Antenna ratio with the macros' wires and gates | 200 (kit's rule) | none | no marker (strict deck, tests/antenna/run.sh) | no marker | not judged with the strict deck |
 | Static IR drop | 3% per rail | none | 0.093% | 0.093% | 0.12% VDD, 0.10% VSS |
-| Placed cells | about 31,000 | none | 40,518 | 39,862 | 38,656 |
-| ECO size | goals of signoff/fsa_eco1.toml, runs/34-record-hold.rst | none | 663 cells added (at most 627, missed), 39 removed (39), 2 resized, 1 moved (1), 1,321 nets rerouted (1,263, missed) | not applicable | not applicable |
+| Placed cells | about 31,000 | none | 40,436 | 39,862 | 38,656 |
+| ECO size | goals of signoff/fsa_eco1.toml, runs/34-record-hold.rst | none | 599 cells added (at most 627), 39 removed (39), 2 resized, 1 moved (1), 1,151 nets rerouted (1,263) | not applicable | not applicable |
 | Line and branch coverage | 90% | none | 98.5% lines, 97.3% branches | 98.4%, 97.4% | 98.4%, 97.4% |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | none | 29 of 30, and 18 of 20; the three survivors proved equivalent on the patched RTL (tests/formal/run.sh) | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 |
 | Power at the workload | none | none | 76.4 mW | 76.4 mW | 75.9 mW |
-| Hand-off views | read back | none | not built from run 40; all passed on run 36's database | not delivered | all pass |
+| Hand-off views | read back | none | all passed (`make views`, `make check-views` on run 43's ECO database) | not delivered | all pass |
 
 ## Tools
 
@@ -356,9 +340,10 @@ left to `make signoff`, which takes hours.
 | `make clock-pins` | after `make signoff`: each clock pin's first cell, load and transition on the ECO database at slow and fast (a report for the integration notes) |
 | `make schedule` | after `make signoff`: copies the realized skew schedule to `doc/clock_schedule.tsv` and writes the table of `doc/clock_schedule.rst` |
 | `make scan` | the scan shift simulation through every chain |
-| `make signoff` | for the start database and for the ECO database, `signoff run` of `signoff/fsa.toml` and `signoff/fsa_eco1.toml` and the project's own checks: floorplan, clock latency and schedule, hold-buffer share, four-state check, scan shift and `in_tready` at a core reset on the routed netlist, shift-mode hold, macro input transitions, the strict antenna check; on the ECO database also `make eco1-checks` |
+| `make signoff` | for the start database and for the ECO database, `signoff run` of `signoff/fsa.toml` and `signoff/fsa_eco1.toml` and the project's own checks: floorplan, clock latency and schedule, hold-buffer share, four-state check, scan shift and `in_tready` at a core reset on the routed netlist, shift-mode hold, macro input transitions, the ends of constrained paths, the strict antenna check; on the ECO database also `make eco1-checks` |
 | `make antenna`, `make eco1-antenna` | the strict antenna check on the GDS of the start database and of the ECO database, with the macros' own wires and gates (tests/antenna/run.sh, about half an hour each); both run in `make signoff` |
 | `make check-margins` | after `make signoff`: every macro input at 90% of its transition limit at each corner |
+| `make check-ends` | after `make signoff`: every constrained path of both modes ends at a register, a clock gate, a macro input or an output port (tests/sdc/path_ends.tcl), so that no exception covers a diode or a pin that the case analysis stops |
 | `tests/formal/run.sh` | the equivalence proofs of the four mutants that the testbench cannot kill (SymbiYosys, about 2 minutes, outside CI) |
 | `eco/formal/run.sh` | the link proof of release 1.2 between configuration and `stripe_seq` with both resets free (SymbiYosys, about 1 minute) |
 | `tests/eco/wrong_copies.sh` | the testbench against 23 wrong copies of the patched RTL (`tests/cases/eco1_wrong/`), each of which must fail its named runs |
