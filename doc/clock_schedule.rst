@@ -41,7 +41,7 @@ The table is generated from ``doc/clock_schedule.tsv`` by
 
 .. include:: clock_schedule_table.rst
 
-Every figure is in ns and comes from run 36's ECO database (release 1.2,
+Every figure is in ns and comes from run 43's ECO database (release 1.2,
 ``6_final.odb``), timed on sign-off's extraction of that database at each
 corner, slow at 1.08 V and 125 C and fast at 1.32 V and -40 C, by
 tests/clock/latency.tcl. The kit's fast SRAM models are characterized at
@@ -50,19 +50,19 @@ unscheduled ``clk_core`` sinks at the same corner, and the derated figures are
 the earliest arrival with the 0.95 early derate and the latest with the 1.05
 late derate.
 
-Run 36 meets the schedule. The ECO left the ``clk_core`` tree as it was, apart
+Run 43 meets the schedule. The ECO left the ``clk_core`` tree as it was, apart
 from the leaf that lost the old core reset synchronizer, and hung its new
-flops on existing leaves. Every ``clk_core`` sink lies between 2.080 and
-2.596 ns with the derates, inside the 2.05 to 2.65 ns that the block keeps for
-itself. The unscheduled mean is 2.351 ns, 0.001 ns above the centre, with
-0.245 ns of skew. The macro clock pins sit 0.120 ns before it on average, from
-0.144 to 0.085 ns before it, each within 0.15 ns of its -0.12 ns offset. The
-read-data registers sit +0.059 ns after the mean on average, from -0.038 to
-+0.121 ns, and the latest, ``u_parity0.prd_data[59]``, reads 2.596 ns with
-the late derate. The ``clk_cfg`` mean is 0.020 ns below the ``clk_core`` mean,
+flops on existing leaves. Every ``clk_core`` sink lies between 2.073 and
+2.586 ns with the derates, inside the 2.05 to 2.65 ns that the block keeps for
+itself. The unscheduled mean is 2.341 ns, 0.009 ns below the centre, with
+0.235 ns of skew. The macro clock pins sit 0.117 ns before it on average, from
+0.147 to 0.098 ns before it, each within 0.15 ns of its -0.12 ns offset. The
+read-data registers sit +0.057 ns after the mean on average, from -0.034 to
++0.122 ns, and the latest, ``u_parity0.prd_data[59]``, reads 2.586 ns with
+the late derate. The ``clk_cfg`` mean is 0.011 ns below the ``clk_core`` mean,
 with the new synchronizer stages and the write error flop on its existing
 leaves. At the fast corner the tree runs about 2.2 times quicker and the
-offsets shrink, so the macro pins sit 0.037 ns before the unscheduled mean.
+offsets shrink, so the macro pins sit 0.036 ns before the unscheduled mean.
 Release 1.1's figures (run 21) are in runs/21-clean-release.rst.
 
 The fast figures are reported only, because the window and the offsets are
@@ -72,7 +72,7 @@ same latencies.
 The same figures go to the chip's clock team as a plain table.
 tests/clock/latency.tcl writes it as tab-separated text when ``FSA_TABLE``
 names a file, and ``make check-clock`` writes ``clock_schedule.tsv`` in the
-build folder, which is delivered with the views. The table of run 36, the same as run 35's, is
+build folder, which is delivered with the views. The table of run 43 is
 committed as ``doc/clock_schedule.tsv``. Its first lines say that it is
 generated, by which script and from which database. It has one row for each
 macro clock pin, each scheduled group, the latest read-data register, the

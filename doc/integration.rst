@@ -11,27 +11,31 @@ contains eight SRAM macros and has full scan in eight chains. The function and
 the port protocols are given in the Dalianite-FSA specification and the
 Dalianite-FSA interface specification.
 
-Release 1.1 is signed off by the sign-off command, and its database is
-run 21. Run 21 was built in a clean clone of ef5a828 from an empty build
-folder by ``make signoff`` at 8 threads, which runs the whole flow, the
-sign-off command and the project's own checks. Sign-off ended SIGNOFF PASS fsa
-with 29 checks passed. Among them, the record check passed 17 of 17 figures
-against the record then in ``runs/signoff.csv``, which held the figures of
-run 15c. The project's own checks all passed on the same database. No macro
-input reaches 90% of its transition limit, and the worst of the 2,384 at the
-slow corner takes 0.488 ns against the macro's 0.5952 ns (81.9%). Every
-figure below names its run. Figures of run 21 come from its routed database,
-timed on sign-off's extraction at the slow corner (1.08 V, 125 C) and at the
-fast corner (1.32 V, -40 C).
+Release 1.2 is signed off on the databases of run 43. Run 43 was built in a
+clean clone of a9a520c from an empty build folder by one ``make signoff`` at 8
+threads, which runs the whole flow and the ECO, then the sign-off command and
+the project's own checks on the start database and on the ECO database.
+Sign-off ended SIGNOFF PASS fsa with 29 checks passed and SIGNOFF PASS
+fsa_eco1 with 30 checks passed, and every project check passed on both
+databases. The views come from run 43's ECO database. No macro input reaches
+90% of its transition limit, and the worst of the 2,384 at the slow corner
+takes 0.419 ns against the macro's 0.5952 ns (70.4%). Every figure below names
+its run. Figures of run 43 come from its ECO database, timed on sign-off's
+extraction at the slow corner (1.08 V, 125 C) and at the fast corner (1.32 V,
+-40 C).
+
+Release 1.1 was signed off on run 21, which ``make signoff`` built from a
+clean clone of ef5a828. Sign-off ended SIGNOFF PASS fsa with 29 checks passed,
+the project's own checks all passed, and the worst macro input at the slow
+corner took 0.488 ns (81.9%).
 
 
 Changes in release 1.2
 ======================
 
-Release 1.2 is an ECO on the routed block that the flow after release 1.1
-builds from the same RTL (run 24, rebuilt as run 26). Its outline, pins,
-clocks and port budgets are those of release 1.1. It changes the following
-for the chip:
+Release 1.2 is an ECO on the start database, the routed block that the flow
+after release 1.1 builds from the same RTL. Its outline, pins, clocks and port
+budgets are those of release 1.1. It changes the following for the chip:
 
 * Reset latency. ``rst_core_n`` and ``rst_cfg_n`` are taken into ``clk_cfg``.
   Each is asserted inside the block at the second ``clk_cfg`` edge after its
@@ -73,26 +77,22 @@ for the chip:
   last status by a few ``clk_core`` cycles, while the last beat's page-sent
   signal crosses from ``clk_nand``.
 * Antenna diodes. Every macro input and every gate that a macro output
-  drives has an antenna diode beside it, or a tie cell where the input is
-  tied, so the antenna ratios hold with the SRAMs' own wires and gates
-  counted. The start database of release 1.1's flow had
+  drives has an antenna diode on its net, beside it where the rows leave room
+  (19 parity inputs have theirs over 20 um away), or a tie cell where the
+  input is tied. The antenna ratios hold with the SRAMs' own wires and gates
+  counted (run 43, strict antenna check). The start database of release 1.1's flow had
   ``u_parity0.u_high.u_macro/A_ADDR[5]`` at 266.7 against 200 from Metal4 on
   (run 37). This changes no port.
 * Timing between ``clk_cfg`` and ``clk_core``. Sign-off now holds every path
   between the two clocks to the 0.15 ns pin allowance (section Phase of
   clk_cfg). Release 1.1 met it by its hold slack alone.
 
-Section Resets gives the procedures. Release 1.2's database is run 40's,
-and the views that ``make views`` writes come from it. It is built by run
-36's flow with the antenna diodes added after the start database's last
-repair (runs/37-antenna-diodes.rst). The figures in these notes are run 36's
+Section Resets gives the procedures. The figures in these notes are run 43's
 where no other run is named, and those of sections Views and Timing models
-come from ``make views`` and ``make check-views`` in run 36's build folder.
-The views, the clock pin report and the cross-clock report were not made
-again from run 40's database, and its sign-off figures are in the README.
-Its realized clock schedule is doc/clock_schedule.tsv (run 36).
+come from ``make views`` and ``make check-views`` in run 43's build folder.
+The realized clock schedule of run 43's ECO database is doc/clock_schedule.tsv.
 The ECO kept the outline, the pins and the clock trees, and moved the start
-database's worst setup slack by 0.002 ns (run 36).
+database's worst setup slack by 0.002 ns (run 43).
 
 
 Outline and pins
@@ -106,7 +106,7 @@ Outline and pins
      - Interface
      - Pins
      - Layer
-     - Span in runs 21 and 33 (um)
+     - Span in runs 21 and 43 (um)
    * - North
      - die commands and status
      - ``clk_core``, ``rst_core_n``, ``seq_*`` (45)
@@ -195,49 +195,49 @@ delay from the same edge.
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Sinks (run 36)
+   * - Sinks (run 43)
      - Slow, nominal mean (ns)
      - Slow, derated (ns)
      - Fast, nominal mean (ns)
    * - clk_core, unscheduled registers (4,968)
-     - 2.351
-     - 2.080 to 2.556
-     - 1.073
+     - 2.341
+     - 2.073 to 2.538
+     - 1.068
    * - clk_core, macro clock pins (12)
-     - 2.231
-     - 2.097 to 2.379
-     - 1.037
+     - 2.224
+     - 2.084 to 2.356
+     - 1.032
    * - clk_core, read-data registers (384)
-     - 2.410
-     - 2.197 to 2.596
-     - 1.123
+     - 2.398
+     - 2.192 to 2.586
+     - 1.116
    * - clk_cfg registers (940)
-     - 2.331
-     - 1.885 to 2.512
+     - 2.330
+     - 1.884 to 2.511
      - 0.999
    * - clk_in registers (1,325)
-     - 0.862
-     - 0.696 to 0.936
+     - 0.861
+     - 0.695 to 0.935
      - 0.358
    * - clk_nand registers (166)
      - 0.685
      - 0.630 to 0.773
      - 0.300
 
-Every ``clk_core`` sink of run 36 lies from 2.080 ns to 2.596 ns with the
-derates, which keeps 0.030 ns of the 2.05 to 2.65 ns window free at the early
-end and 0.054 ns at the late end. The unscheduled mean is 0.001 ns above
+Every ``clk_core`` sink of run 43 lies from 2.073 ns to 2.586 ns with the
+derates, which keeps 0.023 ns of the 2.05 to 2.65 ns window free at the early
+end and 0.064 ns at the late end. The unscheduled mean is 0.009 ns below
 2.35 ns. The figures of every macro clock pin and scheduled group are given in
 the clock schedule and in the plain table ``fsa_clock_schedule.tsv`` that comes
 with the views.
 
 The North budgets below count from the mean arrival at the block's ``clk_core``
-registers, which sign-off puts at 2.355 ns at the slow corner, midway between
-the early and late arrivals (run 36), while the sequencer's registers sit at
-2.35 ns. When the block's registers are the later ones, as in run 36 by
-0.005 ns, a block output reaches the sequencer that much later against the
-sequencer's clock, and a sequencer output reaches the block that much earlier.
-When they are the earlier ones, both shifts reverse. Count the difference against
+registers, which sign-off puts at 2.345 ns at the slow corner, midway between
+the early and late arrivals (run 43), while the sequencer's registers sit at
+2.35 ns. When the block's registers are the later ones, a block output reaches
+the sequencer that much later against the sequencer's clock, and a sequencer
+output reaches the block that much earlier. When they are the earlier ones, as
+in run 43 by 0.005 ns, both shifts reverse. Count the difference against
 the 4.0 ns output budget and the hold of the North inputs when you time these
 paths in the chip.
 
@@ -251,10 +251,10 @@ within 0.15 ns of each other at every corner. The constraints of release 1.2
 carry this allowance on top of the hold uncertainty (0.22 ns in all) and the
 setup uncertainty, in both directions, so sign-off holds every path between
 the two clocks to it. With the allowance included, the worst hold slack at the
-fast corner is +0.083 ns from ``clk_cfg`` to ``clk_core``
-(``u_config.g_start_row[2].value[7]`` to ``u_stripe_seq.next_row[23]``) and
-+0.130 ns the other way, and the setup slack is 2.22 ns or more at slow
-(run 36, worst path each way, ``make cross-clock`` on sign-off's extraction).
+fast corner is +0.065 ns from ``clk_cfg`` to ``clk_core``
+(``u_config.arm_toggle`` to ``u_stripe_seq.armed``) and +0.121 ns the other
+way, and the setup slack is 2.24 ns or more at slow (run 43, worst path each
+way, ``make cross-clock`` on sign-off's extraction).
 Inside the block, the ``clk_cfg`` tree is balanced to the ``clk_core`` mean
 within 0.3 ns. Keep
 ``clk_cfg`` running whenever ``clk_core`` runs, except while the core reset is
@@ -273,7 +273,7 @@ which is listed below.
    :header-rows: 1
    :widths: 16 30 18 36
 
-   * - Pin (run 36)
+   * - Pin (run 43)
      - First cell
      - Load at slow (fF)
      - Transition, slow and fast (ns)
@@ -287,8 +287,8 @@ which is listed below.
      - 0.042 and 0.017
    * - clk_in
      - ``sg13g2_buf_16``
-     - 62.6
-     - 0.207 and 0.077
+     - 62.2
+     - 0.206 and 0.077
    * - clk_nand
      - ``sg13g2_buf_16``
      - 54.7
@@ -361,18 +361,18 @@ without a hold check. You can assert and release them from any clock domain.
    :header-rows: 1
    :widths: 46 27 27
 
-   * - Result (run 36, sign-off)
+   * - Result (run 43, sign-off)
      - Slow
      - Fast
    * - output setup slack, worst port
-     - 2.785 ns (``seq_cmd_die[0]``)
-     - 3.661 ns (``seq_cmd_die[0]``)
+     - 2.800 ns (``seq_cmd_die[0]``)
+     - 3.669 ns (``seq_cmd_die[0]``)
    * - output hold slack, worst port
      - 0.473 ns (``ch1_data[20]``)
      - 0.139 ns (``ch1_data[20]``)
    * - skew of the clk_core port registers (46)
-     - 0.065 ns
-     - 0.099 ns
+     - 0.058 ns
+     - 0.094 ns
    * - skew of the clk_cfg port registers (79)
      - 0.347 ns
      - 0.157 ns
@@ -562,7 +562,7 @@ falls (three in release 1.1).
 The words taken at those edges are dropped with the running stripe. Where no
 word may be lost this way, hold ``in_tvalid`` at 0 from three ``clk_in``
 cycles before you assert ``rst_core_n`` through the seventh ``clk_in`` edge
-after it. The flush request reaches the synchronizer 6.173 ns (run 30) after the
+after it. The flush request reaches the synchronizer 6.008 ns (run 43) after the
 assertion edge at the slow corner, which makes the seventh edge possible. The
 Dalianite-FSA interface specification gives the derivation (section
 Ingest).
@@ -588,7 +588,7 @@ The block has one supply, VDD at 1.2 V nominal, and its ground VSS. Their pins
 are TopMetal1 straps 2.2 um wide that run north to south over the full core
 height (y 10.7 to 1599.6 um). Each net repeats every 75.6 um, VSS from
 x = 29.78 um and VDD from x = 67.58 um, so the straps alternate every 37.8 um,
-with 31 of VDD and 32 of VSS (runs 21 and 33). Inside, Metal5 straps run east to west
+with 31 of VDD and 32 of VSS (runs 21 and 43). Inside, Metal5 straps run east to west
 over the Metal1 rails and the macros' Metal4 supply pins.
 
 You must cross every TopMetal1 strap of both nets with your TopMetal2 straps
@@ -602,7 +602,7 @@ come on top of it.
    :widths: 14 30 56
 
    * - Rail
-     - Static IR drop (run 36)
+     - Static IR drop (run 43)
      - Worst point
    * - VDD
      - 0.093% (1.11 mV)
@@ -615,7 +615,7 @@ The drop is static, at the typical corner (1.2 V, 25 C) with the power of the
 workload below. The chip must hold every rail within 3%, and the block's own
 sign-off holds it to 3% too. In the chip the drops of the levels add, so the
 drop from your pads to the block's TopMetal1 pins plus the block's own must stay
-within 3%. With the figures of run 36 that leaves 2.907% on VDD and 2.908% on
+within 3%. With the figures of run 43 that leaves 2.907% on VDD and 2.908% on
 VSS for the chip's grid. If you share the 3% out between the levels, the block
 needs 0.2% of it.
 
@@ -623,7 +623,7 @@ needs 0.2% of it.
    :header-rows: 1
    :widths: 60 40
 
-   * - Power at the workload (run 36)
+   * - Power at the workload (run 43)
      - mW
    * - clock tree
      - 38.2
@@ -632,12 +632,12 @@ needs 0.2% of it.
    * - combinational logic
      - 7.1
    * - SRAM macros
-     - 3.1
-   * - total (leakage 0.016)
+     - 3.2
+   * - total (leakage 0.017)
      - 76.4
 
 The figure is sign-off's, at the typical corner, for the testbench's sustained
-workload run (360 us), with activity from a simulation without cell delays, so
+workload run (361 us), with activity from a simulation without cell delays, so
 glitch power is left out. It is an average VDD current of about 64 mA.
 
 
@@ -656,7 +656,7 @@ first stage of a synchronizer.
 
    * - Chain
      - Clock
-     - Scan flops (run 36)
+     - Scan flops (run 43)
      - Ports
    * - 0
      - clk_core
@@ -695,7 +695,7 @@ The 7,783 flops load in 1,325 shift cycles of the longest chain, 53 us at
 25 MHz. The flow lists every chain flop by flop in ``scan_chains.txt``. The scan
 shift simulation (``make scan``, and in ``make signoff`` on the routed netlist)
 traces every chain from ``scan_in`` to ``scan_out`` and shifts a pattern
-through it with ``scan_en`` and ``test_mode`` at 1. On run 36's ``6_final.v``
+through it with ``scan_en`` and ``test_mode`` at 1. On run 43's ``6_final.v``
 all eight chains shift the pattern clean. With ``rst_core_n`` low every
 ``clk_core`` chain misses, as it must, and so does the ``clk_cfg`` chain,
 whose first stage of the ``rst_core_n`` capture that port clears.
@@ -735,7 +735,7 @@ Views
 ``make views`` after ``make signoff``, because the views include the schedule
 table that sign-off's clock check writes. It stops when that table is missing
 or older than the final database. The views are never committed. Each figure
-below is from run 36, whose ``make views`` and ``make check-views`` ran on
+below is from run 43, whose ``make views`` and ``make check-views`` ran on
 release 1.2's ECO database in the run's own build folder.
 
 .. list-table::
@@ -745,7 +745,7 @@ release 1.2's ECO database in the run's own build folder.
    * - View
      - File
      - Corner and mode
-     - Checked by (run 36)
+     - Checked by (run 43)
    * - layout with metal fill
      - ``fsa.gds``
      - all
@@ -812,8 +812,8 @@ release 1.2's ECO database in the run's own build folder.
      - not read back
 
 The SPEF files hold the same extraction as sign-off's, with the capacitance
-unit scaled for the corner. Both netlists keep the antenna diodes (307 in
-run 36), because some extracted nets run through their pins. The flow's own
+unit scaled for the corner. Both netlists keep the antenna diodes (1,460 in
+run 43), because some extracted nets run through their pins. The flow's own
 ``6_final.v`` leaves them out, and in run 11 37 nets were then only partly
 annotated.
 
@@ -851,7 +851,7 @@ block is made, so its diffusion is declared on that layer. OpenROAD's
 ``check_antennas`` takes each area on any layer, so it counts that diffusion on
 the lower layers as well. The wire area is summed shape by shape, so it is an
 upper bound. The antenna diodes on port nets inside the block are not declared,
-so protect your own wire into each input as if the block had none. In run 36,
+so protect your own wire into each input as if the block had none. In run 43,
 168 inputs carry a gate area of up to 1.451 um2 (``clk_in`` and ``clk_nand``)
 and 150 outputs a diffusion area of up to 2.827 um2 (``seq_cmd_die[0]`` to
 ``[2]``), and the 13 unread inputs carry none. Five outputs also carry a gate
@@ -879,7 +879,7 @@ early view:
 The model keeps only the latest clock-to-output of each output. The early view
 moves each clock-to-output table down to the earliest arrival, so that hold at
 the outputs is timed right. Without it, hold at an output reads too good by
-the spread between its latest and its earliest clock-to-output. In run 36 the
+the spread between its latest and its earliest clock-to-output. In run 43 the
 early view moves 278 tables at each functional corner and 294 at each shift
 corner. The SRAMs have slow, typical and fast
 views, so no figure rests on a typical-only view. Their fast view is at
@@ -896,16 +896,16 @@ each input delay and subtract it from each output delay.
    :header-rows: 1
    :widths: 28 24 24 24
 
-   * - Mean register clock arrival from an ideal edge at the pin (run 36)
+   * - Mean register clock arrival from an ideal edge at the pin (run 43)
      - Slow (ns)
      - Fast (ns)
      - Typical (ns)
    * - clk_core
-     - 2.323
-     - 1.067
-     - 1.529
+     - 2.313
+     - 1.062
+     - 1.521
    * - clk_cfg
-     - 2.287
+     - 2.286
      - 0.984
      - 1.448
    * - clk_in
@@ -922,19 +922,19 @@ specification's port budgets with these offsets. It then compares the worst
 port slack of each interface, for input and output, setup and hold, with flat
 timing of the delivered netlist and SPEF under the same budgets. With ideal
 input edges, as the models are written, all agree within 0.006 ns at every
-corner (run 36). With the specification's ``sg13g2_buf_2`` on the inputs, the
-model's input setup slack reads up to 0.111 ns better (the configuration
-inputs) and its input hold slack up to 0.051 ns worse (the sequencer inputs)
-than flat timing at slow (0.028 and 0.008 ns at fast, 0.059 and 0.025 ns at
+corner (run 43). With the specification's ``sg13g2_buf_2`` on the inputs, the
+model's input setup slack reads up to 0.110 ns better (the configuration
+inputs) and its input hold slack up to 0.038 ns worse (the sequencer inputs)
+than flat timing at slow (0.028 and 0.011 ns at fast, 0.059 and 0.029 ns at
 typical). The model's setup and hold margins are scalars taken with an ideal
 edge, and the long port wires of inputs such as ``seq_cmd_ready`` see slow
 edges from that driver. Outputs agree within 0.006 ns in both cases. The
 check also compares each port, so that an arc off an interface's worst path
 is checked too. Port by port, the largest difference with the driver is the
-setup slack of ``seq_cmd_ready`` at slow, 0.150 ns better in the model (run
-36). That is the check's allowance, so keep 0.15 ns of setup margin at
-``seq_cmd_ready`` when you time the slow model with that driver, or drive the
-pin with a sharper edge.
+setup slack of ``seq_cmd_ready`` at slow, 0.149 ns better in the model (run
+43). That is just inside the check's allowance of 0.150 ns, so keep 0.15 ns of
+setup margin at ``seq_cmd_ready`` when you time the slow model with that
+driver, or drive the pin with a sharper edge.
 
 ``fsa_shift_slow.lib`` and ``fsa_shift_fast.lib`` are written in the same way
 from ``shift.sdc``, each in a session of its own, with ``scan_en`` and
@@ -945,11 +945,11 @@ side, and each scan port against its chain's clock. Chains 0 to 3 and 7 run on
 setup and hold arcs, which stand for the registers' recovery and removal
 checks. ``scan_en`` and ``test_mode`` have no arcs, so hold both at 1 when you
 time shift with these models. With ideal input edges every port agrees with
-flat timing in shift mode within 0.006 ns at both corners (run 36). With
+flat timing in shift mode within 0.007 ns at both corners (run 43). With
 ``sg13g2_buf_2`` on the inputs, the interfaces' worst input slacks differ by
-up to 0.079 ns in setup and 0.051 ns in hold at slow (0.018 and 0.008 ns at
+up to 0.079 ns in setup and 0.038 ns in hold at slow (0.018 and 0.011 ns at
 fast), and the largest difference of any port is again the setup slack of
-``seq_cmd_ready`` at slow, 0.150 ns better in the model (run 36). The reset
+``seq_cmd_ready`` at slow, 0.149 ns better in the model (run 43). The reset
 pins are timed in this mode as well, and their long port wires see slow edges
 from that driver, so the check allows 0.25 ns in shift against 0.15 ns in
 functional mode. It prints only the largest difference, so the reset pins'
@@ -970,7 +970,7 @@ Liberty and SPEF, sources the mode's SDC as sign-off does, and writes the
 constraints that the timer then holds with ``write_sdc``. Each view therefore
 names its reference pins and propagates its clocks, and needs only the netlist
 and the Liberty of its corner. Its ``set_units`` line gives ns and pF. The
-reference register of a clock moves with the corner (in run 36 all four clocks
+reference register of a clock moves with the corner (in run 43 all four clocks
 take another register at fast than at slow), so read the view of the corner
 that you time.
 
@@ -978,35 +978,35 @@ that you time.
 corner's SPEF, and fails on any warning from the reader. It then compares the
 worst setup and hold slack, the setup and hold TNS and the slack of every
 endpoint with a session that sources the original SDC on the routed database,
-and fails on any difference above 0.001 ns. All four views of run 36 agree with
+and fails on any difference above 0.001 ns. All four views of run 43 agree with
 the original within 0.0001 ns at every endpoint:
 
 .. list-table::
    :header-rows: 1
    :widths: 28 18 18 18 18
 
-   * - View (run 36)
+   * - View (run 43)
      - Worst setup (ns)
      - Worst hold (ns)
      - Setup TNS (ns)
      - Endpoints, setup and hold
    * - ``fsa_func_slow.sdc``
-     - 0.895
-     - 0.206
+     - 0.841
+     - 0.193
      - 0.000
-     - 21,529 and 21,457
+     - 21,511 and 21,457
    * - ``fsa_func_fast.sdc``
-     - 3.661
-     - 0.083
+     - 3.665
+     - 0.065
      - 0.000
-     - 21,529 and 21,457
+     - 21,511 and 21,457
    * - ``fsa_shift_slow.sdc``
-     - 22.149
-     - 0.206
+     - 22.162
+     - 0.193
      - 0.000
      - 21,527 and 21,479
    * - ``fsa_shift_fast.sdc``
-     - 26.332
-     - 0.083
+     - 26.336
+     - 0.065
      - 0.000
      - 21,527 and 21,479
